@@ -1,0 +1,30 @@
+// Window register file model
+module fakeregfile_128x64 (
+  input  wire        wclk,
+  input  wire        rclk,
+  input  wire [6:0]  waddr_in,
+  input  wire [6:0]  raddr_in,
+  input  wire        wen_in,
+  input  wire        ren_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:127];
+
+  // write only the masked bits
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // read one cycle after the address
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
