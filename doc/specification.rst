@@ -1,0 +1,1006 @@
+=======================
+Hylia-BF specification
+=======================
+
+Hylia-BF is the receive path of the imaging SoC. It takes echo samples from
+128 channels at 25 MS/s, forms eight steered receive lines per transmit,
+detects their envelope and compounds the steered frames into a common image
+band of 32 columns by 512 rows. It is built in ASAP7 at 1.125 GHz as one top
+level, ``hylia_bf``, in which a spine surrounds four placements of one
+hardened partition, ``bf_part``. Each partition serves 32 channels with eight
+lanes of four channels. A lane owns a 128-sample window for its channels and
+the delay state of its channels on the eight lines. The spine adds the four
+partial sums, detects the envelope, keeps the last two line groups in beam
+space, maps them onto the image grid and sends finished columns north.
+
+Delays are not read from tables. Each lane steps the squared receive path of
+every (line, channel) pair once per output sample, and a shared iterative
+square root in the spine sets the start values between transmits. The case for
+computing delays on the fly rather than storing them is made in *Mobile
+Ultrasound Imaging on Heterogeneous Multi-Core Platforms*, Section 5
+(Challenges) and Section 6.3 (Minimizing Memory Size and Inter-Chip Data
+Exchange). The time-of-flight rule that the delays follow is the delay-and-sum
+formulation of *Design Space Exploration of Adaptive Beamforming Acceleration
+for Bedside and Portable Medical Ultrasound Imaging*, Section 2.
+
+The ports, registers and ordering rules that you can observe from outside are
+given in the Hylia-BF interface document. The findings that shaped this plan
+are listed in the Hylia-BF design review.
+
+Units and formats
+=================
+
+All positions, ranges, path lengths and delays are integers in the path unit
+q, one sixteenth of a sample of two-way path. At c = 1540 m/s and 25 MS/s one
+sample is 61.6 um of path, so q is 3.85 um. One sample period is 45 cycles of
+``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Quantity
+     - Format
+   * - range r
+     - one-way range along the steered line in q. Output sample k has
+       r_k = r0 + 8k, so the two-way path grows by 16 q (one sample) per
+       output sample.
+   * - sin θ (``SIN``)
+     - Q1.15 signed, 16 bits
+   * - sec θ (``SEC``)
+     - Q2.14 unsigned, 16 bits
+   * - samples
+     - 16-bit signed containers with 14 significant bits
+   * - shifts
+     - ``>>>`` is an arithmetic shift that rounds toward minus infinity, and
+       ``sat_n(x)`` clamps x to the n-bit signed range
+
+Data flow
+=========
+
+A beat carries one sample time of the four channels of one group. Group g
+goes to partition g[4:3] and lane g[2:0]. The stream delivers all 32 beats of
+one sample time before any beat of the next, and ``tx_sync`` marks the first
+sample time of a transmit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Unit
+     - Place
+     - Function
+   * - lane (8 per partition)
+     - partition
+     - sample window, delay state, interpolation, apodization, lane partial
+       and lane FIFO
+   * - partition adder
+     - partition
+     - sum of the eight lane partials of a line, port registers
+   * - ``smp_dist``
+     - south band
+     - port registers, group decode, beat distribution, write front
+   * - ``tx_seq``, ``start_calc``
+     - south band
+     - descriptors, start values, step issue, partition loads
+   * - ``ahb_regs``, ``geom_tables``
+     - south band
+     - AHB-Lite slave, clock-domain bridge, tables, errors and counters
+   * - ``beam_adder``
+     - centre band
+     - alignment FIFOs, four-input add, rounding, ``beam_`` output
+   * - ``env_detect``
+     - centre band
+     - fs/4 mixing, decimation by 4, magnitude approximation
+   * - ``beam_banks``
+     - centre band
+     - eight 256x128 banks holding the last two line groups
+   * - ``pix_engine``
+     - centre band
+     - grid mapping, bilinear lookup, weighted accumulation
+   * - ``img_banks``, ``col_out``
+     - north band
+     - eight 2048x39 banks, normalization, ``col_`` output
+
+Floorplan
+=========
+
+The block is a rectangle about 390 um wide and 300 um tall. The spine runs
+south to north through the middle, about 200 um wide. The four partitions sit
+in pairs against its west and east sides, ``u_part_sw`` and ``u_part_nw`` on
+the west, ``u_part_se`` and ``u_part_ne`` on the east. The east pair is the
+mirror image of the west pair about the north-south axis. The channel between
+two partitions is at most 10 um, so two partitions take 2 x 144 + 10 = 298 um
+of the height.
+
+.. code-block:: text
+
+    north edge: beam_, col_
+    +---------+--------------------------------+---------+
+    |         | north band: col_out, img_banks |         |
+    | u_part_ | 8 x fakeram7_2048x39, one row  | u_part_ |
+    |   nw    |                                |   ne    |
+    +---------+ centre band: beam_adder,       +---------+
+    | u_part_ | env_detect, pix_engine,        | u_part_ |
+    |   sw    | 8 x fakeram_256x128, one row   |   se    |
+    |         | south band: smp_dist, ahb_regs,|         |
+    |         | geom_tables, tx_seq, start_calc|         |
+    +---------+--------------------------------+---------+
+    south edge: smp_, tx_, rst_n, AHB-Lite, scan_, clk, hclk
+
+Partition
+---------
+
+A partition is a 1.5:1 rectangle of about 96 um by 144 um, long side against
+the spine. Its area follows from the macros, the cells and the 54% target:
+
+.. code-block:: text
+
+    8 x fakeregfile_128x64   8 x 8.36 x 33.6 um   = 2,247 um2
+    8 x fakeregfile_32x46    8 x 6.08 x 16.8 um   =   817 um2
+    cells, hold buffers included                    4,400 um2
+    (3,064 + 4,400) / 0.54                        = 13,822 um2  (96 x 144 um)
+
+The macros stand in columns along the edge away from the spine with their
+pins facing the lanes. The 128x64 macros form two columns of four, each
+4 x 33.6 = 134.4 um tall, so with a 2 um halo round each column they take
+138.4 um of the 144 um height. The macros of a column abut, because a halo
+between them would push the column past the partition. The 32x46 macros form
+two columns of four (67.2 um tall) nearer the logic. Lane logic fills the
+space between the macros and the pin edge, lanes 0 to 7 from north to south.
+The partition adder and the port registers sit against the pin edge.
+Macros keep orientation N or FN, S or FS only where the pin side needs it,
+and are never rotated.
+
+Partition pins
+--------------
+
+All partition pins lie on the long edge that faces the spine, within 35 um of
+its midpoint. The partition is drawn as the west placement, so its pins are on
+its east edge. The mirrored east placements then have the same pins on their
+west edge, again facing the spine. Because the edge is vertical, the pins use
+the horizontal layer M4. At two tracks of 48 nm apart, the 70 um span holds
+729 pins, more than three times the 211 (171 inputs, 40 outputs).
+
+Each partition port is registered inside the partition (inputs first thing,
+outputs last thing) and again on the spine side. Each boundary path is then
+one register, the pin and one register, whichever placement it is in, and the
+pin cluster sits at the same distance from the spine centre in all four
+placements. One port budget therefore holds for every placement, and the
+constraints give it once.
+
+Spine bands
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Band
+     - Macros
+     - Logic
+   * - north
+     - 8 x ``fakeram7_2048x39`` (20.33 x 166.6 um) in one row,
+       162.6 um of the 200 um width
+     - ``img_banks`` stations and return mux, ``col_out``, ``beam_`` output
+       register
+   * - centre
+     - 8 x ``fakeram_256x128`` (16.72 x 84.0 um) in one row,
+       133.8 um of the width
+     - ``beam_adder``, ``env_detect``, ``pix_engine``, ``beam_banks``
+       stations
+   * - south
+     - none
+     - ``smp_dist``, ``ahb_regs``, ``geom_tables``, ``tx_seq``,
+       ``start_calc``, the ``hclk`` tree
+
+Each macro has its pins on one side. Leave a channel beside that side for pin
+escape, the bank registers and the hold buffers that the SRAM inputs need
+(50 ps of hold on each input). The channel beside a beam bank is at least
+6 um, which the centre row leaves room for (133.8 + 8 x 6 = 181.8 um). Logic
+that need not sit between the bank rows goes to the south band.
+
+The sample and load buses climb the spine from the south band to the northern
+partitions on M5 to M7. All four partitions get the same number of stations, so
+a beat reaches all four partition ports in the same cycle.
+
+Top pins
+--------
+
+``smp_``, ``tx_``, ``rst_n``, the AHB-Lite port, ``hresetn``, ``scan_``,
+``clk`` and ``hclk`` are placed on the south edge (253 pins). ``beam_`` and
+``col_`` are placed on the north edge (95 pins). The east and west edges face
+neighbouring blocks and carry no pins.
+
+Layers
+------
+
+Partitions route signals on M1 to M6 and bring their supply pins out on M6.
+The top routes signals on M1 to M7 and carries its supply mesh on M8 and M9,
+joined to the partitions' M6 straps.
+
+Clocks, scan and clock gating
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 888.889 ps
+     - core: partitions and spine. Uncertainty 25 ps setup, 8 ps hold.
+   * - ``hclk``
+     - 2666.667 ps
+     - AHB-Lite fabric side, asynchronous to ``clk``. Uncertainty 80 ps setup.
+   * - both
+     - 10 ns
+     - scan shift mode (``shift``)
+
+``clk`` enters on the south edge. The top tree drives the spine registers and
+the four partition clock pins, and is balanced to the insertion delay inside
+the partitions, so a register on either side of a partition port sees the
+same clock. The SRAM clock pins are taken off a macro tree that joins the
+register tree. ``hclk`` has a small tree of its own in the south band.
+
+Clock gates are the wrapper ``clock_gate`` around ``ICGx1_ASAP7_75t_R``. They
+gate the write and read clocks of each lane window and the wide enabled
+registers (the tables among them). Their test enable is ``scan_en``.
+
+Every flop is on a scan chain. Chains do not mix the two clock domains, do not
+end on the first stage of a synchroniser, and hold at most 1,000 flops. Each
+partition has 8 chains, which gives 32 at the top. Seven spine chains in the
+``clk`` domain bring the ``clk`` chains to 39 (chains 0 to 38), and chain 39
+holds the ``hclk`` domain. ``scan_out`` is tied to 0 in the RTL and the chains
+are stitched during layout.
+
+Resets
+======
+
+Both resets are synchronous and active low, because ASAP7 scan flops have no
+asynchronous reset.
+
+* ``rst_n`` resets the core. A registered copy (``rst_core``) resets the
+  spine. ``core_ready`` stays low while ``rst_n`` is low and for 16 cycles
+  after it rises. The partitions, the return stations and ``beam_adder`` are
+  held in reset until ``core_ready`` rises, through copies registered so that
+  all of them leave reset in the same cycle. ``tx_seq`` may run as soon as
+  ``rst_n`` is high.
+* ``hresetn`` resets the fabric side of the AHB-Lite bridge only. The tables
+  live in the core domain and keep their values.
+
+The 16 cycles make even a one-cycle ``rst_n`` hold ``core_ready`` low for at
+least 17 x 0.889 = 15.1 ns, more than five ``hclk`` periods, so the two-flop
+synchroniser on the fabric side always sees it. What each reset does at the
+ports is given in the interface document.
+
+Datapath
+========
+
+Delay state
+-----------
+
+Each lane keeps one 46-bit entry per pair (line l, channel ch) in its
+``fakeregfile_32x46``, at address {l[2:0], ch[1:0]}:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Field
+     - Bits
+     - Format
+     - Meaning
+   * - R
+     - 45:30
+     - unsigned 16
+     - receive path in q, the integer nearest to sqrt(S)
+   * - e
+     - 29:13
+     - signed 17
+     - e = S - R^2
+   * - s
+     - 12:0
+     - signed 13
+     - steering term round(d sin θ) in q
+
+For a pair with lateral offset d = x_l - x_e, the squared receive path at
+range r is S(r) = r^2 + 2sr + d^2, exact in integers. It is quadratic in r, so
+it can be stepped exactly, where the path itself cannot. At output sample k
+the lane uses
+
+.. code-block:: text
+
+    tau = r_k + t_l + R          (q, signed 18 bits)
+    i   = tau >>> 4              (sample index)
+    f   = tau[3:0]               (fraction, 1/16 sample)
+
+and then updates the entry for sample k + 1:
+
+.. code-block:: text
+
+    1. e1 = e + 16*(r_k + s + 4)                 now e1 = S(r_k + 8) - R^2
+    2. if e1 < 0:  R1 = R - 9, e2 = e1 + 18*R - 81
+       else:       R1 = R,     e2 = e1
+    3. for delta in 8, 4, 2, 1:
+           t = 2*R1*delta + delta^2
+           if e2 >= t:  R1 = R1 + delta, e2 = e2 - t
+    4. if e2 > R1:  e2 = e2 - (2*R1 + 1), R1 = R1 + 1
+    write back {R1, e2, s}
+
+Step 1 is exact because S(r + 8) - S(r) = 16(r + s + 4). The path changes by
+at most 8 q per step, so the new floor root lies between R - 9 and R + 9.
+Step 2 moves below that range when the path shrinks, step 3 climbs to the
+floor root with a 4-bit search, and step 4 rounds to the nearest integer.
+Intermediate values fit 24 signed bits. All entries are updated once per output
+sample, whether the pair is active or not.
+
+The widths follow from the ranges. R is at most 65,535 q (252 mm of path).
+Because R is the nearest root, the magnitude of e is at most R, which needs 17 signed bits.
+The steering term is at most 4,095 q, which covers offsets up to 10,000 q at
+up to 24 degrees. Together they make 16 + 17 + 13 = 46 bits, the width of the
+macro.
+
+Delay error
+-----------
+
+The recurrence adds no error, since e stays exact, so the error does not grow
+with the number of steps. Only three roundings remain, each measured against
+the exact two-way time of flight at the programmed angle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rounding
+     - Effect on tau
+   * - R to the nearest integer
+     - at most 1/2 q (1/32 sample)
+   * - t_l = ((x_l SIN + 2^14) >>> 15) + T0
+     - 1/2 q, plus ``|x_l| x 2^-16`` from the 16-bit sin
+   * - s = (d SIN + 2^14) >>> 15
+     - S moves by 2r times the rounding of s, which moves the path by r/P
+       times that rounding. r/P is at most sec θ.
+
+For lines and elements within 10,000 q (the 128-element array at a pitch of
+78 q, 0.3 mm) and steering up to 20 degrees (sec θ at most 1.065), the sum is
+at most
+
+.. code-block:: text
+
+    0.5 + (0.5 + 0.153) + (0.5 + 0.153) x 1.065 = 1.85 q
+
+which stays within the limit of 2 q (1/8 sample) over 4,096 steps. The reference model compares the recurrence with the exact time of
+flight at the steering, depth and aperture extremes over 4,096 steps, prints
+the worst error it measures, and fails above 1/8 sample.
+
+Window, pairs and interpolation
+-------------------------------
+
+Each lane window is a ``fakeregfile_128x64`` holding the last 128 samples of
+each of its four channels. Word {ch[1:0], t[6:2]} holds samples t to t + 3
+(aligned to 4) of channel ch, with sample t in bits 16 t[1:0] + 15 to
+16 t[1:0]. The n-th beat after ``ctl_start`` is sample n. A beat becomes four
+16-bit masked writes, one per channel word, on four cycles in channel order.
+The lane keeps ``wcount``, the number of complete beats written, which rises in
+the cycle after the fourth write is issued.
+
+The lane processes its 32 pairs once per output sample, line-major
+(j = 4l + ch). A pair takes one cycle, or two when it is active and straddles
+(i[1:0] = 3, so samples i and i + 1 lie in different words). An inactive pair
+takes one cycle and issues no read. A lane therefore needs 32 to 64 cycles per
+sample. A straddle hits one pair in four on average, so the average is 40
+cycles against the 45 of a sample period.
+
+For an active pair, with x0 and x1 the samples i and i + 1:
+
+.. code-block:: text
+
+    y = x0 + (((x1 - x0) * f) >>> 4)     signed 16
+    p = y * w                            signed 24
+
+A pair is active when ``|d| <= a_k``, where a_k is the half aperture of the step.
+Its weight is w = apod_w[j] with
+``j = (4|d| > a_k) + (4|d| > 2a_k) + (4|d| > 3a_k)``. An inactive pair contributes
+exactly 0. The lane partial of a line is the sum of its four channels' p
+(signed 24). The partition sum of a line is the sum of the eight lane
+partials (signed 27), and the partition sends ps_data = psum >>> 1 (signed
+26). The half aperture is a_k = min(AP_MAX, (AP_SLOPE x r_k) >> 8), so for an
+f-number F you program AP_SLOPE = 128 / F.
+
+An active pair raises a window error when tau < 0, when i + 1 >= wcount (not
+yet written) or when i < wcount - 128 (overwritten). It still contributes the
+value it read. Inactive pairs never raise it.
+
+Beam sum and envelope
+---------------------
+
+``beam_adder`` keeps one alignment FIFO per partition and adds the four
+partials of a line as soon as the last one arrives. The sum bsum is signed 28
+bits and leaves as beam_data = sat24((bsum + 8) >>> 4).
+
+``env_detect`` takes each line in groups of four output samples
+k = 4D to 4D + 3 (values b) and forms
+
+.. code-block:: text
+
+    I   = b(4D) - b(4D+2)            Q = b(4D+3) - b(4D+1)     (signed 25)
+    mx  = max(|I|, |Q|)              mn = min(|I|, |Q|)
+    mag = mx + (mn >> 2) + (mn >> 3)
+    env = min(65535, mag >> ENV_SHIFT)
+
+Once all eight lines of depth D are known, it writes one beam word.
+
+Bank organization
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 22 22
+
+   * - Banks
+     - Macro
+     - Bank
+     - Address
+     - Word
+   * - beam
+     - 8 x ``fakeram_256x128``
+     - D mod 8
+     - {group parity, D[9:3]}
+     - 8 lines x 16-bit envelope
+   * - image
+     - 8 x ``fakeram7_2048x39``
+     - column c mod 8
+     - {c[4:3], row[8:0]}
+     - {count[3:0], acc[34:0]}
+
+The beam banks hold 2 groups x 1,024 depths, the largest acquisition of
+4,096 output samples. Depths D and D + 1 always lie in different banks, so a
+bilinear lookup reads both in one cycle. Lines L and L + 1 lie in one word
+unless L is the last line of a group, when the lookup needs four words, two
+from one bank, and takes one extra cycle.
+
+Consecutive columns of a row lie in different image banks. The accumulator
+holds eight full-scale updates of 2^32 - 1 without saturating
+(8 x (2^32 - 1) < 2^35), one per angle of the table, and it saturates at
+2^35 - 1 beyond that. The count saturates at 15.
+
+Pixel engine
+------------
+
+After the last beam word of an acquisition is written, the engine makes one
+pass for the acquisition's angle a and group g over rows 0 to 511, columns in
+increasing order within a row. Grid point (c, row) lies at
+x = GRID_X0 + c GRID_DX, z = GRID_Z0 + row GRID_DZ. At pass start the engine
+forms, in signed 40-bit Q.16:
+
+.. code-block:: text
+
+    u_org   = (GRID_X0 - XOFF) * LINE_RECIP + GRID_Z0 * TANP
+    du_dc   = GRID_DX * LINE_RECIP            du_drow = GRID_DZ * TANP
+    d_org   = ((GRID_Z0 * SEC) >>> 3) - (r0 << 11)
+    dd_drow = (GRID_DZ * SEC) >>> 3
+    u = u_org + c*du_dc + row*du_drow         d = d_org + row*dd_drow
+    L = u >>> 16, fu = u[15:8]                D = d >>> 16, fd = d[15:8]
+
+With E(n, D) the envelope of global line n at depth D:
+
+.. code-block:: text
+
+    a  = E(L,D)   + (((E(L+1,D)   - E(L,D))   * fu) >>> 8)
+    b  = E(L,D+1) + (((E(L+1,D+1) - E(L,D+1)) * fu) >>> 8)
+    v  = a + (((b - a) * fd) >>> 8)           unsigned 16
+    wv = v * weight                           unsigned 32
+    acc = min(2^35 - 1, acc + wv), count = min(15, count + 1)
+
+The update is a read-modify-write. A second update of one word inside the
+read-to-write window adds to the first one's result.
+
+The pass visits a pixel when lo <= L < hi, with hi = 8g + 7. The span starts
+at lo = 8g - 1 only when g > 0 and the previous acquisition completed since
+reset was group g - 1 at the same angle in the same band, with no band close
+between. Otherwise lo = 8g and the pass reads no word of the older group.
+Consecutive groups of one angle then cover the band without gap or overlap.
+A visited pixel is skipped when its depth is invalid, that is when D < 0 or
+D + 1 > DEPTH_COUNT / 4 - 1.
+
+At the start of each row the engine checks that the envelope writes of a
+newer acquisition of the same parity as g - 1 have not reached depth
+D_row - 1 of that row. If they have, ERRORS[7] is set and the pass still
+completes. In normal use it never fires: the newer acquisition writes its
+first word only after its own preparation (at least 16,384 cycles) and then
+one depth per 180 cycles, while a whole pass of 16,384 pixels at 0.75 pixel
+per cycle takes about 21,800 cycles.
+
+Latency
+=======
+
+Beam latency
+------------
+
+The beam sum of line l of output sample k is high at the ``beam_`` port
+exactly 12 cycles after the cycle in which the last window read of that line,
+over all 128 channels, is issued. The read is issued in the cycle in which its
+address is presented to the SRAM. Where the last pair of a line is inactive,
+its issue slot counts. The requirement allows 13 cycles, which leaves one
+spare. Each row below is one register stage, loaded in the cycle given
+(read issued in cycle c):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Stage
+     - Cycle
+     - Function
+   * - 1
+     - c + 1
+     - window read data registered in the lane
+   * - 2
+     - c + 2
+     - straddle merge and difference
+   * - 3
+     - c + 3
+     - interpolation product
+   * - 4 to 5
+     - c + 5
+     - apodization weight and weighted sample
+   * - 6
+     - c + 6
+     - lane accumulate
+   * - 7 to 8
+     - c + 8
+     - partition adder, registered at the ``ps_`` port
+   * - 9
+     - c + 9
+     - top station, west or east
+   * - 10
+     - c + 10
+     - four-input add, the last arrival bypassing its alignment FIFO
+   * - 11
+     - c + 11
+     - rounding, station north
+   * - 12
+     - c + 12
+     - north output register, ``beam_valid`` high
+   * - 13
+     -
+     - spare
+
+Every partition has the same stages to its port and the same stations to the
+adder, so the latency is the same from each.
+
+Fixed offsets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Follows in cycle
+   * - beat at the ``smp_`` port in cycle B
+     - B + 4 at the ``smp_`` port of all four partitions
+   * - ``tx_sync`` taken as time zero in cycle S
+     - S + 4 at all four ``ctl_start`` ports
+   * - last beat of sample need_k at the port in cycle B_k
+     - B_k + 11: the spine decides step k
+   * - spine decision
+     - B_k + 18: ``ctl_step`` at all four partition ports
+   * - ``ctl_step`` at the partition port in cycle s
+     - s + 6: an idle lane issues pair 0
+   * - last read of line l in a partition in cycle c
+     - c + 8: ``ps_valid`` at the partition port
+   * - ``ps_valid`` of the last partition in cycle v
+     - v + 4: ``beam_valid``
+
+In the partition, ``ctl_start`` acts before a beat in the same cycle, so that
+beat is sample 0. A lane starts sample k in cycle
+
+.. code-block:: text
+
+    max(B_k + 24, P + 24, O_k + 24, spine start of k-1 + 1, lane done with k-1 + 1)
+
+where P is the cycle in which preparation completes and O_k the cycle in which
+``beam_valid`` shows line 7 of sample k - 2.
+
+Bank latency
+------------
+
+Each bank, beam or image, returns data to the engine register 7
+register stages after the engine address register. The nearest bank has the
+same stages as the farthest, because forwarding of double updates is sized to
+this window. Bank modules and the engine carry assertions that check it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Stage
+     - Cycle
+     - Register
+   * - 1
+     - n
+     - engine address register drives ``rd_en`` and ``rd_addr``
+   * - 2
+     - n + 1
+     - address station
+   * - 3
+     - n + 2
+     - macro read
+   * - 4
+     - n + 3
+     - macro output register
+   * - 5
+     - n + 4
+     - data station
+   * - 6
+     - n + 5
+     - return mux, ``rd_valid`` and ``rd_data`` of the bank module
+   * - 7
+     - n + 6
+     - engine register
+
+Step issue and the window
+=========================
+
+Step issue
+----------
+
+The spine issues ``ctl_step`` for output sample k to all 32 lanes at once,
+so lanes differ only by their own straddles. Preparation computes
+
+.. code-block:: text
+
+    lead   = max(t_l + R0 - r0) + 1     over the pairs inside the aperture
+                                        of the last output sample K
+                                        (|d| <= a_K), the pairs that can
+                                        be active at all
+    need_k = ((2*r_k + lead) >>> 4) + 1
+
+R - r never grows with depth, so need_k is at least the newest sample that any
+active pair needs at step k, and the step is never early. Step k is issued
+when samples 0 to need_k are complete at the write front, when at most one
+earlier step is outstanding (issued steps minus output samples whose line-7
+beam sum has left the block), and when preparation is done. The write front
+advances to t + 1 exactly 10 cycles after the last beat of sample t enters
+the block.
+
+Window budget
+-------------
+
+When a lane reads for step k, its window must still hold the oldest sample
+that an active pair needs. The 128 samples are shared as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Share
+     - Samples
+   * - newer samples written while the step is read (the 24-cycle step path,
+       a 64-cycle read of one sample and a 38-cycle straddle backlog, against
+       one sample per 45 cycles)
+     - 3
+   * - flooring in need_k and i, the ``+1`` of need_k and the second sample of
+       the interpolation
+     - 3
+   * - aperture spread and lead
+     - 122
+   * - window
+     - 128
+
+The last share bounds lead - min(t_l + R_k - r_k) over the active pairs of
+step k to 122 samples (1,952 q). It has three parts: the steering ramp across
+the aperture (2a sin θ), the offset between the lines of the group
+(7 x LINE_PITCH x sin θ), and the curvature sqrt(r0^2 + a_K^2) - r0 that
+the lead takes at the start depth. The ramp does not shrink with depth, so
+with steering the budget limits the aperture itself. The table gives the
+widest half aperture a_K at the least start depth (r0 = 3,023 q, derived below), with
+elements at 78 q and lines of a group 78 q apart, and the least f-number this
+allows at the greatest depth of a 4,096-sample acquisition
+(r = 3,023 + 8 x 4,095 = 35,783 q, 138 mm).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Steering
+     - Widest a_K
+     - Elements in the aperture
+     - Least f-number at 138 mm
+   * - 0 degrees
+     - 3,948 q
+     - 101
+     - 4.5
+   * - 10 degrees
+     - 2,843 q
+     - 73
+     - 6.3
+   * - 20 degrees
+     - 1,996 q
+     - 51
+     - 9.0
+
+A deeper start depth lowers the curvature term and allows a wider aperture
+when unsteered. A read of an overwritten sample by an active pair sets the
+sticky window error ERRORS[3].
+
+Straddle bursts and FIFO depths
+-------------------------------
+
+A pair's delay grows by 8 to 16 q per output sample while r_k + s >= 0, so a
+pair straddles on at most two consecutive samples. The worst burst is
+therefore a lane whose 32 pairs all straddle on two consecutive samples
+(64 cycles each) while the other lanes straddle none (32 cycles). The lane
+falls 2 x (64 - 45) = 38 cycles behind and recovers at 13 cycles per sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Buffer
+     - Depth
+     - Worst case
+   * - lane FIFO
+     - 8
+     - The throttle lets an idle lane start sample k + 1 no sooner than 36
+       cycles after every lane has read sample k - 1. In the 28 cycles left
+       while the straddling lane finishes sample k, an idle lane completes 7
+       lines of k + 1 and still holds line 7 of k: 8 entries. Longer bursts do
+       not add, because the throttle holds the next step.
+   * - alignment FIFO
+     - 8
+     - the same burst with a whole partition in place of one lane
+   * - step queue
+     - 4
+     - the throttle allows two steps that are issued and not complete, so at
+       most 2 entries wait
+   * - beat buffer
+     - 2
+     - A lane gets one beat per sample time. Its beats of t and t + 1 can come
+       in consecutive cycles, but the beat of t + 2 comes at least 32 cycles
+       later, after all 32 beats of t + 1. A beat takes at most 8 cycles to
+       write (4 writes, each waiting at most one cycle), so at most 2 beats
+       are outstanding.
+
+An overflow of any of them is a sticky error (ERRORS[4] or ERRORS[5]) and the
+entry is dropped. Nothing is lost silently.
+
+The throttle also bounds the sample rate. Step k waits until 36 cycles after
+the last read of sample k - 2, so two samples take at least w + 35 cycles,
+with w the cycles of the slowest lane on the earlier one. The steps keep pace
+with the 45-cycle sample period only while w is at most 55 on average over
+consecutive samples, that is while the slowest lane straddles at most 23 of
+its 32 pairs. Straddles at random phases give about 8 per lane. When the pairs
+of a lane share one delay, as on deep unsteered lines, the whole lane can
+straddle on one sample in four. If other lanes do so on the other samples,
+the steps fall 4.5 cycles behind per sample and use up the window's spare
+samples.
+
+Transmit timing
+===============
+
+Preparation
+-----------
+
+``start_calc`` computes 1,024 start entries (4 partitions x 8 lanes x
+8 lines x 4 channels) with one shared square root that yields one result bit
+per cycle:
+
+.. code-block:: text
+
+    x_e = e * ELEM_PITCH            (e = 32p + 4 lane + ch)
+    x_l = XOFF + n * LINE_PITCH     (n = 8 group + l)
+    d   = x_l - x_e
+    s   = (d * SIN + 2^14) >>> 15
+    t_l = ((x_l * SIN + 2^14) >>> 15) + T0
+    S0  = r0^2 + 2*s*r0 + d^2
+    R0  = nearest integer to sqrt(S0),  e0 = S0 - R0^2
+
+An entry with R0 > 65,535, ``|s| > 4095`` or e0 outside 17 bits sets ERRORS[8]
+and is clamped (R0 = 65,535). The loads of the delay entries overlap the next
+roots, so the time is
+
+.. code-block:: text
+
+    roots                       1,024 x 16 =  16,384 cycles
+    settings loads, setup and pipeline fill   <   616 cycles
+    preparation                               < 17,000 cycles  (15.1 us)
+
+Least start depth
+-----------------
+
+The first step needs the samples at the start depth, whose round trip is
+2 r0 / 16 samples of 45 cycles. When ``tx_sync`` comes as soon as the
+descriptor is taken, preparation is hidden behind that round trip when
+
+.. code-block:: text
+
+    45 * 2*r0 / 16 >= 17,000    so    r0 >= 3,023 q  (11.6 mm)
+
+From this start depth on, you can run transmits back to back with no dead
+time between them. Without the overlap, a 4,096-sample transmit would lose
+15.1 us in 178.9 us and average 183 M/s instead of 200 M/s.
+
+Descriptor to sync
+------------------
+
+A descriptor is taken when the previous acquisition completes, or at once
+when the block is idle. Preparation ends at most 17,000 cycles later, so that
+is the least time from the descriptor being taken to a ``tx_sync`` that finds
+the block ready. A ``tx_sync`` during preparation is an early sync. It is
+still time zero (``ctl_start`` is sent) and ERRORS[1] is set, and the steps
+begin only when preparation is done.
+
+* With r0 of at least 3,023 q the early sync changes nothing but ERRORS[1].
+  Running transmits back to back therefore sets ERRORS[1] on every transmit,
+  and the bit then only records the overlap.
+* With a shallower r0 the first steps wait for preparation while the samples
+  keep arriving. The lanes then catch up at a few cycles per sample. If the
+  wait exceeds the window's spare samples, the active pairs of the first
+  steps read overwritten samples and ERRORS[3] is set.
+
+Throughput
+==========
+
+A lane forms one line every 4 cycles when no pair straddles, and the 32 lanes
+work in parallel, so the block can form one 128-channel beam sample every
+4 cycles:
+
+.. code-block:: text
+
+    capacity  1.125 GHz / 4            = 281 M/s
+    with straddles (40 cycles/sample)  = 225 M/s
+    needed    8 lines x 25 MS/s        = 200 M/s
+
+The steps follow the sample arrival, so a sustained workload runs at
+200 M/s when no dead time is needed between transmits. The figure is measured
+over acquisitions as ``beam_msps``.
+
+The pixel engine issues one pixel per cycle. It holds for one cycle when an
+envelope write meets its read of the same beam bank (one word per 180 cycles)
+and takes one extra cycle for a lookup across a group boundary. It must
+sustain 0.75 pixel per cycle over engine-busy cycles, measured as
+``pixel_ppc``.
+
+Power and IR drop
+=================
+
+Static IR drop is limited to 3% per rail. Because the drops of the two levels
+add, the limit is shared as 0.5% inside a partition and 2.5% at the top. The
+top is fed from a bump array on M9 with one bump per rail at a 50 um pitch. Each
+bump is modelled as a 16 um pad on the M9 straps, not as a feed to all
+straps. For IR analysis the macros draw:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 20
+
+   * - Macro
+     - Power
+     - Count
+     - Total
+   * - ``fakeram7_2048x39``
+     - 4 mW
+     - 8
+     - 32 mW
+   * - ``fakeram_256x128``
+     - 2.5 mW
+     - 8
+     - 20 mW
+   * - ``fakeregfile_128x64``
+     - 1.2 mW
+     - 32
+     - 38.4 mW
+   * - ``fakeregfile_32x46``
+     - 0.4 mW
+     - 32
+     - 12.8 mW
+
+The macros alone draw 103.2 mW, 0.88 W/mm2 over the 0.117 mm2 block, before
+the registers, the clock tree and leakage.
+
+Size plan
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - Level
+     - Cells (estimate)
+     - Macros
+     - Ceiling
+   * - ``bf_part``
+     - 26,000
+     - 8 x 128x64, 8 x 32x46
+     - 52,000
+   * - spine (``hylia_bf`` own)
+     - 15,000
+     - 8 x 256x128, 8 x 2048x39
+     - 30,000
+   * - whole block
+     - 119,000
+     - 80
+     -
+
+The estimates are synthesis counts. Hold buffers on the SRAM inputs come on
+top at layout: a lane has 248 SRAM inputs (144 on the window, 104 on the delay
+state), and at up to five buffers an input a partition needs about 9,900. The
+floorplan leaves room for them. SLVT cells stay at or below 32% of the cells
+at each level.
+
+``LANES`` sets the partition size. It is planned at 8 and accepted from 4 to
+8, with parallel lines equal to lanes. The run records state the value that
+was built.
+
+Test plan
+=========
+
+The reference model writes the stimulus and expected outputs into
+``tests/cases``, and the self-checking top-level testbench compares all beam
+sums and column beats with them. The partition is tested where it
+stands, inside the top. Each run checks the ERRORS register at its end and
+prints BENCH PASS or BENCH FAIL as its last line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it shows
+   * - workload
+     - All 128 channels at 25 MS/s, 8 lines, several angles, back-to-back
+       transmits with each descriptor sent during the previous acquisition,
+       passes and column output under random ``col_ready`` stalls. Prints
+       ``FIGURE beam_msps`` and ``FIGURE pixel_ppc`` and gives the activity
+       for power.
+   * - latency
+     - Each ``beam_valid`` in exactly the cycle that the fixed offsets give
+       (last read of the line + 12), never earlier, which also shows the same
+       latency from all four partitions.
+   * - extremes
+     - Steering, depth and aperture extremes with the expected beam sums and
+       the expected window and FIFO error bits.
+   * - straddle
+     - All pairs straddling on some samples, with exact beam sums.
+   * - syncpos
+     - ``tx_sync`` at several positions among the beats of a sample time,
+       with exact beam sums.
+   * - compound
+     - A band compounded over three angles swept in turn, and a core reset
+       between two groups after which the span starts at line 0.
+   * - ahb
+     - The reset value and access of each register, W1C errors, and the two-cycle
+       ERROR response for a wrong size, an unaligned or unmapped address and a
+       write to a read-only register.
+   * - rst_core
+     - ``rst_n`` alone in mid-traffic, one cycle and long, with an access and
+       a beat in the first cycle after it. ERROR responses while
+       ``core_ready`` is low, banks cleared, a band discarded when the reset
+       falls in its column output, and no misaligned beam sum after a
+       one-cycle reset in mid-acquisition.
+   * - rst_fabric
+     - ``hresetn`` alone, one cycle and long, in mid-access, with an access in
+       the first cycle after it. The core keeps running and keeps its tables,
+       and the next reads return the right data.
+   * - descriptor
+     - A descriptor held during an acquisition and started after it, a second
+       one dropped with ERRORS[0], an early sync with ERRORS[1] and an orphan
+       sync with ERRORS[2].
+   * - band
+     - Two bands with different grid origins, one written during the closing
+       pass of the previous band, which applies to the next band only.
+
+References
+==========
+
+* *Mobile Ultrasound Imaging on Heterogeneous Multi-Core Platforms*,
+  Section 5 (Challenges), Section 6.3 (Minimizing Memory Size and Inter-Chip
+  Data Exchange) and Section 6.4 (Approximate Computing).
+* *Design Space Exploration of Adaptive Beamforming Acceleration for Bedside
+  and Portable Medical Ultrasound Imaging*, Section 2 (Adaptive Beamforming in
+  Medical Ultrasound).
