@@ -32,9 +32,11 @@ layout run marked pending has not been made.
        FIFOs hold tens.
      - high
      - The spine issues each step to all 32 lanes once the newest sample that
-       any active pair needs is written, with at most one earlier step
-       outstanding. Lanes then differ only by straddles, and the FIFO depths
-       follow from the worst straddle burst.
+       any active pair needs is written, with at most two earlier steps
+       outstanding. Lanes then differ only by straddles, and the lane and
+       alignment FIFOs (12 entries each) follow from the worst straddle
+       burst. One outstanding step was not enough: with lanes taking turns
+       to straddle whole samples, the steps fell behind at about 182 M/s.
      - bench run extremes (planned), bench run workload
    * - DR2
      - A constant second difference cannot follow the delay. For an
@@ -168,6 +170,7 @@ layout run marked pending has not been made.
        takes effect.
      - medium
      - Software writes the grid origin for each band. The engine copies the
-       grid registers when the band's first descriptor is taken and keeps
-       the copy until the band's last pass ends.
+       grid registers into one of two band slots when the band's first
+       descriptor is taken, and keeps the copy until the band's last pass
+       ends.
      - bench run band (planned)

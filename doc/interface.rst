@@ -368,6 +368,14 @@ order. The port has no back pressure. The value is
 where bsum is the signed 28-bit sum of the four partitions' ``ps_data``. The
 beam sum of line l of sample k is high exactly 12 cycles after the cycle in
 which the last window read of that line, over all 128 channels, is issued.
+The Latency section of the specification defines that read.
+
+``beam_line`` and ``beam_data`` keep their last value while ``beam_valid`` is
+low. ``beam_valid`` is low while ``rst_n`` is low, and the beam adder is held
+in reset from the cycle after ``rst_n`` falls until the partitions leave
+reset. If the four partial sums of a beam sum carry different lines, the sum
+is still sent, ``beam_line`` is the line of ``u_part_sw`` and ERRORS[6] is
+set.
 
 Column output
 =============
@@ -405,8 +413,12 @@ Each pixel is the accumulated value divided by its count:
                    3641, 3277, 2979, 2731, 2521, 2341, 2185
 
 RECIP[n] is round(32768 / n). Each image word is written to 0 after it is
-read, so the next band starts from an empty image. Its first pass waits until
-the clear is done.
+read, so the next band starts from an empty image. The block reads column c
+while it clears column c - 1, and a final round clears column 31. A band
+therefore takes about 16,900 cycles plus the cycles in which ``col_ready``
+is low. STATUS[3] stays high until the last beat has been accepted and the
+last clear issued. No pass starts while the band output or a clear is
+active.
 
 Register map
 ============
@@ -581,7 +593,8 @@ gives no error and no defined result.
    * - 2
      - a descriptor is pending
    * - 3
-     - band output active
+     - band output active, until the last beat is accepted and the last
+       clear is issued
    * - 4
      - image clear active
 
@@ -597,7 +610,7 @@ the image banks are cleared and 0x01 once the clear is done.
    * - 0
      - a descriptor arrived while one was pending, and was dropped
    * - 1
-     - a ``tx_sync`` came early (during preparation) or ended an acquisition
+     - a ``tx_sync`` came during an acquisition or its drain, and aborted it
    * - 2
      - a ``tx_sync`` came with no descriptor, and was ignored
    * - 3
@@ -606,11 +619,13 @@ the image banks are cleared and 0x01 once the clear is done.
    * - 4
      - a lane FIFO or a beat buffer overflowed
    * - 5
-     - an alignment FIFO overflowed
+     - an alignment FIFO overflowed (a partial sum reached a full FIFO in a
+       cycle in which no sum fired)
    * - 6
      - the four partial sums of a beam sum had different lines
    * - 7
-     - a pass was overrun by the envelope writes of a newer acquisition
+     - a pass was overrun by the envelope writes of a newer acquisition, or a
+       pass request was dropped because one pass was running and one pending
    * - 8
      - a start value was out of range and was clamped
 
@@ -633,16 +648,19 @@ change work in progress:
    * - start of preparation
      - the geometry registers (0x010 to 0x028) and the angle row of the
        descriptor, for start values and steps
-   * - a band's first descriptor is taken
-     - GRID_X0, GRID_Z0, GRID_DX and GRID_DZ, kept until the band's last pass
-       ends
+   * - a band's first descriptor is taken (the first after a reset or after
+       a descriptor with ``tx_last``)
+     - GRID_X0, GRID_Z0, GRID_DX and GRID_DZ, into one of two band slots,
+       kept until the band's last pass ends
+   * - acquisition start
+     - DEPTH_COUNT and ENV_SHIFT, for the envelope detector
    * - pass start
-     - the angle row of the pass
+     - LINE_RECIP, START_DEPTH, DEPTH_COUNT and the angle row of the pass
 
 An origin written during a pass of one band therefore applies from the next
-band on. Registers used without a copy (ENV_SHIFT, LINE_RECIP, and
-DEPTH_COUNT and START_DEPTH as the envelope detector and the pixel engine use
-them) must be written only while no acquisition or pass runs.
+band on. START_DEPTH, DEPTH_COUNT, ENV_SHIFT and LINE_RECIP are copied at
+different points for different units, so write them only while no
+acquisition or pass runs.
 
 Transmit control
 ================
@@ -654,8 +672,9 @@ A ``tx_valid`` pulse is captured into a one-entry pending register at any
 time. A pulse while the register is full is dropped and sets ERRORS[0]. A
 pulse in the cycle in which the pending descriptor is taken is captured. A
 descriptor is taken when the block is idle: at once if nothing runs, or when
-the running acquisition completes. Taking it copies the tables and starts
-preparation, which lasts at most 17,000 cycles.
+the running acquisition completes or, if it was aborted, has drained. Taking
+it copies the tables and starts preparation, which lasts at most 17,000
+cycles.
 
 Sync
 ----
@@ -663,7 +682,7 @@ Sync
 ``tx_sync`` is judged by the state of the transmit sequence in the cycle it
 arrives. A descriptor that is taken in that same cycle, including one whose
 ``tx_valid`` arrives with the sync while the block is idle, counts as in
-preparation, so the sync is an early sync for it.
+preparation, so the sync is its time zero.
 
 .. list-table::
    :header-rows: 1
@@ -674,17 +693,19 @@ preparation, so the sync is an early sync for it.
    * - idle, nothing pending
      - ignored, ERRORS[2]
    * - preparation
-     - early sync: time zero, ERRORS[1], steps begin when preparation ends
+     - time zero, no error, steps begin when preparation ends
    * - ready
      - time zero, the acquisition starts
    * - acquisition or drain
-     - the acquisition ends: no further steps, samples in flight complete.
-       ERRORS[1] is set and the sync is not a time zero.
+     - the acquisition is aborted: no further steps, samples in flight
+       complete. ERRORS[1] is set and the sync is not a time zero.
 
-An early sync is harmless with a start depth of at least 3,023 q, as the
-Transmit timing section of the specification shows. After the last output
-sample's line 7 has left ``beam_``, the acquisition is complete, CNT_ACQ
-counts it and a pending descriptor is taken at once.
+A sync during preparation costs nothing with a start depth of at least
+3,023 q, as the Transmit timing section of the specification shows. After the
+last output sample's line 7 has left ``beam_``, the acquisition is complete,
+CNT_ACQ counts it and a pending descriptor is taken at once. An aborted
+acquisition raises no pass and is not counted in CNT_ACQ, and the envelope
+words it has already written stay.
 
 Shared resources
 ================
@@ -707,11 +728,22 @@ outcome is fixed:
      - the write wins and the engine holds its issue for that cycle
    * - image bank
      - engine and column output
-     - the engine wins. They never overlap in normal use, because the next
-       band's first pass waits for the clear.
+     - the column output gets a cycle only when the engine uses no image
+       bank in it. They never overlap in normal use, because no pass starts
+       while the band output or a clear is active.
+   * - image bank
+     - write-back of one pixel and image read of the pixel issued 7 cycles
+       later in the same bank
+     - the later pixel is held
    * - image word
-     - two updates of one pixel inside the read-to-write window
+     - two updates of one word issued 1 to 6 cycles apart
      - the second adds to the first one's result (forwarding)
+   * - alignment FIFO
+     - partial sum into a full FIFO and a sum in the same cycle
+     - the partial is accepted as the head leaves
+   * - pass queue
+     - pass request while one pass runs and one is pending
+     - dropped with ERRORS[7]
    * - tables
      - AHB-Lite write and the core's use of the table
      - the write takes effect at once, and the core uses the copies of the
@@ -725,11 +757,10 @@ outcome is fixed:
    * - transmit sequence
      - ``tx_valid`` and ``tx_sync`` in one cycle while idle with nothing
        pending
-     - the descriptor is taken and the sync is its early time zero
-       (ERRORS[1])
+     - the descriptor is taken and the sync is its time zero, with no error
    * - transmit sequence
      - ``tx_sync`` during preparation
-     - early sync, as in the table above
+     - time zero, as in the table above
    * - partition delay state
      - ``ld_`` load and lane use
      - never meet, because preparation starts only after the previous

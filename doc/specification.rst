@@ -405,21 +405,30 @@ A pair is active when ``|d| <= a_k``, where a_k is the half aperture of the step
 Its weight is w = apod_w[j] with
 ``j = (4|d| > a_k) + (4|d| > 2a_k) + (4|d| > 3a_k)``. An inactive pair contributes
 exactly 0. The lane partial of a line is the sum of its four channels' p
-(signed 24). The partition sum of a line is the sum of the eight lane
-partials (signed 27), and the partition sends ps_data = psum >>> 1 (signed
-26). The half aperture is a_k = min(AP_MAX, (AP_SLOPE x r_k) >> 8), so for an
-f-number F you program AP_SLOPE = 128 / F.
+(signed 24). It wraps at 24 bits, which 14-bit samples never reach
+(4 x 8,192 x 255 < 2^23). The partition sum of a line is the sum of the
+eight lane partials (signed 27), and the partition sends
+ps_data = psum >>> 1 (signed 26). The half aperture is
+a_k = min(AP_MAX, (AP_SLOPE x r_k) >> 8), so for an f-number F you program
+AP_SLOPE = 128 / F.
 
 An active pair raises a window error when tau < 0, when i + 1 >= wcount (not
 yet written) or when i < wcount - 128 (overwritten). It still contributes the
-value it read. Inactive pairs never raise it.
+value it read, and an overwritten sample j reads as sample j + 128, which the
+window then holds. Inactive pairs never raise it.
 
 Beam sum and envelope
 ---------------------
 
 ``beam_adder`` keeps one alignment FIFO per partition and adds the four
-partials of a line as soon as the last one arrives. The sum bsum is signed 28
-bits and leaves as beam_data = sat24((bsum + 8) >>> 4).
+partials of a line as soon as the last one arrives, which bypasses its FIFO.
+The sum bsum is signed 28 bits and leaves as
+beam_data = sat24((bsum + 8) >>> 4). The rounding constant is added in the
+four-input add itself, and the next stage only shifts and saturates. A
+partial that arrives at a full FIFO is accepted when the head leaves in the
+same cycle. The FIFO overflows (ERRORS[5], partial dropped) only when it is
+full and no sum fires. When the four lines differ, ERRORS[6] is set, the sum
+is still formed and ``beam_line`` is the line of ``u_part_sw``.
 
 ``env_detect`` takes each line in groups of four output samples
 k = 4D to 4D + 3 (values b) and forms
@@ -431,7 +440,10 @@ k = 4D to 4D + 3 (values b) and forms
     mag = mx + (mn >> 2) + (mn >> 3)
     env = min(65535, mag >> ENV_SHIFT)
 
-Once all eight lines of depth D are known, it writes one beam word.
+Once all eight lines of depth D are known, it writes one beam word, 5 cycles
+after ``beam_valid`` shows line 7 of sample 4D + 3. The detector copies
+DEPTH_COUNT and ENV_SHIFT when the acquisition starts and ignores beam sums
+that arrive outside an acquisition.
 
 Bank organization
 -----------------
@@ -457,10 +469,13 @@ Bank organization
      - {count[3:0], acc[34:0]}
 
 The beam banks hold 2 groups x 1,024 depths, the largest acquisition of
-4,096 output samples. Depths D and D + 1 always lie in different banks, so a
-bilinear lookup reads both in one cycle. Lines L and L + 1 lie in one word
-unless L is the last line of a group, when the lookup needs four words, two
-from one bank, and takes one extra cycle.
+4,096 output samples. Depths D and D + 1 always fall in one even and one odd
+bank, so a bilinear lookup reads both in one cycle. A beam bank returns only
+the two 16-bit envelopes of lines s and s + 1 of its word (line 7 wraps to
+line 0), and the engine receives them on two 32-bit return ports, one for the
+even banks and one for the odd. Lines L and L + 1 lie in one word unless L is
+the last line of a group, when the lookup needs four words, two from one
+bank, and takes one extra cycle.
 
 Consecutive columns of a row lie in different image banks. The accumulator
 holds eight full-scale updates of 2^32 - 1 without saturating
@@ -470,11 +485,17 @@ holds eight full-scale updates of 2^32 - 1 without saturating
 Pixel engine
 ------------
 
-After the last beam word of an acquisition is written, the engine makes one
-pass for the acquisition's angle a and group g over rows 0 to 511, columns in
-increasing order within a row. Grid point (c, row) lies at
-x = GRID_X0 + c GRID_DX, z = GRID_Z0 + row GRID_DZ. At pass start the engine
-forms, in signed 40-bit Q.16:
+After the last beam word of an acquisition is written, ``env_detect``
+requests one pass for the acquisition's angle a and group g. The engine holds
+one running and one pending pass. A request that finds both taken is dropped
+and sets ERRORS[7]. A pass starts only when the band output and the image
+clear are both idle.
+
+The pass runs from row 0, columns in increasing order within a row, and ends
+at the first row whose depth exceeds DEPTH_COUNT / 4 - 2, because later rows
+are deeper. Grid point (c, row) lies at x = GRID_X0 + c GRID_DX,
+z = GRID_Z0 + row GRID_DZ. At pass start the engine copies LINE_RECIP,
+START_DEPTH, DEPTH_COUNT and the angle row, and forms, in signed 40-bit Q.16:
 
 .. code-block:: text
 
@@ -495,24 +516,67 @@ With E(n, D) the envelope of global line n at depth D:
     wv = v * weight                           unsigned 32
     acc = min(2^35 - 1, acc + wv), count = min(15, count + 1)
 
-The update is a read-modify-write. A second update of one word inside the
-read-to-write window adds to the first one's result.
+The pass setup takes 50 to 80 cycles on one shared multiplier. After it,
+the engine issues at most one pixel per cycle. For a pixel issued in cycle n:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Event
+   * - n
+     - beam bank reads issued
+   * - n + 6
+     - envelopes in the engine register
+   * - n + 8
+     - image read issued
+   * - n + 14
+     - image word in the engine register
+   * - n + 15
+     - image write-back
+
+The update is a read-modify-write. A pixel issued 1 to 6 cycles after another
+one of the same word adds to its result through forwarding. A pixel is held
+when its image read would meet, in the same bank, the write-back of the pixel
+issued 7 cycles earlier. The engine also holds its issue for one cycle when
+an envelope write goes to a beam bank it would read. The column output gets
+an image bank cycle only when the engine uses no image bank in that cycle.
 
 The pass visits a pixel when lo <= L < hi, with hi = 8g + 7. The span starts
 at lo = 8g - 1 only when g > 0 and the previous acquisition completed since
 reset was group g - 1 at the same angle in the same band, with no band close
-between. Otherwise lo = 8g and the pass reads no word of the older group.
+between. Otherwise lo = 8g and the pass reads no word of the older group. The
+rule is evaluated when the pass request arrives.
 Consecutive groups of one angle then cover the band without gap or overlap.
 A visited pixel is skipped when its depth is invalid, that is when D < 0 or
 D + 1 > DEPTH_COUNT / 4 - 1.
 
-At the start of each row the engine checks that the envelope writes of a
-newer acquisition of the same parity as g - 1 have not reached depth
-D_row - 1 of that row. If they have, ERRORS[7] is set and the pass still
-completes. In normal use it never fires: the newer acquisition writes its
-first word only after its own preparation (at least 16,384 cycles) and then
-one depth per 180 cycles, while a whole pass of 16,384 pixels at 0.75 pixel
-per cycle takes about 21,800 cycles.
+For each row with a valid depth, the engine checks that the envelope writes
+of a newer acquisition of the same parity as g - 1 have not reached depth
+D_row - 1 of that row. The check is made when the row is computed, which is
+up to one row ahead of its issue. If the writes have reached it, ERRORS[7] is
+set and the pass still completes. A pass that starts when it is requested is
+not overrun in normal use. The newer acquisition writes its first word only
+after its own preparation (at least 16,384 cycles) and then one depth per
+180 cycles, while a pass of at most 16,384 pixels at 0.75 pixel per cycle
+takes about 21,800 cycles. A pass that waits behind another pass or behind
+the band output has less margin.
+
+The grid registers (GRID_X0, GRID_Z0, GRID_DX, GRID_DZ) are copied at the
+first descriptor of a band, that is the first one taken after a reset or
+after a descriptor with ``tx_last``. The engine keeps two band slots, so the
+next band's grid can be copied while passes of the current band still run.
+
+Column output
+-------------
+
+A descriptor with ``tx_last`` closes the band after its pass. ``col_out``
+then reads column c while it clears column c - 1 in another bank, and a final
+round clears column 31. Each round is 512 image words, one per cycle, so a
+band takes 33 x 512 = 16,896 cycles, about 16,900, plus the cycles that
+``col_ready`` stalls it. STATUS[3] stays high until the last beat has been
+accepted and the last clear issued.
 
 Latency
 =======
@@ -523,10 +587,11 @@ Beam latency
 The beam sum of line l of output sample k is high at the ``beam_`` port
 exactly 12 cycles after the cycle in which the last window read of that line,
 over all 128 channels, is issued. The read is issued in the cycle in which its
-address is presented to the SRAM. Where the last pair of a line is inactive,
-its issue slot counts. The requirement allows 13 cycles, which leaves one
-spare. Each row below is one register stage, loaded in the cycle given
-(read issued in cycle c):
+address is presented to the SRAM. In each lane the last read of a line is the
+last cycle of its channel-3 pair (the second cycle when it straddles),
+whether or not that pair is active. The requirement allows 13 cycles, which
+leaves one spare. Each row below is one register stage, loaded in the cycle
+given (read issued in cycle c):
 
 .. list-table::
    :header-rows: 1
@@ -558,10 +623,11 @@ spare. Each row below is one register stage, loaded in the cycle given
      - top station, west or east
    * - 10
      - c + 10
-     - four-input add, the last arrival bypassing its alignment FIFO
+     - four-input add with the rounding constant, the last arrival bypassing
+       its alignment FIFO
    * - 11
      - c + 11
-     - rounding, station north
+     - shift and saturation, station north
    * - 12
      - c + 12
      - north output register, ``beam_valid`` high
@@ -604,7 +670,7 @@ beat is sample 0. A lane starts sample k in cycle
     max(B_k + 24, P + 24, O_k + 24, spine start of k-1 + 1, lane done with k-1 + 1)
 
 where P is the cycle in which preparation completes and O_k the cycle in which
-``beam_valid`` shows line 7 of sample k - 2.
+``beam_valid`` shows line 7 of sample k - 3.
 
 Bank latency
 ------------
@@ -654,19 +720,29 @@ so lanes differ only by their own straddles. Preparation computes
 
 .. code-block:: text
 
-    lead   = max(t_l + R0 - r0) + 1     over the pairs inside the aperture
-                                        of the last output sample K
-                                        (|d| <= a_K), the pairs that can
-                                        be active at all
+    K      = DEPTH_COUNT - 1
+    a_K    = min(AP_MAX, (AP_SLOPE * r_K) >> 8)
+    lead   = max(t_l + R0 - r0) + 1     over the 1,024 pairs of the transmit
+                                        with |d| <= a_K
     need_k = ((2*r_k + lead) >>> 4) + 1
 
-R - r never grows with depth, so need_k is at least the newest sample that any
-active pair needs at step k, and the step is never early. Step k is issued
-when samples 0 to need_k are complete at the write front, when at most one
-earlier step is outstanding (issued steps minus output samples whose line-7
-beam sum has left the block), and when preparation is done. The write front
-advances to t + 1 exactly 10 cycles after the last beat of sample t enters
-the block.
+The half aperture grows with depth, so a_K is the widest of the acquisition
+and the pairs within it are the only ones that can ever be active. R - r
+never grows with depth, so need_k is at least the newest sample that any
+active pair needs at step k, and the step is never early. A lead taken over
+all pairs would include the curvature of elements far outside the aperture
+and put need_k hundreds of samples ahead of the window.
+
+Step k is issued when all of the following hold:
+
+* samples 0 to need_k are complete at the write front,
+* at most two earlier steps are outstanding (issued steps minus output
+  samples whose line-7 beam sum has left the block), so step k needs line 7
+  of sample k - 3 to be out,
+* preparation is done.
+
+The write front advances to t + 1 exactly 10 cycles after the last beat of
+sample t enters the block.
 
 Window budget
 -------------
@@ -731,11 +807,16 @@ sticky window error ERRORS[3].
 Straddle bursts and FIFO depths
 -------------------------------
 
-A pair's delay grows by 8 to 16 q per output sample while r_k + s >= 0, so a
-pair straddles on at most two consecutive samples. The worst burst is
-therefore a lane whose 32 pairs all straddle on two consecutive samples
+A pair's delay grows by 8 to 16 q per output sample while r_k + s >= 0. A
+pair straddles when tau[5:4] = 3, a band of 16 q, so it straddles on at most
+two consecutive samples and then on none of the next three. The worst burst a
+lane can see is therefore all 32 pairs straddling on two consecutive samples
 (64 cycles each) while the other lanes straddle none (32 cycles). The lane
 falls 2 x (64 - 45) = 38 cycles behind and recovers at 13 cycles per sample.
+
+The buffers are sized with a cycle model of the step issue and the lane
+schedule, in which one lane, or one whole partition, straddles all its pairs
+on a run of samples:
 
 .. list-table::
    :header-rows: 1
@@ -745,19 +826,20 @@ falls 2 x (64 - 45) = 38 cycles behind and recovers at 13 cycles per sample.
      - Depth
      - Worst case
    * - lane FIFO
-     - 8
-     - The throttle lets an idle lane start sample k + 1 no sooner than 36
-       cycles after every lane has read sample k - 1. In the 28 cycles left
-       while the straddling lane finishes sample k, an idle lane completes 7
-       lines of k + 1 and still holds line 7 of k: 8 entries. Longer bursts do
-       not add, because the throttle holds the next step.
+     - 12
+     - The throttle lets the other lanes run up to two samples ahead of a
+       straddling lane, and their partials wait for its partials. The peak is
+       9 entries for a two-sample burst and 12 for a three-sample burst, one
+       sample more than a lane can see while r_k + s >= 0. The throttle caps
+       longer bursts at 16 entries, which overflow.
    * - alignment FIFO
-     - 8
-     - the same burst with a whole partition in place of one lane
+     - 12
+     - the same bursts with a whole partition in place of one lane (9 and 12
+       entries)
    * - step queue
      - 4
-     - the throttle allows two steps that are issued and not complete, so at
-       most 2 entries wait
+     - The throttle allows at most three steps that are issued and not
+       complete, so at most 3 entries wait. The model peaks at 2.
    * - beat buffer
      - 2
      - A lane gets one beat per sample time. Its beats of t and t + 1 can come
@@ -769,16 +851,22 @@ falls 2 x (64 - 45) = 38 cycles behind and recovers at 13 cycles per sample.
 An overflow of any of them is a sticky error (ERRORS[4] or ERRORS[5]) and the
 entry is dropped. Nothing is lost silently.
 
-The throttle also bounds the sample rate. Step k waits until 36 cycles after
-the last read of sample k - 2, so two samples take at least w + 35 cycles,
-with w the cycles of the slowest lane on the earlier one. The steps keep pace
-with the 45-cycle sample period only while w is at most 55 on average over
-consecutive samples, that is while the slowest lane straddles at most 23 of
-its 32 pairs. Straddles at random phases give about 8 per lane. When the pairs
-of a lane share one delay, as on deep unsteered lines, the whole lane can
-straddle on one sample in four. If other lanes do so on the other samples,
-the steps fall 4.5 cycles behind per sample and use up the window's spare
-samples.
+The throttle does not limit the sample rate. Step k waits until 36 cycles
+after the last read of sample k - 3, so three samples take at least w + 35
+cycles, with w the cycles of the slowest lane on the first of them. Since w is
+at most 64, that is at most 99 of the 135 cycles of three sample periods. The
+pace is then set by each lane's own reads. While r_k + s >= 0 a pair
+straddles on at most two of any five consecutive samples, so a lane needs at
+most 32 + 32 x 2/5 = 44.8 cycles per sample on average and keeps pace with
+the 45-cycle period.
+Straddles at random phases give about 8 per lane and sample.
+
+When the pairs of a lane share one delay, as on deep unsteered lines, the
+whole lane straddles on one sample in four. When the lanes take turns on such
+samples, the steps in the cycle model settle 19 cycles behind the sample
+arrival and stay there. With one outstanding step instead of two, the same
+case fell 4.5 cycles further behind with every sample (about 182 M/s against
+the 200 M/s needed) and used up the window's spare samples.
 
 Transmit timing
 ===============
@@ -800,9 +888,9 @@ per cycle:
     S0  = r0^2 + 2*s*r0 + d^2
     R0  = nearest integer to sqrt(S0),  e0 = S0 - R0^2
 
-An entry with R0 > 65,535, ``|s| > 4095`` or e0 outside 17 bits sets ERRORS[8]
-and is clamped (R0 = 65,535). The loads of the delay entries overlap the next
-roots, so the time is
+T0 is signed and may be negative. An entry with R0 > 65,535, ``|s| > 4095``
+or e0 outside 17 bits sets ERRORS[8] and is clamped (R0 = 65,535). The loads
+of the delay entries overlap the next roots, so the time is
 
 .. code-block:: text
 
@@ -829,19 +917,25 @@ Descriptor to sync
 ------------------
 
 A descriptor is taken when the previous acquisition completes, or at once
-when the block is idle. Preparation ends at most 17,000 cycles later, so that
-is the least time from the descriptor being taken to a ``tx_sync`` that finds
-the block ready. A ``tx_sync`` during preparation is an early sync. It is
-still time zero (``ctl_start`` is sent) and ERRORS[1] is set, and the steps
-begin only when preparation is done.
+when the block is idle. Preparation ends at most 17,000 cycles later. A
+``tx_sync`` during preparation is the normal case when you run transmits back
+to back, since preparation overlaps the round trip. It is time zero
+(``ctl_start`` is sent), sets no error, and the steps begin when preparation
+is done.
 
-* With r0 of at least 3,023 q the early sync changes nothing but ERRORS[1].
-  Running transmits back to back therefore sets ERRORS[1] on every transmit,
-  and the bit then only records the overlap.
+* With r0 of at least 3,023 q the first step needs samples that arrive after
+  preparation ends, so the overlap costs nothing.
 * With a shallower r0 the first steps wait for preparation while the samples
   keep arriving. The lanes then catch up at a few cycles per sample. If the
   wait exceeds the window's spare samples, the active pairs of the first
   steps read overwritten samples and ERRORS[3] is set.
+
+A ``tx_sync`` during an acquisition or its drain is not a time zero. It sets
+ERRORS[1] and aborts the acquisition: ``ctl_abort`` goes to the partitions,
+no further steps are issued and the samples in flight complete. An aborted
+acquisition raises no pass and is not counted in CNT_ACQ. The envelope words
+it has already written stay in the beam banks. Preparation for the next
+descriptor starts only after the drain, as for a completed acquisition.
 
 Throughput
 ==========
@@ -860,11 +954,16 @@ The steps follow the sample arrival, so a sustained workload runs at
 200 M/s when no dead time is needed between transmits. The figure is measured
 over acquisitions as ``beam_msps``.
 
-The pixel engine issues one pixel per cycle. It holds for one cycle when an
-envelope write meets its read of the same beam bank (one word per 180 cycles)
-and takes one extra cycle for a lookup across a group boundary. It must
-sustain 0.75 pixel per cycle over engine-busy cycles, measured as
-``pixel_ppc``.
+The pixel engine issues at most one pixel per cycle. It loses a cycle when an
+envelope write meets its read of a beam bank (one word per 180 cycles), when
+a write-back blocks an image read, and for each lookup across a group
+boundary, and each pass begins with 50 to 80 cycles of setup. It must sustain
+0.75 pixel per cycle over engine-busy cycles, measured as ``pixel_ppc`` in
+the workload run. A unit run of the engine gave 0.84 to 0.98 pixel updates
+per busy cycle per pass and 0.92 overall. This is a unit-level estimate, not
+the workload figure. Passes whose span starts at line 8g - 1 are the
+slowest, because their pixels at L = 8g - 1 look up across the group
+boundary.
 
 Power and IR drop
 =================
@@ -946,6 +1045,13 @@ sums and column beats with them. The partition is tested where it
 stands, inside the top. Each run checks the ERRORS register at its end and
 prints BENCH PASS or BENCH FAIL as its last line.
 
+The beats of each sample time follow one of eight seeded 45-cycle patterns.
+Leading samples that no step reads may be sent as zeros at one beat per
+cycle to shorten a run. For a sync at position M of a pattern, the beats of
+the first M cycles of the pattern come before it. In the generated cases
+every sync comes 17,100 cycles after its descriptor is taken, so it finds
+preparation done.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 84
@@ -989,8 +1095,10 @@ prints BENCH PASS or BENCH FAIL as its last line.
        and the next reads return the right data.
    * - descriptor
      - A descriptor held during an acquisition and started after it, a second
-       one dropped with ERRORS[0], an early sync with ERRORS[1] and an orphan
-       sync with ERRORS[2].
+       one dropped with ERRORS[0], a sync during preparation taken as time
+       zero with no error, a sync during an acquisition that aborts it with
+       ERRORS[1] (no pass, CNT_ACQ unchanged) and an orphan sync with
+       ERRORS[2].
    * - band
      - Two bands with different grid origins, one written during the closing
        pass of the previous band, which applies to the next band only.
