@@ -28,3 +28,12 @@ model = ["rtl/macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["rtl/macros/fakeram7_2048x39.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched by placement, so the RTL leaves scan_in unread and ties scan_out low"
+
+[[macro]]
+name = "bf_part"

@@ -1,0 +1,125 @@
+# Layout flow
+
+FLOW_BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PYTHON ?= python3
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/tools.mk
+
+# Libraries
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+corner_liberty = $(foreach vt,RVT LVT SLVT,\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBERTY := $(call corner_liberty,SS)
+
+# Levels
+LEVELS := bf_part hylia_bf
+MACRO_LIBERTY_bf_part := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_32x46.lib
+MACRO_LIBERTY_hylia_bf := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_2048x39.lib
+SYNTH_BLACKBOXES_hylia_bf := bf_part
+CLOCKS_bf_part := clk
+CLOCKS_hylia_bf := clk hclk
+
+# The RTL file list of a level, from its design description
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# Layout scripts that every stage reads
+FLOW_LIB := flow/lib/settings.tcl flow/lib/design.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/report.tcl
+
+# Run a stage when the content of its inputs has changed
+# stage,LEVEL,STAGE,INPUT_FILES,COMMAND
+define stage
+	@mkdir -p $(FLOW_BUILD)/$(1)/$(2)
+	@set -e; stamp=$(FLOW_BUILD)/$(1)/$(2)/inputs.sha256; \
+	sums=$$(sha256sum $(3)); \
+	sum=$$(printf '%s\n%s\n' '$(subst ','\'',$(4))' "$$sums" | sha256sum | cut -c1-64); \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
+	    echo "$(1) $(2): inputs unchanged, database kept"; \
+	else \
+	    rm -f $$stamp; \
+	    echo "$(1) $(2): running, log in $(FLOW_BUILD)/$(1)/$(2)/run.log"; \
+	    if ( $(4) ) > $(FLOW_BUILD)/$(1)/$(2)/run.log 2>&1; then \
+	        echo $$sum > $$stamp; \
+	        grep -h '^figure:\|^check:\|^scan:\|^floorplan:' $(FLOW_BUILD)/$(1)/$(2)/run.log || true; \
+	    else \
+	        tail -n 25 $(FLOW_BUILD)/$(1)/$(2)/run.log; \
+	        echo "$(1) $(2): FAILED"; exit 1; \
+	    fi; \
+	fi
+endef
+
+# Stages of one level
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-equiv
+
+FILES_$(1) ?= $$(call design_files,$(1))
+
+$(FLOW_BUILD)/$(1)/flow.sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
+	@# Leave scan_en free in layout, so that the shift paths get their hold repair too
+	sed '/^set_case_analysis .*scan_en/d' $$< > $$@
+
+$(1)-synth:
+	@mkdir -p $(FLOW_BUILD)/$(1)/synth
+	@printf '%s\n' $$(FILES_$(1)) > $(FLOW_BUILD)/$(1)/synth/files.f
+	$$(call stage,$(1),synth,$$(FILES_$(1)) constraints/$(1).func.sdc tools/synth.tcl,\
+	    LIBERTY_FILES="$$(SLOW_LIBERTY)" MACRO_LIBERTY="$$(MACRO_LIBERTY_$(1))" SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(1))" \
+	    $$(SYNTHESIZE) $(1) $(FLOW_BUILD)/$(1)/synth/files.f constraints/$(1).func.sdc $(FLOW_BUILD)/$(1)/synth)
+
+$(1)-floorplan: $(1)-synth $(FLOW_BUILD)/$(1)/flow.sdc
+	$$(call stage,$(1),floorplan,$(FLOW_BUILD)/$(1)/synth/$(1).v $(FLOW_BUILD)/$(1)/flow.sdc $$(FLOW_LIB) \
+	    flow/lib/stage_floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,\
+	    FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(FLOW_BUILD)/$(1)/floorplan FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth/$(1).v \
+	    FLOW_SDC=$(FLOW_BUILD)/$(1)/flow.sdc $$(LAYOUT) flow/lib/stage_floorplan.tcl)
+
+$(1)-place: $(1)-floorplan
+	$$(call stage,$(1),place,$(FLOW_BUILD)/$(1)/floorplan/$(1).odb $(FLOW_BUILD)/$(1)/flow.sdc $$(FLOW_LIB) \
+	    flow/lib/stage_place.tcl flow/$(1)/setup.tcl,\
+	    FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(FLOW_BUILD)/$(1)/place FLOW_DB=$(FLOW_BUILD)/$(1)/floorplan/$(1).odb \
+	    FLOW_SDC=$(FLOW_BUILD)/$(1)/flow.sdc $$(LAYOUT) flow/lib/stage_place.tcl)
+
+$(1)-equiv: $(1)-place
+	$$(call equivalence,$(1),$(FLOW_BUILD)/$(1)/place/$(1)_equiv.v,scan_out)
+
+$(1)-picture: $(1)-place
+	FLOW_LEVEL=$(1) FLOW_DEF=$(FLOW_BUILD)/$(1)/place/$(1).def FLOW_PICTURE=$(FLOW_BUILD)/$(1)/place/$(1).png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Floorplan and scan targets of the placed partition
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: bf_part-place
+	CHECK_LEVEL=bf_part CHECK_DEF=$(FLOW_BUILD)/bf_part/place/bf_part.def $(LAYOUT) tests/flow/check_floorplan.tcl
+
+# The check must fail on a known bad partition: a turned register file, a file facing west, a pin on the west
+# edge and one on M7, a cell in a keep-out and a single scan chain.
+BAD_PART_FAULTS := "FAIL pin layers" "FAIL pin sides" "FAIL pin span" "FAIL macro orientation" "FAIL macro pins" \
+    "FAIL halos" "FAIL utilization" "FAIL scan: 1 chains"
+check-floorplan-bad:
+	@mkdir -p $(FLOW_BUILD)/flow
+	@if CHECK_LEVEL=bf_part CHECK_DEF=tests/flow/cases/bad_part.def $(LAYOUT) tests/flow/check_floorplan.tcl \
+	        > $(FLOW_BUILD)/flow/check_floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	fi
+	@for fault in $(BAD_PART_FAULTS); do \
+	    grep -q "$$fault" $(FLOW_BUILD)/flow/check_floorplan_bad.log || { echo "check-floorplan-bad: missed '$$fault'"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: every planted fault was found"
+
+# Continuous integration
+# The partition is built through placement, proved equal to its RTL and held to the floorplan targets, and each
+# level's constraints are judged early: the partition on its placed DEF, the top on its netlist.
+.PHONY: ci-flow
+ci-flow: bf_part-place bf_part-equiv check-floorplan check-floorplan-bad hylia_bf-synth
+	signoff run signoff/bf_part.toml --early $(FLOW_BUILD)/bf_part/place/bf_part.def
+	signoff run signoff/hylia_bf.toml --early $(FLOW_BUILD)/hylia_bf/synth/hylia_bf.v

@@ -1,0 +1,37 @@
+# Common settings
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs {}
+foreach vt $vt_tags { lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Threads
+# Every run uses the same count, so that runs repeat.
+set threads 8
+set_thread_count $threads
+
+# Liberty by corner
+proc corner_liberty {corner} {
+    set lib_dir $::platform_dir/lib/NLDM
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+
+# Cells kept out of repair and placement
+# DFFHQx4 has no scan twin, and the x1p and xp sizes crowd the pin tracks.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*}
+
+# Layers
+set pin_layer_horizontal M4
+set pin_layer_vertical M5

@@ -1,0 +1,187 @@
+# Floorplan and scan check
+
+# Read the level's settings and its placed DEF
+set level $::env(CHECK_LEVEL)
+source flow/lib/settings.tcl
+source flow/lib/design.tcl
+source flow/lib/scan.tcl
+source flow/$level/setup.tcl
+read_physical $macro_lefs
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set faults {}
+proc fault {text} {
+    lappend ::faults $text
+    puts "FAIL $text"
+}
+proc pass {text} { puts "pass $text" }
+proc um {value} { expr {double($value) / $::dbu} }
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+
+# Routing layers in the settings
+set limits [dict create bf_part {M2 M6 M6} hylia_bf {M2 M7 M9}]
+lassign [dict get $limits $level] low high supply
+if {$min_routing_layer ne $low || $max_routing_layer ne $high || $supply_pin_layer ne $supply} {
+    fault "layers: the flow routes $min_routing_layer to $max_routing_layer with supply pins on $supply_pin_layer, the target is $low to $high and $supply"
+} else {
+    pass "layers: signals $low to $high, supply pins on $supply"
+}
+
+# Pins on their edges and layers
+set top_level [[ord::get_db_tech] findLayer $high]
+set wrong_layer {}
+set wrong_side {}
+set far {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set supply_pin [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {$supply_pin} {
+                if {[$layer getName] ne $supply} { lappend wrong_layer "$name on [$layer getName]" }
+                continue
+            }
+            if {[$layer getRoutingLevel] > [$top_level getRoutingLevel]} { lappend wrong_layer "$name on [$layer getName]" }
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set side [expr {[$box xMax] >= [$die xMax] ? "east" : [$box xMin] <= [$die xMin] ? "west" : [$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : "inside"}]
+            if {$level eq "bf_part"} {
+                if {$side ne "east"} { lappend wrong_side "$name ($side)" }
+                set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+                if {abs($y - $middle) > $pin_half_span * $dbu} { lappend far "$name ([format %.1f [um [expr {$y - $middle}]]] um)" }
+            } else {
+                set wanted [expr {[regexp {^(beam_|col_)} $name] ? "north" : "south"}]
+                if {$side ne $wanted} { lappend wrong_side "$name ($side, not $wanted)" }
+            }
+        }
+    }
+}
+if {[llength $wrong_layer]} { fault "pin layers: [lrange $wrong_layer 0 5]" } else { pass "pin layers: signals up to $high, supplies on $supply" }
+if {[llength $wrong_side]} { fault "pin sides: [llength $wrong_side] pins on the wrong edge, such as [lrange $wrong_side 0 5]" } else { pass "pin sides: every pin on its edge" }
+if {$level eq "bf_part"} {
+    if {[llength $far]} { fault "pin span: [llength $far] pins beyond $pin_half_span um of the midpoint, such as [lrange $far 0 5]" } else { pass "pin span: within $pin_half_span um of the east edge's midpoint" }
+}
+
+# Macro orientation and the side that their pins face
+# The register files and SRAMs have their pins on the left edge of the LEF, so R0 and MX face west and MY and
+# R180 face east. Nothing may turn by 90 degrees, and R180 or MX stand only where a list of the level allows it.
+set turned {}
+set facing {}
+foreach inst $macros {
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} { lappend turned "[$inst getName] ($orient)" }
+    set box [$inst getBBox]
+    set east 0
+    set west 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMax] >= [$box xMax] - 1} { incr east } elseif {[$pin xMin] <= [$box xMin] + 1} { incr west }
+    }
+    if {$level eq "bf_part" && ($west || !$east)} { lappend facing "[$inst getName] ($west pins face west)" }
+}
+if {[llength $turned]} { fault "macro orientation: [lrange $turned 0 5]" } else { pass "macro orientation: [llength $macros] macros N or FN" }
+if {[llength $facing]} { fault "macro pins: [lrange $facing 0 5] do not face the lanes" } elseif {$level eq "bf_part"} { pass "macro pins: every register file faces the lanes" }
+
+# Halos: no cell within the keep-out of a macro
+if {$halo != 2.0} { fault "halo: the flow keeps $halo um around macros, the target is 2 um" }
+set keep [expr {round($halo * $dbu)}]
+set intruders {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set hard [$macro getBBox]
+        if {[$box xMax] > [$hard xMin] - $keep && [$box xMin] < [$hard xMax] + $keep && [$box yMax] > [$hard yMin] - $keep && [$box yMin] < [$hard yMax] + $keep} {
+            lappend intruders "[$inst getName] by [$macro getName]"
+        }
+    }
+}
+if {[llength $intruders]} { fault "halos: [llength $intruders] cells inside a 2 um keep-out, such as [lrange $intruders 0 3]" } else { pass "halos: no cell within 2 um of a macro" }
+
+# Utilization of the partition
+# Taps and the buffers of placement repair come on top of the floorplan's 54%, so 3 points are allowed above it.
+if {$level eq "bf_part"} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set percent [expr {100 * $area / (double([$core dx]) * [$core dy])}]
+    if {$utilization != 0.54} { fault "utilization: the flow sizes the core for [expr {100 * $utilization}]%, the target is 54%" }
+    if {$percent < 53.0 || $percent > 57.0} {
+        fault [format "utilization: %.1f%% of the core, the target is 54%% (53 to 57 with taps and repair)" $percent]
+    } else {
+        pass [format "utilization: %.1f%% of the core" $percent]
+    }
+}
+
+# Scan chains: walk each from scan_in[n] to scan_out[n], through buffers and inverters
+# The next SI pin, or the tail port, behind a net and any buffer tree on it
+proc next_on_chain {net tail} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[lsearch -exact [$net getBTerms] $tail] >= 0} { return [list tail {}] }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm Y] getNet] }
+        }
+    }
+    return {}
+}
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { dict set flops [$inst getName] 0 }
+}
+set chains 0
+set lengths {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set tail [$block findBTerm "scan_out\[$chain\]"]
+    set count 0
+    set domains {}
+    set ended 0
+    while {$net ne "NULL" && $count <= [dict size $flops]} {
+        set found [next_on_chain $net $tail]
+        if {![llength $found]} break
+        lassign $found kind inst
+        if {$kind eq "tail"} { set ended 1; break }
+        dict set domains [clock_root [$inst findITerm CLK]] 1
+        dict incr flops [$inst getName]
+        incr count
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {!$count} continue
+    if {!$ended} { fault "scan chain $chain: broken after $count flops"; continue }
+    incr chains
+    lappend lengths $count
+    if {$count > $scan_chain_limit} { fault "scan chain $chain: $count flops, more than $scan_chain_limit" }
+    if {[dict size $domains] != 1} { fault "scan chain $chain: mixes clock domains [dict keys $domains]" }
+}
+if {$chains} {
+    set unchained [llength [lmap {name seen} $flops { if {$seen} continue; set name }]]
+    if {$chains != $scan_chains} { fault "scan: $chains chains stitched, the target is $scan_chains" }
+    if {$unchained} { fault "scan: $unchained scan flops on no chain" }
+    if {$chains == $scan_chains && !$unchained} { pass "scan: $chains chains of $lengths flops" }
+} else {
+    puts "note: scan chains are not stitched yet"
+}
+
+if {[llength $faults]} {
+    puts "check_floorplan: [llength $faults] targets missed"
+    exit 1
+}
+puts "check_floorplan: every target met"
