@@ -14,12 +14,14 @@ module bf_lane #(
   input  wire [45:0]     load_data,
   input  wire [8*16-1:0] line_offset,
   input  wire [8*16-1:0] line_position,
-  input  wire [4*16-1:0] channel_position,
+  input  wire [15:0]     element_first,
+  input  wire [21:0]     lane_step,
+  input  wire [16:0]     element_pitch,
+  input  wire [18:0]     element_pitch3,
   input  wire [31:0]     apod_weights,
   input  wire            step_ready,
   input  wire [15:0]     step_range,
   input  wire [15:0]     step_aperture,
-  input  wire [15:0]     step_quarter3,
   output wire            step_take,
   output reg             part_valid,
   output reg  [23:0]     part_data,
@@ -41,7 +43,6 @@ module bf_lane #(
   reg        buffer_head;
   reg [1:0]  buffer_count;
   reg [1:0]  write_channel;
-  reg [6:0]  write_sample;
   reg [13:0] written_count;
   reg        win_wen;
   reg        win_wlast;
@@ -49,6 +50,8 @@ module bf_lane #(
   reg [15:0] win_wdata;
   reg [3:0]  win_wslot;
 
+  // The sample being written runs one ahead of the count while its last write is in flight
+  wire [6:0]  write_sample = written_count[6:0] + {6'd0, win_wen && win_wlast};
   wire [63:0] head_beat = buffer_head ? beat_slot1 : beat_slot0;
   wire [6:0]  write_word = {write_channel, write_sample[6:2]};
 
@@ -59,15 +62,30 @@ module bf_lane #(
   wire beat_push = beat_valid && (accepting || acq_start);
   wire buffer_full = buffer_count == 2'd2 && !beat_written && !acq_start;
   wire push_slot = acq_start ? 1'b0 : buffer_head ^ buffer_count[0];
+  wire beat_store = beat_push && !buffer_full;
+  wire slot0_clk;
+  wire slot1_clk;
 
-  always @(posedge clk) begin
-    if (beat_push && !buffer_full) begin
-      if (push_slot) begin
-        beat_slot1 <= beat_data;
-      end else begin
-        beat_slot0 <= beat_data;
-      end
-    end
+  clock_gate u_slot0_gate (
+    .clk       (clk),
+    .enable    (beat_store && !push_slot),
+    .scan_en   (scan_en),
+    .gated_clk (slot0_clk)
+  );
+
+  clock_gate u_slot1_gate (
+    .clk       (clk),
+    .enable    (beat_store && push_slot),
+    .scan_en   (scan_en),
+    .gated_clk (slot1_clk)
+  );
+
+  always @(posedge slot0_clk) begin
+    beat_slot0 <= beat_data;
+  end
+
+  always @(posedge slot1_clk) begin
+    beat_slot1 <= beat_data;
   end
 
   always @(posedge clk) begin
@@ -76,7 +94,6 @@ module bf_lane #(
       buffer_head <= 1'b0;
       buffer_count <= 2'd0;
       write_channel <= 2'd0;
-      write_sample <= 7'd0;
       written_count <= 14'd0;
       beat_overflow <= 1'b0;
     end else if (acq_start) begin
@@ -84,7 +101,6 @@ module bf_lane #(
       buffer_head <= 1'b0;
       buffer_count <= {1'b0, beat_valid};
       write_channel <= 2'd0;
-      write_sample <= 7'd0;
       written_count <= 14'd0;
       beat_overflow <= 1'b0;
     end else begin
@@ -93,12 +109,11 @@ module bf_lane #(
       end
       if (beat_written) begin
         buffer_head <= !buffer_head;
-        write_sample <= write_sample + 7'd1;
       end
       if (write_issue) begin
         write_channel <= write_channel + 2'd1;
       end
-      buffer_count <= buffer_count + {1'b0, beat_push && !buffer_full} - {1'b0, beat_written};
+      buffer_count <= buffer_count + {1'b0, beat_store} - {1'b0, beat_written};
       if (win_wen && win_wlast) begin
         written_count <= written_count + 14'd1;
       end
@@ -126,33 +141,22 @@ module bf_lane #(
   // Pair fetch
 
   reg        [4:0]  next_pair;
-  reg               sample_parity;
-  reg        [15:0] sample_range0;
-  reg        [15:0] sample_range1;
+  reg        [15:0] sample_range;
   reg        [15:0] sample_aperture;
-  reg        [15:0] sample_quarter3;
 
   reg               fetch_valid;
-  reg        [4:0]  fetch_pair;
-  reg               fetch_parity;
-  reg signed [16:0] fetch_offset;
 
   reg               lookup_valid;
   reg        [4:0]  lookup_pair;
-  reg               lookup_parity;
-  reg signed [17:0] lookup_base;
+  reg        [15:0] lookup_range;
   reg               lookup_active;
   reg        [1:0]  lookup_weight;
 
   reg               delay_valid;
-  reg        [4:0]  delay_pair;
+  reg        [1:0]  delay_channel;
   reg               delay_active;
   reg        [1:0]  delay_weight;
   reg        [17:0] delay_tau;
-  reg               delay_parity;
-  reg        [15:0] delay_root;
-  reg        [16:0] delay_entry_error;
-  reg        [12:0] delay_steer;
 
   reg               issue_first;
   reg               dly_ren;
@@ -163,12 +167,14 @@ module bf_lane #(
   wire lookup_free = !lookup_valid || !delay_stall;
   wire fetch_move = fetch_valid && lookup_free;
   wire fetch_free = !fetch_valid || lookup_free;
-  wire delay_move = delay_valid && !issue_first;
   wire pair_ready = next_pair != 5'd0 || step_ready;
   wire fetch_load = pair_ready && fetch_free;
   wire delay_straddle = delay_active && delay_tau[5:4] == 2'b11;
 
   assign step_take = fetch_load && next_pair == 5'd0;
+
+  // The fetch stage holds the pair loaded last, one behind the next pair
+  wire [4:0] fetch_pair = next_pair == 5'd0 ? LAST_PAIR : next_pair - 5'd1;
 
   // Predict the next cycle's fetch move so that the read enable is a register
   wire fetch_valid_next = fetch_load || (fetch_valid && !lookup_free);
@@ -181,7 +187,6 @@ module bf_lane #(
   always @(posedge clk) begin
     if (!rst_n) begin
       next_pair <= 5'd0;
-      sample_parity <= 1'b0;
       fetch_valid <= 1'b0;
       lookup_valid <= 1'b0;
       delay_valid <= 1'b0;
@@ -189,9 +194,6 @@ module bf_lane #(
     end else begin
       if (fetch_load) begin
         next_pair <= next_pair == LAST_PAIR ? 5'd0 : next_pair + 5'd1;
-      end
-      if (step_take) begin
-        sample_parity <= !sample_parity;
       end
       fetch_valid <= fetch_valid_next;
       lookup_valid <= lookup_valid_next;
@@ -201,42 +203,63 @@ module bf_lane #(
   end
 
   // Copy the step settings when the sample's first pair is fetched
-  always @(posedge clk) begin
-    if (step_take) begin
-      if (sample_parity) begin
-        sample_range0 <= step_range;
-      end else begin
-        sample_range1 <= step_range;
-      end
-      sample_aperture <= step_aperture;
-      sample_quarter3 <= step_quarter3;
-    end
+  // The last pair of the previous sample leaves the fetch stage in that same cycle, so one copy is enough.
+  wire step_clk;
+
+  clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step_take),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always @(posedge step_clk) begin
+    sample_range <= step_range;
+    sample_aperture <= step_aperture;
   end
 
-  wire signed [15:0] next_line_position = line_position[next_pair[4:2]*16 +: 16];
-  wire signed [15:0] next_channel_position = channel_position[next_pair[1:0]*16 +: 16];
+  // Element position of the fetched pair, clamped to 16 bits like a loaded value
+  reg [21:0] channel_step;
 
-  always @(posedge clk) begin
-    if (fetch_load) begin
-      fetch_pair <= next_pair;
-      fetch_parity <= step_take ? !sample_parity : sample_parity;
-      fetch_offset <= next_line_position - next_channel_position;
-    end
+  always @(*) begin
+    case (fetch_pair[1:0])
+      2'd0: channel_step = 22'd0;
+      2'd1: channel_step = {{5{element_pitch[16]}}, element_pitch};
+      2'd2: channel_step = {{4{element_pitch[16]}}, element_pitch, 1'b0};
+      default: channel_step = {{3{element_pitch3[18]}}, element_pitch3};
+    endcase
   end
+
+  wire [21:0] first_wide = {{6{element_first[15]}}, element_first};
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [21:0] element_wide = first_wide + lane_step + channel_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        element_high = !element_wide[21] && element_wide[20:15] != 6'h00;
+  wire        element_low = element_wide[21] && element_wide[20:15] != 6'h3F;
+
+  // Subtract the unclamped position alongside, so the clamp only selects
+  wire [15:0] fetch_line_position = line_position[fetch_pair[4:2]*16 +: 16];
+  wire [16:0] line_wide = {fetch_line_position[15], fetch_line_position};
+  wire [16:0] offset_free = line_wide - first_wide[16:0] - lane_step[16:0] - channel_step[16:0];
+  wire [16:0] offset = element_high ? line_wide - 17'h07FFF
+                     : element_low ? line_wide + 17'h08000
+                     : offset_free;
 
   // Aperture test and weight index
-
   // Compare the one's complement of a negative offset, so no negation is needed:
   // |d| <= a is ~d < a, and |d| > t is ~d >= t
-  wire        offset_negative = fetch_offset[16];
-  wire [16:0] offset_magnitude = fetch_offset ^ {17{offset_negative}};
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [17:0] aperture_triple = {2'b00, sample_aperture} + {1'b0, sample_aperture, 1'b0};
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        offset_negative = offset[16];
+  wire [16:0] offset_magnitude = offset ^ {17{offset_negative}};
   wire [16:0] threshold_full = {1'b0, sample_aperture};
   wire [16:0] threshold_quarter = {3'b000, sample_aperture[15:2]};
   wire [16:0] threshold_half = {2'b00, sample_aperture[15:1]};
-  wire [16:0] threshold_three = {1'b0, sample_quarter3};
+  wire [16:0] threshold_three = {1'b0, aperture_triple[17:2]};
 
   wire within_aperture = offset_negative ? offset_magnitude < threshold_full
-                                : offset_magnitude <= threshold_full;
+                                         : offset_magnitude <= threshold_full;
   wire beyond_quarter = offset_negative ? offset_magnitude >= threshold_quarter
                                         : offset_magnitude > threshold_quarter;
   wire beyond_half = offset_negative ? offset_magnitude >= threshold_half
@@ -244,14 +267,10 @@ module bf_lane #(
   wire beyond_three = offset_negative ? offset_magnitude >= threshold_three
                                       : offset_magnitude > threshold_three;
 
-  wire [15:0]        fetch_range = fetch_parity ? sample_range1 : sample_range0;
-  wire signed [15:0] fetch_line_offset = line_offset[fetch_pair[4:2]*16 +: 16];
-
   always @(posedge clk) begin
     if (fetch_move) begin
       lookup_pair <= fetch_pair;
-      lookup_parity <= fetch_parity;
-      lookup_base <= {2'b00, fetch_range} + {{2{fetch_line_offset[15]}}, fetch_line_offset};
+      lookup_range <= sample_range;
       lookup_active <= within_aperture;
       lookup_weight <= {1'b0, beyond_quarter} + {1'b0, beyond_half} + {1'b0, beyond_three};
     end
@@ -259,13 +278,18 @@ module bf_lane #(
 
   // Delay state register file
 
-  reg        dly_wen;
-  reg [4:0]  dly_waddr;
-  reg [45:0] dly_wdata;
-  reg        dly_wfull;
+  reg         final_valid;
+  reg  [4:0]  final_addr;
+  reg  [15:0] final_root;
+  reg  [16:0] final_error;
   wire [45:0] dly_rdata;
   wire        dly_wclk;
   wire        dly_rclk;
+
+  // Write port: loads take priority over updates
+  wire        dly_wen = load_valid || final_valid;
+  wire [4:0]  dly_waddr = load_valid ? load_addr : final_addr;
+  wire [45:0] dly_wdata = load_valid ? load_data : {final_root, final_error, 13'd0};
 
   clock_gate u_dly_wgate (
     .clk       (clk),
@@ -289,43 +313,55 @@ module bf_lane #(
     .wen_in    (dly_wen),
     .ren_in    (dly_ren),
     .wdata_in  (dly_wdata),
-    .wmask_in  ({33'h1_FFFF_FFFF, {13{dly_wfull}}}),
+    .wmask_in  ({33'h1_FFFF_FFFF, {13{load_valid}}}),
     .rdata_out (dly_rdata)
   );
 
-  // Delay, with only one add after the register file
+  // Delay: range, line offset and the stored root
   wire [15:0] entry_root = dly_rdata[45:30];
+  wire [16:0] entry_error = dly_rdata[29:13];
+  wire [12:0] entry_steer = dly_rdata[12:0];
+  wire [15:0] lookup_line_offset = line_offset[lookup_pair[4:2]*16 +: 16];
+
+  // Add range and line offset first, since the entry comes late from the register file
+  wire [17:0] lookup_base = {2'b00, lookup_range} + {{2{lookup_line_offset[15]}}, lookup_line_offset};
 
   always @(posedge clk) begin
     if (lookup_move) begin
-      delay_pair <= lookup_pair;
-      delay_parity <= lookup_parity;
+      delay_channel <= lookup_pair[1:0];
       delay_active <= lookup_active;
       delay_weight <= lookup_weight;
-      delay_tau <= lookup_base + $signed({2'b00, entry_root});
-      delay_root <= entry_root;
-      delay_entry_error <= dly_rdata[29:13];
-      delay_steer <= dly_rdata[12:0];
+      delay_tau <= lookup_base + {2'b00, entry_root};
     end
   end
 
   // Window read issue
 
   reg        issue_en;
-  reg [6:0]  issue_addr;
   reg        issue_second;
   reg        issue_active;
   reg        issue_line_end;
-  reg [1:0]  issue_position;
+  reg        issue_error;
+  reg [1:0]  issue_channel;
+  reg [6:0]  issue_index;
   reg [3:0]  issue_fraction;
   reg [1:0]  issue_weight;
-  reg [13:0] issue_index;
 
-  wire [6:0] straddle_addr = {issue_addr[6:5], issue_addr[4:0] + 5'd1};
-  wire [6:0] pair_addr = {delay_pair[1:0], delay_tau[10:6]};
+  wire [6:0] issue_addr = {issue_channel, issue_index[6:2] + {4'd0, issue_second}};
+  wire [6:0] straddle_addr = {issue_channel, issue_index[6:2] + 5'd1};
+  wire [6:0] pair_addr = {delay_channel, delay_tau[10:6]};
 
   assign read_next_en = issue_first || (delay_valid && delay_active);
   assign read_next_addr = issue_first ? straddle_addr : pair_addr;
+
+  // Window error of an active pair, judged against the count that its first read will see
+  wire [13:0] delay_index = delay_tau[17:4];
+  wire [13:0] count_at_issue = acq_start ? 14'd0 : written_count + {13'd0, win_wen && win_wlast};
+  wire [13:0] index_plus_one = delay_index + 14'd1;
+  wire [13:0] index_plus_window = delay_index + 14'd128;
+  wire        index_negative = delay_index[13];
+  wire        not_written = index_plus_one >= count_at_issue;
+  wire        overwritten = index_plus_window < count_at_issue;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -334,50 +370,43 @@ module bf_lane #(
       issue_second <= 1'b0;
       issue_active <= 1'b0;
       issue_line_end <= 1'b0;
+      issue_error <= 1'b0;
     end else if (issue_first) begin
       issue_en <= 1'b1;
       issue_first <= 1'b0;
       issue_second <= 1'b1;
+      issue_error <= 1'b0;
     end else if (delay_valid) begin
       issue_en <= delay_active;
       issue_first <= delay_straddle;
       issue_second <= 1'b0;
       issue_active <= delay_active;
-      issue_line_end <= delay_pair[1:0] == 2'b11;
+      issue_line_end <= delay_channel == 2'b11;
+      issue_error <= delay_active && (index_negative || not_written || overwritten);
     end else begin
       issue_en <= 1'b0;
       issue_first <= 1'b0;
       issue_second <= 1'b0;
       issue_active <= 1'b0;
       issue_line_end <= 1'b0;
+      issue_error <= 1'b0;
     end
   end
 
   always @(posedge clk) begin
-    if (issue_first) begin
-      issue_addr <= straddle_addr;
-    end else if (delay_valid) begin
-      issue_addr <= pair_addr;
-      issue_position <= delay_tau[5:4];
+    if (!issue_first && delay_valid) begin
+      issue_channel <= delay_channel;
+      issue_index <= delay_tau[10:4];
       issue_fraction <= delay_tau[3:0];
       issue_weight <= delay_weight;
-      issue_index <= delay_tau[17:4];
     end
   end
-
-  // Window error on the first read of an active pair
-  wire [13:0] index_plus_one = issue_index + 14'd1;
-  wire [13:0] index_plus_window = issue_index + 14'd128;
-  wire        index_negative = issue_index[13];
-  wire        not_written = index_plus_one >= written_count;
-  wire        overwritten = index_plus_window < written_count;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       window_error <= 1'b0;
     end else begin
-      window_error <= issue_active && !issue_second
-                      && (index_negative || not_written || overwritten);
+      window_error <= issue_error;
     end
   end
 
@@ -413,7 +442,7 @@ module bf_lane #(
     .rdata_out (win_rdata)
   );
 
-  // Straddle merge and difference
+  // Straddle merge and interpolation
 
   reg        read_first;
   reg        read_second;
@@ -439,7 +468,7 @@ module bf_lane #(
   end
 
   always @(posedge clk) begin
-    read_position <= issue_position;
+    read_position <= issue_index[1:0];
     read_fraction <= issue_fraction;
     read_weight <= issue_weight;
   end
@@ -480,99 +509,75 @@ module bf_lane #(
     end
   end
 
-  reg               merge_contrib;
-  reg               merge_line_end;
-  reg        [3:0]  merge_fraction;
-  reg        [1:0]  merge_weight;
-  reg signed [15:0] merge_sample;
-  reg signed [16:0] merge_slope;
+  // Blend as one sum of rows: 16 x0 + f x1 + f ~x0 + f = 16 x0 + f (x1 - x0), whose bits above the fraction
+  // are y. The rows are written out so that no subtraction comes before the product.
+  wire [21:0] low_wide = {{6{sample_low[15]}}, sample_low};
+  wire [21:0] high_wide = {{6{sample_high[15]}}, sample_high};
+  wire [21:0] high_rows [0:3];
+  wire [21:0] low_rows [0:3];
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      merge_contrib <= 1'b0;
-      merge_line_end <= 1'b0;
-    end else begin
-      merge_contrib <= read_contrib;
-      merge_line_end <= read_line_end;
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_blend_row
+      assign high_rows[bit_index] = (high_wide & {22{read_fraction[bit_index]}}) << bit_index;
+      assign low_rows[bit_index] = (~low_wide & {22{read_fraction[bit_index]}}) << bit_index;
     end
-  end
+  endgenerate
 
-  always @(posedge clk) begin
-    merge_fraction <= read_fraction;
-    merge_weight <= read_weight;
-    merge_sample <= sample_low;
-    merge_slope <= $signed({sample_high[15], sample_high}) - $signed({sample_low[15], sample_low});
-  end
-
-  // Interpolation
-
-  reg               interp_contrib;
-  reg               interp_line_end;
-  reg        [7:0]  interp_weight;
-  reg signed [15:0] interp_sample;
-
-  wire [21:0] slope_wide = {{5{merge_slope[16]}}, merge_slope};
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [21:0] slope_product = slope_wide * {18'd0, merge_fraction};
+  wire [21:0] blend = {low_wide[17:0], 4'd0} + {18'd0, read_fraction}
+                      + high_rows[0] + high_rows[1] + high_rows[2] + high_rows[3]
+                      + low_rows[0] + low_rows[1] + low_rows[2] + low_rows[3];
   /* verilator lint_on UNUSEDSIGNAL */
-  wire [15:0] interp_sum = merge_sample + slope_product[19:4];
+
+  reg        interp_contrib;
+  reg        interp_line_end;
+  reg [1:0]  interp_weight;
+  reg [15:0] interp_sample;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       interp_contrib <= 1'b0;
       interp_line_end <= 1'b0;
     end else begin
-      interp_contrib <= merge_contrib;
-      interp_line_end <= merge_line_end;
+      interp_contrib <= read_contrib;
+      interp_line_end <= read_line_end;
     end
   end
 
   always @(posedge clk) begin
-    interp_weight <= apod_weights[merge_weight*8 +: 8];
-    interp_sample <= interp_sum;
+    interp_weight <= read_weight;
+    interp_sample <= blend[19:4];
   end
 
-  // Apodization weight, split in two nibble products
-
-  reg               partial_contrib;
-  reg               partial_line_end;
-  reg signed [19:0] partial_low;
-  reg signed [19:0] partial_high;
+  // Align the sample with the partition latency
+  // The sample waits three cycles here, where it is narrower than the weighted product.
+  reg [2:0]  wait_contrib;
+  reg [2:0]  wait_line_end;
+  reg [5:0]  wait_weight;
+  reg [47:0] wait_sample;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      partial_contrib <= 1'b0;
-      partial_line_end <= 1'b0;
+      wait_contrib <= 3'd0;
+      wait_line_end <= 3'd0;
     end else begin
-      partial_contrib <= interp_contrib;
-      partial_line_end <= interp_line_end;
+      wait_contrib <= {wait_contrib[1:0], interp_contrib};
+      wait_line_end <= {wait_line_end[1:0], interp_line_end};
     end
   end
 
   always @(posedge clk) begin
-    partial_low <= {{4{interp_sample[15]}}, interp_sample} * {16'd0, interp_weight[3:0]};
-    partial_high <= {{4{interp_sample[15]}}, interp_sample} * {16'd0, interp_weight[7:4]};
+    wait_weight <= {wait_weight[3:0], interp_weight};
+    wait_sample <= {wait_sample[31:0], interp_sample};
   end
 
-  reg               product_contrib;
-  reg               product_line_end;
-  reg signed [23:0] product;
+  // Apodization weight and lane accumulate
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      product_contrib <= 1'b0;
-      product_line_end <= 1'b0;
-    end else begin
-      product_contrib <= partial_contrib;
-      product_line_end <= partial_line_end;
-    end
-  end
-
-  always @(posedge clk) begin
-    product <= {{4{partial_low[19]}}, partial_low} + {partial_high, 4'b0000};
-  end
-
-  // Lane accumulate
+  wire [1:0]  weight_index = wait_weight[5:4];
+  wire [7:0]  weight = apod_weights[weight_index*8 +: 8];
+  wire [15:0] weigh_sample = wait_sample[47:32];
+  wire [23:0] product = {{8{weigh_sample[15]}}, weigh_sample} * {16'd0, weight};
 
   reg line_fresh;
 
@@ -581,97 +586,60 @@ module bf_lane #(
       part_valid <= 1'b0;
       line_fresh <= 1'b1;
     end else begin
-      part_valid <= product_line_end;
-      line_fresh <= product_line_end;
+      part_valid <= wait_line_end[2];
+      line_fresh <= wait_line_end[2];
     end
   end
 
   always @(posedge clk) begin
-    part_data <= (line_fresh ? 24'd0 : part_data) + (product_contrib ? product : 24'd0);
+    part_data <= (line_fresh ? 24'd0 : part_data) + (wait_contrib[2] ? product : 24'd0);
   end
 
-  // Delay update
+  // Delay update, three pair stages
 
   reg               advance_valid;
-  reg        [4:0]  advance_addr;
-  reg        [15:0] advance_root;
+  reg signed [16:0] advance_root;
   reg signed [23:0] advance_error;
 
   // Advance the error to the next range: e1 = e + 16 (r + s + 4)
-  wire [15:0] delay_range = delay_parity ? sample_range1 : sample_range0;
-  wire [17:0] range_steer = {2'b00, delay_range} + {{5{delay_steer[12]}}, delay_steer};
+  // Step back by 9 when it went negative: e1 + 18 R - 81 = S - (R - 9)^2. Both sums are formed from the
+  // entry at once, and the sign of the first picks one.
+  wire [23:0] error_wide = {{7{entry_error[16]}}, entry_error};
+  wire [23:0] range_wide = {4'd0, lookup_range, 4'd0};
+  wire [23:0] steer_wide = {{7{entry_steer[12]}}, entry_steer, 4'd0};
+  wire [22:0] root_wide = {7'd0, entry_root};
+  wire [23:0] error_ahead = error_wide + range_wide + steer_wide + 24'd64;
+  wire [23:0] error_back = error_wide + range_wide + steer_wide + {root_wide[19:0], 4'd0}
+                           + {root_wide[22:0], 1'b0} - 24'd17;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       advance_valid <= 1'b0;
     end else begin
-      advance_valid <= delay_move;
+      advance_valid <= lookup_move;
     end
   end
 
   always @(posedge clk) begin
-    advance_addr <= delay_pair;
-    advance_root <= delay_root;
-    advance_error <= {{7{delay_entry_error[16]}}, delay_entry_error}
-                     + {{2{range_steer[17]}}, range_steer, 4'b0000} + 24'd64;
-  end
-
-  reg               correct_valid;
-  reg        [4:0]  correct_addr;
-  reg signed [16:0] correct_root;
-  reg signed [23:0] correct_error;
-
-  // Step back by 9 when the error went negative: e + 18 R - 81 = S - (R - 9)^2
-  wire [23:0] back_error = advance_error + {4'd0, advance_root, 4'd0}
-                           + {7'd0, advance_root, 1'b0} - 24'd81;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      correct_valid <= 1'b0;
+    if (error_ahead[23]) begin
+      advance_root <= {1'b0, entry_root} - 17'd9;
+      advance_error <= error_back;
     end else begin
-      correct_valid <= advance_valid;
+      advance_root <= {1'b0, entry_root};
+      advance_error <= error_ahead;
     end
   end
 
-  always @(posedge clk) begin
-    correct_addr <= advance_addr;
-    if (advance_error[23]) begin
-      correct_root <= {1'b0, advance_root} - 17'd9;
-      correct_error <= back_error;
-    end else begin
-      correct_root <= {1'b0, advance_root};
-      correct_error <= advance_error;
-    end
-  end
-
-  wire               step8_valid;
-  wire        [4:0]  step8_addr;
   wire signed [16:0] step8_root;
   wire signed [23:0] step8_error;
-  wire               step4_valid;
-  wire        [4:0]  step4_addr;
   wire signed [16:0] step4_root;
   wire signed [23:0] step4_error;
-  wire               step2_valid;
-  wire        [4:0]  step2_addr;
-  wire signed [16:0] step2_root;
-  wire signed [23:0] step2_error;
-  wire               step1_valid;
-  wire        [4:0]  step1_addr;
-  wire signed [16:0] step1_root;
-  wire signed [23:0] step1_error;
 
   bf_delay_step #(
     .SHIFT (3)
   ) u_step8 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (correct_valid),
-    .in_addr   (correct_addr),
-    .in_root   (correct_root),
-    .in_error  (correct_error),
-    .out_valid (step8_valid),
-    .out_addr  (step8_addr),
+    .in_root   (advance_root),
+    .in_error  (advance_error),
     .out_root  (step8_root),
     .out_error (step8_error)
   );
@@ -679,29 +647,39 @@ module bf_lane #(
   bf_delay_step #(
     .SHIFT (2)
   ) u_step4 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (step8_valid),
-    .in_addr   (step8_addr),
     .in_root   (step8_root),
     .in_error  (step8_error),
-    .out_valid (step4_valid),
-    .out_addr  (step4_addr),
     .out_root  (step4_root),
     .out_error (step4_error)
   );
 
+  reg               refine_valid;
+  reg signed [16:0] refine_root;
+  reg signed [23:0] refine_error;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      refine_valid <= 1'b0;
+    end else begin
+      refine_valid <= advance_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    refine_root <= step4_root;
+    refine_error <= step4_error;
+  end
+
+  wire signed [16:0] step2_root;
+  wire signed [23:0] step2_error;
+  wire signed [16:0] step1_root;
+  wire signed [23:0] step1_error;
+
   bf_delay_step #(
     .SHIFT (1)
   ) u_step2 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (step4_valid),
-    .in_addr   (step4_addr),
-    .in_root   (step4_root),
-    .in_error  (step4_error),
-    .out_valid (step2_valid),
-    .out_addr  (step2_addr),
+    .in_root   (refine_root),
+    .in_error  (refine_error),
     .out_root  (step2_root),
     .out_error (step2_error)
   );
@@ -709,14 +687,8 @@ module bf_lane #(
   bf_delay_step #(
     .SHIFT (0)
   ) u_step1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (step2_valid),
-    .in_addr   (step2_addr),
     .in_root   (step2_root),
     .in_error  (step2_error),
-    .out_valid (step1_valid),
-    .out_addr  (step1_addr),
     .out_root  (step1_root),
     .out_error (step1_error)
   );
@@ -724,45 +696,46 @@ module bf_lane #(
   // Round to the nearest root
   wire signed [23:0] step1_root_wide = {{7{step1_root[16]}}, step1_root};
   wire               round_up = step1_error > step1_root_wide;
-  wire signed [23:0] final_error = round_up ? step1_error - (step1_root_wide <<< 1) - 24'sd1
+  wire signed [23:0] round_error = round_up ? step1_error - (step1_root_wide <<< 1) - 24'sd1
                                             : step1_error;
-  wire signed [16:0] final_root = round_up ? step1_root + 17'sd1 : step1_root;
-  wire signed [23:0] final_root_wide = {{7{final_root[16]}}, final_root};
+  wire signed [16:0] round_root = round_up ? step1_root + 17'sd1 : step1_root;
 
-  // Write port: loads take priority over updates
   always @(posedge clk) begin
     if (!rst_n) begin
-      dly_wen <= 1'b0;
+      final_valid <= 1'b0;
     end else begin
-      dly_wen <= load_valid || step1_valid;
+      final_valid <= refine_valid;
+    end
+  end
+
+  // Updates leave in pair order, so their address is a count
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      final_addr <= 5'd0;
+    end else if (final_valid) begin
+      final_addr <= final_addr == LAST_PAIR ? 5'd0 : final_addr + 5'd1;
     end
   end
 
   always @(posedge clk) begin
-    if (load_valid) begin
-      dly_waddr <= load_addr;
-      dly_wdata <= load_data;
-      dly_wfull <= 1'b1;
-    end else if (step1_valid) begin
-      dly_waddr <= step1_addr;
-      dly_wdata <= {final_root[15:0], final_error[16:0], 13'd0};
-      dly_wfull <= 1'b0;
-    end
+    final_root <= round_root[15:0];
+    final_error <= round_error[16:0];
   end
 
   // Simulation checks
 
 `ifndef SYNTHESIS
+  wire signed [23:0] round_root_wide = {{7{round_root[16]}}, round_root};
+
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(win_wen && issue_en && win_waddr == issue_addr))
         else $error("bf_lane: window word %0d written and read in one cycle", issue_addr);
       assert (dly_ren == fetch_move)
         else $error("bf_lane: delay read enable out of step with the fetch stage");
-      if (step1_valid) begin
-        assert (final_error > -final_root_wide && final_error <= final_root_wide)
-          else $error("bf_lane: delay update out of range, root %0d error %0d",
-                      final_root, final_error);
+      if (refine_valid) begin
+        assert (round_error > -round_root_wide && round_error <= round_root_wide)
+          else $error("bf_lane: delay update out of range, root %0d error %0d", round_root, round_error);
       end
     end
   end

@@ -81,13 +81,15 @@ module bf_part #(
   wire [45:0]          load_data;
   wire [8*16-1:0]      line_offset;
   wire [8*16-1:0]      line_position;
-  wire [LANES*64-1:0]  channel_position;
+  wire [15:0]          element_first;
+  wire [LANES*22-1:0]  lane_step;
+  wire [16:0]          element_pitch;
+  wire [18:0]          element_pitch3;
   wire [31:0]          apod_weights;
   wire [LANES-1:0]     step_ready;
   wire [LANES-1:0]     step_take;
   wire [LANES*16-1:0]  step_range;
   wire [LANES*16-1:0]  step_aperture;
-  wire [LANES*16-1:0]  step_quarter3;
   wire                 step_overflow;
 
   bf_part_ctl #(
@@ -95,6 +97,7 @@ module bf_part #(
   ) u_ctl (
     .clk              (clk),
     .rst_n            (rst_n_q),
+    .scan_en          (scan_en),
     .ld_valid         (ld_valid_q),
     .ld_addr          (ld_addr_q),
     .ld_data          (ld_data_q),
@@ -106,13 +109,15 @@ module bf_part #(
     .load_data        (load_data),
     .line_offset      (line_offset),
     .line_position    (line_position),
-    .channel_position (channel_position),
+    .element_first    (element_first),
+    .lane_step        (lane_step),
+    .element_pitch    (element_pitch),
+    .element_pitch3   (element_pitch3),
     .apod_weights     (apod_weights),
     .step_ready       (step_ready),
     .step_take        (step_take),
     .step_range       (step_range),
     .step_aperture    (step_aperture),
-    .step_quarter3    (step_quarter3),
     .step_overflow    (step_overflow)
   );
 
@@ -140,12 +145,14 @@ module bf_part #(
         .load_data        (load_data),
         .line_offset      (line_offset),
         .line_position    (line_position),
-        .channel_position (channel_position[lane*64 +: 64]),
+        .element_first    (element_first),
+        .lane_step        (lane_step[lane*22 +: 22]),
+        .element_pitch    (element_pitch),
+        .element_pitch3   (element_pitch3),
         .apod_weights     (apod_weights),
         .step_ready       (step_ready[lane]),
         .step_range       (step_range[lane*16 +: 16]),
         .step_aperture    (step_aperture[lane*16 +: 16]),
-        .step_quarter3    (step_quarter3[lane*16 +: 16]),
         .step_take        (step_take[lane]),
         .part_valid       (part_valid[lane]),
         .part_data        (part_data[lane*24 +: 24]),
@@ -161,6 +168,7 @@ module bf_part #(
   ) u_sum (
     .clk           (clk),
     .rst_n         (rst_n_q),
+    .scan_en       (scan_en),
     .part_valid    (part_valid),
     .part_data     (part_data),
     .window_error  (window_error),

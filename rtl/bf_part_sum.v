@@ -4,6 +4,7 @@ module bf_part_sum #(
 ) (
   input  wire               clk,
   input  wire               rst_n,
+  input  wire               scan_en,
   input  wire [LANES-1:0]   part_valid,
   input  wire [LANES*24-1:0] part_data,
   input  wire [LANES-1:0]   window_error,
@@ -37,6 +38,7 @@ module bf_part_sum #(
       ) u_fifo (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .push      (fifo_push[lane] && !fifo_overflow[lane]),
         .push_data (part_data[lane*24 +: 24]),
         .pop       (fifo_pop[lane]),

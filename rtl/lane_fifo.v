@@ -5,6 +5,7 @@ module lane_fifo #(
 ) (
   input  wire             clk,
   input  wire             rst_n,
+  input  wire             scan_en,
   input  wire             push,
   input  wire [WIDTH-1:0] push_data,
   input  wire             pop,
@@ -14,42 +15,60 @@ module lane_fifo #(
 );
 
   localparam COUNT_BITS = $clog2(DEPTH + 1);
+  localparam INDEX_BITS = $clog2(DEPTH);
+  localparam [INDEX_BITS-1:0] LAST_INDEX = DEPTH - 1;
 
-  // Shift register: the head is always entry 0, so it comes straight from a flop
-  reg [WIDTH-1:0]      entry [0:DEPTH-1];
+  // Circular buffer: every entry has its own clock gate, so an entry costs one flop per bit
+  reg [INDEX_BITS-1:0] write_index;
+  reg [INDEX_BITS-1:0] read_index;
   reg [COUNT_BITS-1:0] count;
   reg                  empty_flag;
+  wire [DEPTH*WIDTH-1:0] entries;
 
-  wire [COUNT_BITS-1:0] count_after_pop = count - {{(COUNT_BITS-1){1'b0}}, pop};
-  wire [COUNT_BITS-1:0] count_next = count_after_pop + {{(COUNT_BITS-1){1'b0}}, push};
+  wire [COUNT_BITS-1:0] count_next = count - {{(COUNT_BITS-1){1'b0}}, pop}
+                                     + {{(COUNT_BITS-1){1'b0}}, push};
 
-  integer index;
+  genvar slot;
+  generate
+    for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_entry
+      wire            entry_clk;
+      reg [WIDTH-1:0] value;
 
-  always @(posedge clk) begin
-    for (index = 0; index < DEPTH - 1; index = index + 1) begin
-      if (push && count_after_pop == index[COUNT_BITS-1:0]) begin
-        entry[index] <= push_data;
-      end else if (pop) begin
-        entry[index] <= entry[index + 1];
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push && write_index == slot),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        value <= push_data;
       end
+
+      assign entries[slot*WIDTH +: WIDTH] = value;
     end
-    if (push && count_after_pop == DEPTH - 1) begin
-      entry[DEPTH - 1] <= push_data;
-    end
-  end
+  endgenerate
 
   // Keep the empty flag in a flop because it selects the partition adder operands
   always @(posedge clk) begin
     if (!rst_n) begin
+      write_index <= {INDEX_BITS{1'b0}};
+      read_index <= {INDEX_BITS{1'b0}};
       count <= {COUNT_BITS{1'b0}};
       empty_flag <= 1'b1;
     end else begin
+      if (push) begin
+        write_index <= write_index == LAST_INDEX ? {INDEX_BITS{1'b0}} : write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= read_index == LAST_INDEX ? {INDEX_BITS{1'b0}} : read_index + 1'b1;
+      end
       count <= count_next;
       empty_flag <= count_next == {COUNT_BITS{1'b0}};
     end
   end
 
-  assign head = entry[0];
+  assign head = entries[read_index*WIDTH +: WIDTH];
   assign empty = empty_flag;
   assign full = count == DEPTH[COUNT_BITS-1:0];
 
