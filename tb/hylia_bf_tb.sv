@@ -1138,7 +1138,6 @@ module hylia_bf_tb;
   int     reset_length [$];
   longint beam_skip_from = -1;
   int     beam_skip_to = 0;
-  bit     column_unchecked = 1'b0;
   bit     case_running = 1'b0;
   longint t0_cycle = 0;
   int     stream_acq = 0;
@@ -1306,7 +1305,6 @@ module hylia_bf_tb;
   // Column checker with random back pressure
   int     column_next = 0;
   int     column_limit = 0;
-  int     column_beats_seen = 0;
   int     col_stall_percent = 0;
   bit     col_hold_valid = 1'b0;
   logic [64:0] col_hold_beat = '0;
@@ -1322,9 +1320,7 @@ module hylia_bf_tb;
     end
     col_hold_valid = rst_n_sampled && col_valid === 1'b1 && !col_ready;
     col_hold_beat = {col_last, col_data};
-    if (col_valid === 1'b1 && col_ready && column_unchecked && column_next >= column_limit) begin
-      column_beats_seen++;
-    end else if (col_valid === 1'b1 && col_ready) begin
+    if (col_valid === 1'b1 && col_ready) begin
       if (!case_running || column_next >= column_limit) begin
         fail($sformatf("unexpected column beat 0x%016h at cycle %0d", col_data, rel_cycle()));
       end else begin
@@ -1342,7 +1338,6 @@ module hylia_bf_tb;
           note($sformatf("%0d column beats checked", column_next));
         end
       end
-      column_beats_seen++;
     end
   end
 
@@ -1380,7 +1375,7 @@ module hylia_bf_tb;
       if (acq_write_cycle[acq] >= 0) begin
         wait_until(acq_write_cycle[acq]);
         note($sformatf("writing the tables of acquisition %0d", acq));
-        apply_phase(acq + 1);
+        apply_phase(acq);
         if (acq_desc_cycle[acq] >= 0 && rel_cycle() >= acq_desc_cycle[acq]) begin
           fail($sformatf("table writes of acquisition %0d ended after its descriptor", acq));
         end
@@ -1431,16 +1426,6 @@ module hylia_bf_tb;
     clk_cycles(500);
     note($sformatf("case %s: %0d beam sums and %0d column beats checked, %0d beats sent", case_name,
                    beam_next, column_next, beats_sent));
-  endtask
-
-  // Wait until no column beat has been offered for a while
-  task automatic wait_columns_idle();
-    int quiet;
-    quiet = 0;
-    while (quiet < 500 && rel_cycle() < longint'(case_meta[13])) begin
-      @(negedge clk);
-      quiet = (col_valid === 1'b1) ? 0 : quiet + 1;
-    end
   endtask
 
   // Wait until no pass is active, seen as CNT_ENGINE_BUSY standing still
@@ -1646,42 +1631,46 @@ module hylia_bf_tb;
                    last_partition_count[3]));
   endtask
 
-  // Descriptor and sync rules on the band case
+  // Descriptor and sync rules
   task automatic test_descriptor();
     logic [31:0] status;
-    logic [31:0] errors;
-    longint prep_start;
+    logic [31:0] pixels_after_abort;
+    logic [31:0] busy_after_abort;
     longint early_sync;
     longint shift;
     longint abort_cycle;
+    longint next_end;
     int beams_at_abort;
     int aborted_acq;
 
-    load_case("band");
-    if (acq_count < 4) begin
-      fail("descriptor test needs four acquisitions");
+    load_case("descriptor");
+    if (acq_count < 3) begin
+      fail("descriptor test needs three acquisitions");
       return;
     end
+
+    // Move the sync of acquisition 0 into its preparation, 500 cycles before the shortest
+    // preparation can end. Its first step needs samples that arrive about 2,500 cycles after the
+    // sync, so its beam sums only move along with the sync.
+    early_sync = acq_desc_cycle[0] + PREP_MIN_CYCLES - 500;
+    shift = early_sync - acq_sync_cycle[0];
+    acq_sync_cycle[0] = early_sync;
+    acq_beam_shift[0] = shift;
 
     // a second descriptor while acquisition 1's is pending is dropped
     extra_desc_cycle = acq_desc_cycle[1] + 500;
     extra_desc_angle = 5;
     extra_desc_group = 9;
 
-    // sync of acquisition 1 early, inside its preparation, with its stream moved along
-    prep_start = acq_time(0, ACQ_END);
-    early_sync = prep_start + PREP_MIN_CYCLES - 500;
-    shift = early_sync - acq_sync_cycle[1];
-    acq_sync_cycle[1] = early_sync;
-    acq_beam_shift[1] = shift;
-
-    // a sync in the middle of acquisition 2's beam sums ends it
-    aborted_acq = 2;
-    abort_cycle = (longint'(case_beams[acq_field(2, ACQ_BEAM_BASE) * BEAM_TOKENS + 5]) + acq_time(2, ACQ_END)) / 2;
+    // a sync in the middle of acquisition 1's beam sums aborts it
+    aborted_acq = 1;
+    abort_cycle = (longint'(case_beams[acq_field(aborted_acq, ACQ_BEAM_BASE) * BEAM_TOKENS + 5])
+                   + acq_time(aborted_acq, ACQ_END)) / 2;
     extra_sync_cycle.push_back(abort_cycle);
 
     // a sync with nothing pending after the last acquisition
-    extra_sync_cycle.push_back(acq_time(3, ACQ_END) + 600);
+    next_end = acq_time(aborted_acq + 1, ACQ_END);
+    extra_sync_cycle.push_back(next_end + 600);
 
     start_case();
     fork
@@ -1700,17 +1689,20 @@ module hylia_bf_tb;
       fail($sformatf("STATUS 0x%02h after a dropped descriptor", status));
     end
     ahb_expect(ADDR_ERRORS, 32'h1 << ERR_DROPPED, "ERRORS after a descriptor while one is pending");
-    wait_until(prep_start + 200);
+    wait_until(acq_time(0, ACQ_END) + shift + 200);
     ahb_read(ADDR_STATUS, status);
     if (status[STATUS_PENDING] || !status[STATUS_ACQUIRING]) begin
       fail($sformatf("STATUS 0x%02h after the acquisition ended, expected the descriptor taken", status));
     end
     note("descriptor held during the acquisition and taken at its end; the second one dropped");
 
-    // early sync: the acquisition runs from it, moved by the shift
-    wait_until(acq_time(1, ACQ_END) + shift + 100);
-    note($sformatf("acquisition 1 with its sync %0d cycles early: %0d beam sums", -shift, acq_beams_seen[1]));
-    check_errors((32'h1 << ERR_DROPPED) | (32'h1 << ERR_SYNC_EARLY), "after the early sync");
+    // sync during preparation: time zero, exact beam sums and no error
+    note($sformatf("acquisition 0 with its sync in preparation, %0d cycles early: %0d beam sums", -shift,
+                   acq_beams_seen[0]));
+    if (acq_beams_seen[0] != 8 * depth_count) begin
+      fail($sformatf("acquisition 0 gave %0d of %0d beam sums", acq_beams_seen[0], 8 * depth_count));
+    end
+    check_errors(32'h1 << ERR_DROPPED, "after the sync during preparation");
 
     // sync during the acquisition: steps stop, samples in flight complete
     wait_until(abort_cycle);
@@ -1730,10 +1722,15 @@ module hylia_bf_tb;
     end
     beam_next = acq_field(aborted_acq + 1, ACQ_BEAM_BASE);
     check_errors(32'h1 << ERR_SYNC_EARLY, "after the sync in mid-acquisition");
+    ahb_expect(ADDR_CNT_ACQ, 32'(aborted_acq), "CNT_ACQ after the aborted acquisition");
+    ahb_read(ADDR_CNT_PIXELS, pixels_after_abort);
+    ahb_read(ADDR_CNT_BUSY, busy_after_abort);
 
-    // the aborted acquisition's band is not predicted: take its beats unchecked
-    column_limit = 4096;
-    column_unchecked = 1'b1;
+    // no pass from the aborted acquisition before the next one ends
+    wait_until(next_end - 200);
+    ahb_expect(ADDR_CNT_PIXELS, pixels_after_abort, "CNT_PIXELS before the next pass");
+    ahb_expect(ADDR_CNT_BUSY, busy_after_abort, "CNT_ENGINE_BUSY before the next pass");
+    ahb_expect(ADDR_CNT_ACQ, 32'(aborted_acq), "CNT_ACQ before the next acquisition ends");
 
     // sync with nothing pending is ignored
     wait_until(extra_sync_cycle[1] + 100);
@@ -1744,17 +1741,18 @@ module hylia_bf_tb;
     while (beam_next < beam_limit && rel_cycle() < longint'(case_meta[13])) begin
       @(negedge clk);
     end
-    wait_columns_idle();
-    note($sformatf("%0d beam sums checked, %0d column beats of the first band", beam_next, column_next));
+    note($sformatf("%0d beam sums checked", beam_next));
     if (beam_next < beam_limit) begin
       fail($sformatf("%0d of %0d beam sums arrived", beam_next, beam_limit));
     end
+    wait_engine_idle();
     ahb_expect(ADDR_CNT_BEAMS, 32'(beams_seen), "CNT_BEAMS against the beam sums seen");
-    ahb_expect(ADDR_CNT_BEATS, 32'(column_beats_seen), "CNT_BEATS against the column beats seen");
+    ahb_expect(ADDR_CNT_ACQ, case_meta[11] - 1, "CNT_ACQ without the aborted acquisition");
+    ahb_expect(ADDR_CNT_BEATS, 32'h0, "CNT_BEATS");
     check_errors(32'h1 << ERR_SYNC_ORPHAN, "end of run");
   endtask
 
-  // Core reset runs on the compound case
+  // Core reset runs
   task automatic test_rst_core();
     logic [31:0] status;
     longint first_beam;
@@ -1763,7 +1761,7 @@ module hylia_bf_tb;
     int cut_beat;
 
     rst_core_registers();
-    load_case("compound");
+    load_case("rst_core");
 
     // move the case's reset into the middle of acquisition 0's beam sums and make it one cycle
     first_beam = longint'(case_beams[acq_field(0, ACQ_BEAM_BASE) * BEAM_TOKENS + 5]);
@@ -1809,7 +1807,7 @@ module hylia_bf_tb;
     reset_length.push_back(200);
     wait_until(cut_cycle + 1);
     column_limit = column_next;
-    wait_until(cut_cycle + 200 + 8000);
+    wait_until(cut_cycle + 200 + CLEAR_CYCLES + 1000);
     if (column_next != column_limit) begin
       fail("column beats after the reset in mid-column");
     end
