@@ -42,15 +42,15 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Scan chain 39 belongs to the fabric clock, chains 0 to 38 to the core clock
+# Scan chain 47 belongs to the fabric clock, chains 0 to 46 to the core clock
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 47} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set fabric_scan_in [get_ports {scan_in[39]}]
-set fabric_scan_out [get_ports {scan_out[39]}]
+set fabric_scan_in [get_ports {scan_in[47]}]
+set fabric_scan_out [get_ports {scan_out[47]}]
 
 # South edge: samples, transmit descriptors, core reset, scan
 set core [at_mean_arrival clk]

@@ -38,17 +38,17 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Scan chain 39 belongs to the fabric clock, chains 0 to 38 to the core clock
+# Scan chain 47 belongs to the fabric clock, chains 0 to 46 to the core clock
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 47} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set core_inputs [concat [get_ports {smp_* tx_* rst_n scan_en col_ready}] $core_scan_in]
 set core_outputs [concat [get_ports {beam_* col_valid col_last col_data*}] $core_scan_out]
-set fabric_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in[39]}]
-set fabric_outputs [get_ports {hrdata* hreadyout hresp scan_out[39]}]
+set fabric_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in[47]}]
+set fabric_outputs [get_ports {hrdata* hreadyout hresp scan_out[47]}]
 
 # Port budgets, 3 ns of the shift period on every port
 set core [at_mean_arrival clk]

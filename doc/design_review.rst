@@ -10,10 +10,11 @@ case were kept. Rows DR1 to DR11 are those findings. Rows SR1 to SR4 come from
 a second review of the plan. Each of those cases held for the plan as written
 and is now settled by a rule of the Hylia-BF specification.
 
-The last column names the testbench run, model check or layout run that
-covers each row, as listed in the Test plan section of the specification. No
-run has been made yet. A check marked planned does not exist yet, and a
-layout run marked pending has not been made.
+The last column names the testbench run, model check, assertion, synthesis
+run or layout run that covers each row. The testbench runs are described in
+the Test plan section of the Hylia-BF specification. A check or run marked
+planned does not exist yet. The column says what covers a row, not whether it
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,7 @@ layout run marked pending has not been made.
        alignment FIFOs (12 entries each) follow from the worst straddle
        burst. One outstanding step was not enough: with lanes taking turns
        to straddle whole samples, the steps fell behind at about 182 M/s.
-     - bench run extremes (planned), bench run workload
+     - bench run workload, bench run extremes (planned)
    * - DR2
      - A constant second difference cannot follow the delay. For an
        unsteered line, an element 3 mm off it and a start depth of 10 mm, the
@@ -47,8 +48,8 @@ layout run marked pending has not been made.
      - Each entry tracks the squared receive path, which is exactly quadratic
        in depth, and steps the path by the correction its error selects. The
        square root sets only the start values.
-     - model delay check over 4,096 steps at the extremes, bench runs
-       extremes and straddle (planned)
+     - reference model delay check over 4,096 steps at the extremes, bench
+       run straddle, bench run extremes (planned)
    * - DR3
      - A one-cycle ``rst_n`` is shorter than an ``hclk`` period, so the
        fabric side misses it and ``hreadyout`` stays low for good. After
@@ -69,7 +70,7 @@ layout run marked pending has not been made.
      - All eight image banks are cleared in parallel after ``rst_n`` before
        the first pass. ``col_last`` marks the end of a column, and a reset
        discards the band.
-     - bench runs rst_core and compound (planned)
+     - bench runs rst_core and compound
    * - DR5
      - Each pass started at line 7 of the previous group. When a second
        angle starts its sweep after the first ends at the far side of the
@@ -80,9 +81,10 @@ layout run marked pending has not been made.
      - The span starts at the previous group only when that group was the
        neighbour at the same angle in the same band with no reset between,
        and otherwise at line 0.
-     - bench run compound (planned)
+     - bench run compound
    * - DR6
-     - The macro powers alone give about 0.9 W/mm2 and the flop clock pins
+     - On the 390 by 300 um outline of the plan, the macro powers alone give
+       about 0.9 W/mm2 and the flop clock pins
        add about 34 mW. With bumps fed at points 50 um apart, that density
        drops about 2.0% before the clock tree, data switching and leakage,
        so the top cannot meet its share.
@@ -90,15 +92,15 @@ layout run marked pending has not been made.
      - Each bump is modelled as a 16 um pad on the M9 straps, and the drop is
        shared as 0.5% in a partition and 2.5% at the top.
      - IR analysis at both levels with the workload's power (layout run,
-       pending)
+       planned)
    * - DR7
      - A sample period with correlated straddles runs to 64 cycles, so a read
        of a channel's newest word can meet the next beat's masked write to
        the same word, where the register file is undefined.
      - medium
      - A write to the word being read waits one cycle.
-     - assertion that no cycle reads and writes one word (planned), bench run
-       straddle (planned)
+     - lane assertion that no cycle writes and reads one window word, bench
+       run straddle
    * - DR8
      - Lanes numbered beats from ``tx_sync``. With 12 cycles of deserializer
        latency about eight groups deliver sample -1 after ``tx_sync``, and
@@ -106,14 +108,15 @@ layout run marked pending has not been made.
      - medium
      - The stream delivers every beat of one sample time before any beat of
        the next, and ``tx_sync`` is a stream boundary.
-     - bench run syncpos (planned)
+     - bench run syncpos
    * - DR9
      - Four 128x64 macros stand 134.4 um tall and eight 32x46 also
        134.4 um, in a partition 135 um tall, with no room for halos.
      - medium
-     - The 32x46 macros stand in two columns of four, and the partition is
-       about 96 by 144 um.
-     - partition floorplan with the floorplan check (layout run, pending)
+     - The 32x46 macros stand in two columns of four. The partition was
+       planned at about 96 by 144 um and, after first synthesis, is about
+       112 by 168 um.
+     - partition floorplan with the floorplan check (layout run, planned)
    * - DR10
      - The cell estimates leave out the SRAM hold buffers (about 9,900 in a
        partition) and the spine's bank registers, stations and return muxes
@@ -122,15 +125,15 @@ layout run marked pending has not been made.
      - The floorplan leaves room for them, bank channels are wider and logic
        moves to the south band. Cells are counted at first synthesis and after
        placement.
-     - cell counts by level and unit at first synthesis and after clock tree
-       synthesis (layout run, pending)
+     - cell counts by level and unit in run 001, first synthesis, and after
+       clock tree synthesis (layout run, planned)
    * - DR11
      - Start values could be loaded only after the acquisition ended, and
        1,024 roots of 16 cycles take 15 us, which cuts a 4,096-sample
        transmit to an average of 183 M/s.
      - medium
      - Preparation overlaps the round trip to the start depth, which needs
-       no dead time from 3,023 q on. ``beam_msps`` is measured over
+       no dead time from 2,917 q on. ``beam_msps`` is measured over
        acquisitions.
      - bench run workload with back-to-back transmits, bench run descriptor
        (planned)
@@ -143,8 +146,8 @@ layout run marked pending has not been made.
        every later beam sum was misaligned.
      - high
      - The partitions, the return stations and the beam adder are held in
-       reset until ``core_ready`` rises, 16 cycles after ``rst_n``, and leave
-       it in the same cycle.
+       reset until 3 cycles after ``core_ready`` rises, which itself rises
+       16 cycles after ``rst_n``, and leave it in the same cycle.
      - bench run rst_core (one-cycle reset in mid-acquisition)
    * - SR2
      - After a short fabric reset, an old acknowledge completed a new access.
@@ -173,4 +176,4 @@ layout run marked pending has not been made.
        grid registers into one of two band slots when the band's first
        descriptor is taken, and keeps the copy until the band's last pass
        ends.
-     - bench run band (planned)
+     - bench run band

@@ -180,12 +180,12 @@ the scan port belong to the domain given.
      - scan shift enable, also the test enable of every clock gate
    * - ``scan_in``
      - in
-     - 40
+     - 48
      -
-     - chains 0 to 38 in the ``clk`` domain, chain 39 in the ``hclk`` domain
+     - chains 0 to 46 in the ``clk`` domain, chain 47 in the ``hclk`` domain
    * - ``scan_out``
      - out
-     - 40
+     - 48
      -
      - tied to 0 in the RTL, connected when the chains are stitched
 
@@ -253,7 +253,8 @@ of the boundary.
      - in
      - 1
      - clk
-     - time zero: the next beat of every lane is sample 0
+     - time zero: empties the beat buffers and zeroes the sample counts, so
+       the next beat of every lane is sample 0
    * - ``ctl_step``
      - in
      - 1
@@ -263,13 +264,13 @@ of the boundary.
      - in
      - 1
      - clk
-     - acquisition ended early: lanes ignore beats until the next
-       ``ctl_start``
+     - acquisition ended early: lanes take no new beats until the next
+       ``ctl_start``, and beats already buffered finish writing
    * - ``ctl_range``
      - in
      - 16
      - clk
-     - r_k of the step, valid with ``ctl_step``
+     - r_k of the step, valid with ``ctl_step``, wraps above 65,535
    * - ``ctl_aperture``
      - in
      - 16
@@ -284,18 +285,20 @@ of the boundary.
      - out
      - 3
      - clk
-     - line of the partial sum, 0 to 7 in order for each output sample
+     - line of the partial sum, 0 to 7 in order for each output sample,
+       counted in the partition adder
    * - ``ps_data``
      - out
      - 26
      - clk
-     - partial sum (partition sum >>> 1), signed
+     - partial sum (partition sum >>> 1), signed, held between
+       ``ps_valid`` pulses
    * - ``ps_error``
      - out
      - 2
      - clk
-     - one-cycle pulses: bit 0 window error, bit 1 lane FIFO or beat buffer
-       overflow
+     - one-cycle pulses: bit 0 window error, bit 1 overflow of a lane FIFO,
+       a beat buffer or the step queue
    * - ``scan_en``
      - in
      - 1
@@ -316,6 +319,9 @@ Partition load map
 ------------------
 
 Preparation writes each partition over ``ld_`` before the transmit starts.
+Loads are sent only during preparation. A load during an acquisition is not
+supported, because the partition writes a delay entry from its port register
+one cycle earlier in the pipeline than a lane writes an update.
 
 .. list-table::
    :header-rows: 1
@@ -331,10 +337,22 @@ Preparation writes each partition over ``ld_`` before the transmit starts.
        ``ld_data[15:0]``
    * - 0x108 to 0x10F
      - x_l of line addr[2:0], the line's lateral position, signed 16
-   * - 0x110 to 0x12F
-     - x_e of partition-local channel addr[4:0], signed 16
+   * - 0x110, 0x111
+     - x_e of partition-local channels 0 and 1, signed 16, in either order
+   * - 0x112 to 0x12F
+     - accepted and ignored
    * - 0x130
      - apodization weights w0 [7:0], w1 [15:8], w2 [23:16], w3 [31:24]
+
+The partition stores only the element positions of its channels 0 and 1 and
+derives the other 30 from them:
+
+.. code-block:: text
+
+    x_e(c) = sat16(x_e(0) + c * (x_e(1) - x_e(0)))      c = 2 to 31
+
+Elements are evenly spaced (x_e = e * ELEM_PITCH), so this equals what the
+spine loads. The spine still sends all 32 positions.
 
 Sample stream
 =============
@@ -371,11 +389,10 @@ which the last window read of that line, over all 128 channels, is issued.
 The Latency section of the specification defines that read.
 
 ``beam_line`` and ``beam_data`` keep their last value while ``beam_valid`` is
-low. ``beam_valid`` is low while ``rst_n`` is low, and the beam adder is held
-in reset from the cycle after ``rst_n`` falls until the partitions leave
-reset. If the four partial sums of a beam sum carry different lines, the sum
-is still sent, ``beam_line`` is the line of ``u_part_sw`` and ERRORS[6] is
-set.
+low. ``beam_valid`` is low from the second cycle after ``rst_n`` is sampled
+low, and the beam adder stays in reset until the partitions leave reset. If
+the four partial sums of a beam sum carry different lines, the sum is still
+sent, ``beam_line`` is the line of ``u_part_sw`` and ERRORS[6] is set.
 
 Column output
 =============
@@ -427,8 +444,9 @@ The registers are 32 bits wide at byte addresses and accept word accesses only
 (``hsize`` = 2, ``haddr[1:0]`` = 0). Any other size, an unaligned or unmapped
 address, or a write to a read-only register gets the two-cycle ERROR
 response (``hreadyout`` low with ``hresp`` = 1, then ``hreadyout`` high with
-``hresp`` = 1) and changes nothing. Bits outside the listed fields read 0 and
-ignore writes.
+``hresp`` = 1) and changes nothing. These errors are decoded on the fabric
+side, and such an access never reaches the core. Bits outside the listed
+fields read 0 and ignore writes.
 
 An access is registered in its address phase when ``hsel``, ``hready`` and
 ``htrans[1]`` are high. Its data phase keeps ``hreadyout`` low until the core
@@ -578,7 +596,11 @@ values below, and ``hresetn`` leaves them unchanged.
 
 The angle rows a = 0 to 7 fill 0x080 to 0x0FF. The counters are 32 bits wide
 and wrap. The design does not check DEPTH_COUNT, so a value outside its range
-gives no error and no defined result.
+gives no error and no defined result. START_DEPTH and DEPTH_COUNT must keep
+the range of the last output sample, START_DEPTH + 8 (DEPTH_COUNT - 1),
+within 65,535. A larger range wraps ``ctl_range`` and sets no error. Together
+with the aperture registers they must also keep every receive path below
+65,536 q, as the Datapath section of the specification requires.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -610,14 +632,14 @@ the image banks are cleared and 0x01 once the clear is done.
    * - 0
      - a descriptor arrived while one was pending, and was dropped
    * - 1
-     - a ``tx_sync`` came during an acquisition or its drain, and aborted it
+     - a ``tx_sync`` came during an acquisition or its drain
    * - 2
      - a ``tx_sync`` came with no descriptor, and was ignored
    * - 3
      - an active pair read a sample that was not yet written or was
        overwritten, or had tau < 0
    * - 4
-     - a lane FIFO or a beat buffer overflowed
+     - a lane FIFO, a beat buffer or a step queue overflowed
    * - 5
      - an alignment FIFO overflowed (a partial sum reached a full FIFO in a
        cycle in which no sum fired)
@@ -627,7 +649,9 @@ the image banks are cleared and 0x01 once the clear is done.
      - a pass was overrun by the envelope writes of a newer acquisition, or a
        pass request was dropped because one pass was running and one pending
    * - 8
-     - a start value was out of range and was clamped
+     - a start value was out of range and its entry was loaded as
+       {R = 65,535, e = 0, s = 0}, or x_e, x_l or t_l did not fit signed
+       16 bits and was saturated
 
 Writing 1 to a bit clears it. An error that occurs in the same cycle as the
 write that clears its bit leaves the bit set.
@@ -672,17 +696,20 @@ A ``tx_valid`` pulse is captured into a one-entry pending register at any
 time. A pulse while the register is full is dropped and sets ERRORS[0]. A
 pulse in the cycle in which the pending descriptor is taken is captured. A
 descriptor is taken when the block is idle: at once if nothing runs, or when
-the running acquisition completes or, if it was aborted, has drained. Taking
-it copies the tables and starts preparation, which lasts at most 17,000
-cycles.
+the running acquisition completes or, if it was aborted, has drained. No
+descriptor is taken before the partitions have left reset, 4 cycles after
+``core_ready`` rises. Taking it copies the tables and starts preparation,
+which lasts 16,403 cycles.
 
 Sync
 ----
 
 ``tx_sync`` is judged by the state of the transmit sequence in the cycle it
 arrives. A descriptor that is taken in that same cycle, including one whose
-``tx_valid`` arrives with the sync while the block is idle, counts as in
-preparation, so the sync is its time zero.
+``tx_valid`` arrives with the sync while the block is idle, is taken first,
+so the sync falls in its preparation and is its time zero. A sync while the
+block is idle and no descriptor is taken, as in the first 4 cycles after
+``core_ready`` rises, is an orphan.
 
 .. list-table::
    :header-rows: 1
@@ -690,18 +717,24 @@ preparation, so the sync is its time zero.
 
    * - State at ``tx_sync``
      - Outcome
-   * - idle, nothing pending
+   * - idle, no descriptor taken
      - ignored, ERRORS[2]
    * - preparation
-     - time zero, no error, steps begin when preparation ends
+     - time zero, no error, steps begin when preparation ends. A later sync
+       in the same preparation restarts time zero.
    * - ready
      - time zero, the acquisition starts
-   * - acquisition or drain
-     - the acquisition is aborted: no further steps, samples in flight
-       complete. ERRORS[1] is set and the sync is not a time zero.
+   * - acquisition, steps still to issue
+     - The acquisition is aborted. ``ctl_abort`` is sent, no further steps
+       are issued, the issued steps drain and the block returns to idle.
+       ERRORS[1] is set and the sync is not a time zero.
+   * - drain, all steps issued
+     - ``ctl_abort`` is sent and ERRORS[1] is set, but every sample has been
+       formed, so the acquisition completes and is counted. The sync is not
+       a time zero.
 
 A sync during preparation costs nothing with a start depth of at least
-3,023 q, as the Transmit timing section of the specification shows. After the
+2,917 q, as the Transmit timing section of the specification shows. After the
 last output sample's line 7 has left ``beam_``, the acquisition is complete,
 CNT_ACQ counts it and a pending descriptor is taken at once. An aborted
 acquisition raises no pass and is not counted in CNT_ACQ, and the envelope
@@ -757,14 +790,18 @@ outcome is fixed:
    * - transmit sequence
      - ``tx_valid`` and ``tx_sync`` in one cycle while idle with nothing
        pending
-     - the descriptor is taken and the sync is its time zero, with no error
+     - the descriptor is taken first and the sync is its time zero, with no
+       error
    * - transmit sequence
      - ``tx_sync`` during preparation
      - time zero, as in the table above
    * - partition delay state
-     - ``ld_`` load and lane use
-     - never meet, because preparation starts only after the previous
-       acquisition has drained
+     - ``ld_`` load and lane update
+     - never meet, because loads are sent only during preparation, which
+       starts after the previous acquisition has drained
+   * - step queue
+     - ``ctl_step`` while the queue is full
+     - dropped, with a pulse on ``ps_error[1]``
    * - lane beat count
      - ``ctl_start`` and a beat in the same cycle
      - ``ctl_start`` acts first, so the beat is sample 0
@@ -779,21 +816,25 @@ Core reset
 ----------
 
 While ``rst_n`` is low, the core ignores ``smp_`` and ``tx_``, holds
-``beam_valid`` and ``col_valid`` low and resets all core state, the tables
-included. ``core_ready`` stays low for 16 cycles after ``rst_n`` rises, and
-the partitions, the return stations and the beam adder stay in reset until it
-rises. Then all eight image banks are cleared in parallel in 2,048 cycles
-(STATUS[4]), and no pass starts before the clear is done. A band whose column
-output is cut by the reset is discarded, and its column is not resumed.
+``col_valid`` low and resets all core state, the tables included.
+``core_ready`` rises 16 cycles after ``rst_n`` first reads high. The
+partitions, the return stations and the beam adder leave reset together
+3 cycles later, and descriptors are taken from the cycle after that. Then all
+eight image banks are cleared in parallel in 2,048 cycles (STATUS[4]), and
+no pass starts before the clear is done. A band whose column output is cut by
+the reset is discarded, and its column is not resumed.
 
-Send the first descriptor once STATUS reads ``core_ready``, and write the
-tables again first, since the reset cleared them.
+The reset sets every writable register to 0. Once STATUS reads
+``core_ready``, write the whole configuration again before you send the next
+descriptor.
 
 On the fabric side, ``core_ready`` is synchronised into ``hclk`` by two flops.
 While it reads low, a pending access and every new one end with ERROR and the
-request is dropped. After ``rst_n``, the core serves the handshake again only
-once it has seen the request low, so a request from before the reset is never
-performed.
+request is dropped. The core serves a request only while ``core_ready`` is
+high. A write cut by a core reset is therefore not performed, and a read
+pending over a core reset of even one cycle ends with ERROR. After ``rst_n``,
+the core serves the handshake again only once it has seen the request low, so
+a request from before the reset is never performed.
 
 Fabric reset
 ------------

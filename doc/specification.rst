@@ -105,13 +105,15 @@ sample time of a transmit.
 Floorplan
 =========
 
-The block is a rectangle about 390 um wide and 300 um tall. The spine runs
+The block is a rectangle about 424 um wide and 346 um tall. The spine runs
 south to north through the middle, about 200 um wide. The four partitions sit
 in pairs against its west and east sides, ``u_part_sw`` and ``u_part_nw`` on
 the west, ``u_part_se`` and ``u_part_ne`` on the east. The east pair is the
 mirror image of the west pair about the north-south axis. The channel between
-two partitions is at most 10 um, so two partitions take 2 x 144 + 10 = 298 um
-of the height.
+two partitions is at most 10 um, so two partitions take 2 x 168 + 10 = 346 um
+of the height, and the width is about 2 x 112 + 200 = 424 um. The plan's
+estimates gave 390 um by 300 um. The outline follows the synthesis counts of
+the Size section, and the layout run records give the exact figures.
 
 .. code-block:: text
 
@@ -131,21 +133,26 @@ of the height.
 Partition
 ---------
 
-A partition is a 1.5:1 rectangle of about 96 um by 144 um, long side against
-the spine. Its area follows from the macros, the cells and the 54% target:
+A partition is a 1.5:1 rectangle of about 112 um by 168 um, long side against
+the spine. Its area follows from the macros, the synthesized cells
+after the area pass, the hold buffers and the 54% target:
 
 .. code-block:: text
 
-    8 x fakeregfile_128x64   8 x 8.36 x 33.6 um   = 2,247 um2
-    8 x fakeregfile_32x46    8 x 6.08 x 16.8 um   =   817 um2
-    cells, hold buffers included                    4,400 um2
-    (3,064 + 4,400) / 0.54                        = 13,822 um2  (96 x 144 um)
+    8 x fakeregfile_128x64   8 x 8.36 x 33.6 um       2,247 um2
+    8 x fakeregfile_32x46    8 x 6.08 x 16.8 um         817 um2
+    cells (43,570)                              about 6,000 um2
+    hold buffers (about 9,900 at 0.11 um2)      about 1,100 um2
+    (3,064 + 7,100) / 0.54                     about 18,800 um2  (112 x 168 um)
+
+The plan counted 4,400 um2 of cells with the hold buffers, which gave
+(3,064 + 4,400) / 0.54 = 13,822 um2 and 96 um by 144 um.
 
 The macros stand in columns along the edge away from the spine with their
 pins facing the lanes. The 128x64 macros form two columns of four, each
 4 x 33.6 = 134.4 um tall, so with a 2 um halo round each column they take
-138.4 um of the 144 um height. The macros of a column abut, because a halo
-between them would push the column past the partition. The 32x46 macros form
+138.4 um of the 168 um height. The macros of a column abut, so each 33.6 um
+band of the height holds the windows of two lanes. The 32x46 macros form
 two columns of four (67.2 um tall) nearer the logic. Lane logic fills the
 space between the macros and the pin edge, lanes 0 to 7 from north to south.
 The partition adder and the port registers sit against the pin edge.
@@ -251,10 +258,14 @@ registers (the tables among them). Their test enable is ``scan_en``.
 
 Every flop is on a scan chain. Chains do not mix the two clock domains, do not
 end on the first stage of a synchroniser, and hold at most 1,000 flops. Each
-partition has 8 chains, which gives 32 at the top. Seven spine chains in the
-``clk`` domain bring the ``clk`` chains to 39 (chains 0 to 38), and chain 39
-holds the ``hclk`` domain. ``scan_out`` is tied to 0 in the RTL and the chains
-are stitched during layout.
+partition has 8 chains, and partition p takes top chains 8p to 8p + 7, so the
+partitions use chains 0 to 31. With 7,574 registers in a partition, each of
+its chains stays under 1,000 flops. The top joins each partition chain with a
+short segment of spine flops, so chains 0 to 31 stay under 1,000 flops too.
+Chains 32 to 46 hold the rest of the spine's ``clk`` flops (the spine has about
+10,100 registers, more than eight chains can hold) and chain 47 holds the
+``hclk`` domain. ``scan_out`` is tied to 0 in the RTL and the chains are stitched
+during layout.
 
 Resets
 ======
@@ -263,11 +274,16 @@ Both resets are synchronous and active low, because ASAP7 scan flops have no
 asynchronous reset.
 
 * ``rst_n`` resets the core. A registered copy (``rst_core``) resets the
-  spine. ``core_ready`` stays low while ``rst_n`` is low and for 16 cycles
-  after it rises. The partitions, the return stations and ``beam_adder`` are
-  held in reset until ``core_ready`` rises, through copies registered so that
-  all of them leave reset in the same cycle. ``tx_seq`` may run as soon as
-  ``rst_n`` is high.
+  spine. ``core_ready`` stays low while ``rst_n`` is low and rises 16 cycles
+  after ``rst_n`` first reads high. The partition reset port
+  (``rst_part_n``) rises 2 cycles after ``core_ready``. The partitions'
+  internal reset, the return stations and ``beam_adder`` leave reset one
+  cycle later, all in the same cycle. ``tx_seq`` runs as soon as ``rst_n`` is
+  high, but takes a descriptor only once the partitions have left reset,
+  4 cycles after ``core_ready`` rises.
+* ``rst_n`` clears the tables and sets every writable register of the map
+  to 0. After a core reset you must write the whole configuration again
+  before the next descriptor.
 * ``hresetn`` resets the fabric side of the AHB-Lite bridge only. The tables
   live in the core domain and keep their values.
 
@@ -337,8 +353,13 @@ floor root with a 4-bit search, and step 4 rounds to the nearest integer.
 Intermediate values fit 24 signed bits. All entries are updated once per output
 sample, whether the pair is active or not.
 
-The widths follow from the ranges. R is at most 65,535 q (252 mm of path).
-Because R is the nearest root, the magnitude of e is at most R, which needs 17 signed bits.
+The widths follow from the ranges. R must stay below 65,536 q (about 252 mm
+of path) over the whole acquisition, so the start depth, the depth count and
+the aperture geometry must keep the largest R_k at or below 65,535. Beyond
+that the result is undefined. An assertion in the lane flags it in
+simulation, while ``start_calc`` checks only the start values (ERRORS[8]).
+Because R is the nearest root, the magnitude of e is at most R, which needs
+17 signed bits.
 The steering term is at most 4,095 q, which covers offsets up to 10,000 q at
 up to 24 degrees. Together they make 16 + 17 + 13 = 46 bits, the width of the
 macro.
@@ -413,7 +434,9 @@ a_k = min(AP_MAX, (AP_SLOPE x r_k) >> 8), so for an f-number F you program
 AP_SLOPE = 128 / F.
 
 An active pair raises a window error when tau < 0, when i + 1 >= wcount (not
-yet written) or when i < wcount - 128 (overwritten). It still contributes the
+yet written) or when i < wcount - 128 (overwritten). The check uses wcount as
+it stands in the cycle of the pair's first read, and the partition pulses
+``ps_error[0]`` 2 cycles after that read. The pair still contributes the
 value it read, and an overwritten sample j reads as sample j + 128, which the
 window then holds. Inactive pairs never raise it.
 
@@ -558,7 +581,7 @@ D_row - 1 of that row. The check is made when the row is computed, which is
 up to one row ahead of its issue. If the writes have reached it, ERRORS[7] is
 set and the pass still completes. A pass that starts when it is requested is
 not overrun in normal use. The newer acquisition writes its first word only
-after its own preparation (at least 16,384 cycles) and then one depth per
+after its own preparation (16,403 cycles) and then one depth per
 180 cycles, while a pass of at most 16,384 pixels at 0.75 pixel per cycle
 takes about 21,800 cycles. A pass that waits behind another pass or behind
 the band output has less margin.
@@ -655,6 +678,8 @@ Fixed offsets
      - B_k + 11: the spine decides step k
    * - spine decision
      - B_k + 18: ``ctl_step`` at all four partition ports
+   * - last load word at the ``ld_`` ports in cycle P
+     - P + 18: earliest ``ctl_step`` at the partition ports
    * - ``ctl_step`` at the partition port in cycle s
      - s + 6: an idle lane issues pair 0
    * - last read of line l in a partition in cycle c
@@ -774,10 +799,10 @@ the aperture (2a sin θ), the offset between the lines of the group
 (7 x LINE_PITCH x sin θ), and the curvature sqrt(r0^2 + a_K^2) - r0 that
 the lead takes at the start depth. The ramp does not shrink with depth, so
 with steering the budget limits the aperture itself. The table gives the
-widest half aperture a_K at the least start depth (r0 = 3,023 q, derived below), with
-elements at 78 q and lines of a group 78 q apart, and the least f-number this
-allows at the greatest depth of a 4,096-sample acquisition
-(r = 3,023 + 8 x 4,095 = 35,783 q, 138 mm).
+widest half aperture a_K at the least start depth (r0 = 2,917 q, derived
+below), with elements at 78 q and lines of a group 78 q apart, and the least
+f-number this allows at the greatest depth of a 4,096-sample acquisition
+(r = 2,917 + 8 x 4,095 = 35,677 q, 137 mm).
 
 .. list-table::
    :header-rows: 1
@@ -786,17 +811,17 @@ allows at the greatest depth of a 4,096-sample acquisition
    * - Steering
      - Widest a_K
      - Elements in the aperture
-     - Least f-number at 138 mm
+     - Least f-number at 137 mm
    * - 0 degrees
-     - 3,948 q
-     - 101
-     - 4.5
+     - 3,895 q
+     - 99
+     - 4.6
    * - 10 degrees
-     - 2,843 q
+     - 2,816 q
      - 73
      - 6.3
    * - 20 degrees
-     - 1,996 q
+     - 1,985 q
      - 51
      - 9.0
 
@@ -838,8 +863,9 @@ on a run of samples:
        entries)
    * - step queue
      - 4
-     - The throttle allows at most three steps that are issued and not
-       complete, so at most 3 entries wait. The model peaks at 2.
+     - An entry is freed once every lane has fetched the first pair of its
+       sample. The throttle allows at most three steps that are issued and
+       not complete, so at most 3 entries wait. The model peaks at 2.
    * - beat buffer
      - 2
      - A lane gets one beat per sample time. Its beats of t and t + 1 can come
@@ -889,14 +915,23 @@ per cycle:
     R0  = nearest integer to sqrt(S0),  e0 = S0 - R0^2
 
 T0 is signed and may be negative. An entry with R0 > 65,535, ``|s| > 4095``
-or e0 outside 17 bits sets ERRORS[8] and is clamped (R0 = 65,535). The loads
-of the delay entries overlap the next roots, so the time is
+or e0 outside 17 bits sets ERRORS[8] and is loaded as {R = 65,535, e = 0,
+s = 0}. ERRORS[8] is also set when x_e, x_l or t_l does not fit signed 16
+bits, and the value is then saturated. The step lead is taken from the
+values as loaded.
+
+The settings (t_l, x_l, x_e and the weights) are interleaved with the delay
+entries at fixed slots, and the entries are loaded in table order. The loads
+overlap the next roots, so the time is
 
 .. code-block:: text
 
-    roots                       1,024 x 16 =  16,384 cycles
-    settings loads, setup and pipeline fill   <   616 cycles
-    preparation                               < 17,000 cycles  (15.1 us)
+    roots                       1,024 x 16 = 16,384 cycles
+    setup and settings                           19 cycles
+    preparation                                16,403 cycles  (14.6 us)
+
+Preparation is complete in cycle P, in which the last load word is at the
+``ld_`` port of the partitions.
 
 Least start depth
 -----------------
@@ -907,23 +942,24 @@ descriptor is taken, preparation is hidden behind that round trip when
 
 .. code-block:: text
 
-    45 * 2*r0 / 16 >= 17,000    so    r0 >= 3,023 q  (11.6 mm)
+    45 * 2*r0 / 16 >= 16,403    so    r0 >= 2,917 q  (11.2 mm)
 
 From this start depth on, you can run transmits back to back with no dead
 time between them. Without the overlap, a 4,096-sample transmit would lose
-15.1 us in 178.9 us and average 183 M/s instead of 200 M/s.
+14.6 us in 178.4 us and average 184 M/s instead of 200 M/s.
 
 Descriptor to sync
 ------------------
 
 A descriptor is taken when the previous acquisition completes, or at once
-when the block is idle. Preparation ends at most 17,000 cycles later. A
-``tx_sync`` during preparation is the normal case when you run transmits back
-to back, since preparation overlaps the round trip. It is time zero
-(``ctl_start`` is sent), sets no error, and the steps begin when preparation
-is done.
+when the block is idle and the partitions have left reset. Preparation ends
+16,403 cycles later. A ``tx_sync`` during preparation is the normal case when
+you run transmits back to back, since preparation overlaps the round trip. It
+is time zero (``ctl_start`` is sent), sets no error, and the steps begin when
+preparation is done. A second ``tx_sync`` during preparation restarts time
+zero.
 
-* With r0 of at least 3,023 q the first step needs samples that arrive after
+* With r0 of at least 2,917 q the first step needs samples that arrive after
   preparation ends, so the overlap costs nothing.
 * With a shallower r0 the first steps wait for preparation while the samples
   keep arriving. The lanes then catch up at a few cycles per sample. If the
@@ -931,11 +967,14 @@ is done.
   steps read overwritten samples and ERRORS[3] is set.
 
 A ``tx_sync`` during an acquisition or its drain is not a time zero. It sets
-ERRORS[1] and aborts the acquisition: ``ctl_abort`` goes to the partitions,
-no further steps are issued and the samples in flight complete. An aborted
-acquisition raises no pass and is not counted in CNT_ACQ. The envelope words
-it has already written stay in the beam banks. Preparation for the next
-descriptor starts only after the drain, as for a completed acquisition.
+ERRORS[1] and sends ``ctl_abort`` to the partitions. While steps remain to be
+issued, the acquisition is aborted. No further steps are issued, the issued
+steps drain and the block returns to idle. An aborted acquisition raises no
+pass and is not counted in CNT_ACQ. The envelope words it has already
+written stay in the beam banks. When the sync comes during the drain, after
+the last step was issued, every sample of the acquisition is still formed,
+so it completes and counts in CNT_ACQ as usual. In both cases preparation for
+the next descriptor starts only after the drain.
 
 Throughput
 ==========
@@ -999,42 +1038,61 @@ straps. For IR analysis the macros draw:
      - 32
      - 12.8 mW
 
-The macros alone draw 103.2 mW, 0.88 W/mm2 over the 0.117 mm2 block, before
-the registers, the clock tree and leakage.
+The macros alone draw 103.2 mW, about 0.70 W/mm2 over the block of about
+0.147 mm2, before the registers, the clock tree and leakage.
 
-Size plan
-=========
+Size
+====
+
+The plan estimated the synthesis counts of each level. Run 001, first
+synthesis, measured them at the slow corner, and an area pass on the
+partition followed it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 30 20
+   :widths: 17 19 11 11 21 21
 
    * - Level
-     - Cells (estimate)
      - Macros
+     - Plan
      - Ceiling
+     - Run 001, first synthesis
+     - After the area pass
    * - ``bf_part``
-     - 26,000
      - 8 x 128x64, 8 x 32x46
-     - 52,000
+     - 26,000 cells
+     - 52,000 cells
+     - 53,807 cells, 11,138 registers
+     - 43,570 cells, 7,574 registers
    * - spine (``hylia_bf`` own)
-     - 15,000
      - 8 x 256x128, 8 x 2048x39
-     - 30,000
+     - 15,000 cells
+     - 30,000 cells
+     - 39,277 cells, 10,139 registers
+     - unchanged
    * - whole block
-     - 119,000
      - 80
+     - 119,000 cells
      -
+     - 254,505 cells
+     - about 214,000 cells
 
-The estimates are synthesis counts. Hold buffers on the SRAM inputs come on
-top at layout: a lane has 248 SRAM inputs (144 on the window, 104 on the delay
-state), and at up to five buffers an input a partition needs about 9,900. The
-floorplan leaves room for them. SLVT cells stay at or below 32% of the cells
-at each level.
+The partition came out at twice its estimate, mostly in registers, because
+every enabled register costs a multiplexer per bit in a library without an
+enable flip-flop. After the area pass it is within its ceiling and its
+registers fit eight chains of at most 1,000 flops. The spine is 2.6 times its
+estimate and above its ceiling. The floorplan is derived from the counts
+after the area pass.
 
-``LANES`` sets the partition size. It is planned at 8 and accepted from 4 to
-8, with parallel lines equal to lanes. The run records state the value that
-was built.
+Hold buffers on the SRAM inputs come on top at layout. A lane has 248 SRAM
+inputs (144 on the window, 104 on the delay state), and at up to five buffers
+an input a partition needs about 9,900. The floorplan leaves room for them.
+SLVT cells stay at or below 32% of the cells at each level.
+
+``LANES`` sets the partition size. It is accepted from 4 to 8, with parallel
+lines equal to lanes, and is built at 8. At 4 the partition counts 26,221
+cells in run 001, but the block then forms only 100 M/s, half the sustained
+rate it needs.
 
 Test plan
 =========

@@ -37,9 +37,9 @@ module hylia_bf (
 
   input  wire        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [39:0] scan_in,
+  input  wire [47:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output wire [39:0] scan_out
+  output wire [47:0] scan_out
 );
 
   // resets
@@ -205,7 +205,7 @@ module hylia_bf (
   wire [31:0]  part_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_out = 40'd0;
+  assign scan_out = 48'd0;
 
   core_reset u_core_reset (
     .clk         (clk),

@@ -83,7 +83,7 @@ module hylia_bf_tb;
   logic [31:0] hwdata = '0;
   logic        hready_hold = 1'b0;
   logic        scan_en   = 1'b0;
-  logic [39:0] scan_in   = '0;
+  logic [47:0] scan_in   = '0;
 
   wire         beam_valid;
   wire [2:0]   beam_line;
@@ -94,7 +94,7 @@ module hylia_bf_tb;
   wire [31:0]  hrdata;
   wire         hreadyout;
   wire         hresp;
-  wire [39:0]  scan_out;
+  wire [47:0]  scan_out;
   wire         hready = hreadyout & ~hready_hold;
 
   hylia_bf dut (
@@ -1157,11 +1157,13 @@ module hylia_bf_tb;
       bit beat;
       rel = rel_cycle();
 
-      // core resets; a beat follows in the first cycle after each
+      // Core resets, with a beat in the first cycle after each. A beam sum may still leave in
+      // the first cycle after rst_n is sampled low, so the skip to the next acquisition starts
+      // one cycle later.
       foreach (reset_start[index]) begin
         if (rel == reset_start[index]) begin
           rst_n = 1'b0;
-          beam_skip_from = rel + 1;
+          beam_skip_from = rel + 2;
           beam_skip_to = first_beam_after(rel);
         end
         if (rel == reset_start[index] + reset_length[index]) begin
@@ -1250,14 +1252,20 @@ module hylia_bf_tb;
   endfunction
 
   bit rst_n_sampled = 1'b0;
+  bit rst_n_sampled_before = 1'b0;
 
   always @(posedge clk) begin
     rst_n_sampled <= rst_n;
+    rst_n_sampled_before <= rst_n_sampled;
   end
 
+  // col_valid is low while rst_n is low, beam_valid from the second cycle after it is sampled low
   always @(negedge clk) begin
-    if (!rst_n_sampled && (beam_valid || col_valid)) begin
-      fail($sformatf("beam_valid=%b col_valid=%b while rst_n is low", beam_valid, col_valid));
+    if (!rst_n_sampled && col_valid) begin
+      fail("col_valid high while rst_n is low");
+    end
+    if (!rst_n_sampled_before && beam_valid) begin
+      fail("beam_valid high in the second cycle of a core reset or later");
     end
     if (rst_n_sampled && $isunknown({beam_valid, col_valid})) begin
       fail("beam_valid or col_valid unknown");
@@ -1650,7 +1658,7 @@ module hylia_bf_tb;
     end
 
     // Move the sync of acquisition 0 into its preparation, 500 cycles before the shortest
-    // preparation can end. Its first step needs samples that arrive about 2,500 cycles after the
+    // preparation can end. Its first step needs samples that arrive more than 2,000 cycles after the
     // sync, so its beam sums only move along with the sync.
     early_sync = acq_desc_cycle[0] + PREP_MIN_CYCLES - 500;
     shift = early_sync - acq_sync_cycle[0];
@@ -1787,7 +1795,7 @@ module hylia_bf_tb;
     follow_acquisitions(1'b0);
 
     // long reset in the middle of the band output
-    cut_beat = 2048 + 37;
+    cut_beat = 4 * 128 + 37;
     while (column_next < cut_beat && rel_cycle() < longint'(case_meta[13])) begin
       @(negedge clk);
     end
