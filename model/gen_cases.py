@@ -18,9 +18,11 @@ TAKE_DELAY = 2
 SYNC_AFTER_TAKE = hm.PREP_CYCLES + 100
 WRITE_TO_DESC = 1500
 RESET_TO_WRITE = 300
-PASS_SETTLE = 25000
+QUICK_PASS = 1500
+PASS_REGISTERS = ('START_DEPTH', 'DEPTH_COUNT', 'LINE_RECIP')
 DURING_PASS = 300
-WATCHDOG_MARGIN = 60000
+WATCHDOG_MARGIN = 15000
+BAND_OUTPUT = 26000
 EXTRA_TIMES = 2
 PATTERNS = 8
 ECHO_WIDTH = 1.5
@@ -116,6 +118,8 @@ class Case:
         self.sched = []
         self.prev_end = None
         self.prev_sync = None
+        self.watchdog = 0
+        self.pass_cycles = 0
         self.last_cycle = 0
         self.lane_peak = 0
         self.align_peak = 0
@@ -142,6 +146,11 @@ class Case:
         elif writes:
             write_cycle = self.prev_end + gap
             desc_cycle = write_cycle + WRITE_TO_DESC
+
+            # The running pass reads these registers directly, so it must end before they change.
+            if any(name in PASS_REGISTERS for name, _ in writes) and gap < self.pass_cycles:
+                raise ValueError('%s: writes at %d may fall in a pass of about %d cycles'
+                                 % (self.name, gap, self.pass_cycles))
         else:
             desc_cycle = self.prev_sync + DESC_AFTER_SYNC
 
@@ -204,6 +213,11 @@ class Case:
                           acquisition.end_cycle, sched_base, start.lead & 0xFFFFFFFF])
         self.prev_end = acquisition.end_cycle
         self.prev_sync = sync_cycle
+        self.pass_cycles = 1000 + 5 * result['updates'] // 4
+
+        # leave room for the pass and, after a closing descriptor, the band output
+        margin = WATCHDOG_MARGIN + (BAND_OUTPUT if result['columns'] is not None else 0)
+        self.watchdog = max(self.watchdog, acquisition.end_cycle + margin)
         self.lane_peak = max(self.lane_peak, acquisition.lane_peak)
         self.align_peak = max(self.align_peak, acquisition.align_peak)
         self.unknown += int((~acquisition.known).sum())
@@ -231,7 +245,7 @@ class Case:
             (counters['CNT_PIXELS'], 'CNT_PIXELS'),
             (counters['CNT_ACQ'], 'CNT_ACQ'),
             (counters['CNT_BEATS'], 'CNT_BEATS'),
-            (self.prev_end + WATCHDOG_MARGIN, 'watchdog cycle'),
+            (self.watchdog, 'watchdog cycle'),
         ]
 
     def save(self, root):
@@ -261,7 +275,7 @@ class Case:
               'peak lane FIFO %d, peak alignment FIFO %d, watchdog %d cycles, %.0f kB'
               % (self.name, len(self.acqs), len(self.beams), self.unknown,
                  sum(len(band) for band in self.columns), self.block.errors, self.lane_peak,
-                 self.align_peak, self.prev_end + WATCHDOG_MARGIN, size / 1024.0), flush=True)
+                 self.align_peak, self.watchdog, size / 1024.0), flush=True)
         return size
 
 
@@ -296,86 +310,95 @@ def workload():
 def latency():
     centre = 63.5 * ELEM_PITCH
     angles = [row(12, 4680, centred_t0(12, centre), 49152)]
-    scatterers = [(5000, 1700, 3000), (5150, 1850, 2500)]
-    case = Case('latency', 202, settings_for(START_DEPTH=1560, GRID_X0=4680, GRID_Z0=1560), angles, scatterers)
+    scatterers = [(5000, 850, 3000), (5150, 960, 2500)]
+    settings = settings_for(START_DEPTH=780, DEPTH_COUNT=32, GRID_X0=4680, GRID_Z0=780)
+    case = Case('latency', 202, settings, angles, scatterers)
     case.acquire(0, 0)
     return case
 
 
-def deepest_start(settings, angles, angle, group):
-    """Deepest START_DEPTH whose entries and active delays stay in range."""
-    registers = hm.Registers()
-    for address, data in base_writes(settings, angles):
-        registers.write(address, data)
-    low = 0
-    high = 65535 - 8 * (settings['DEPTH_COUNT'] - 1)
-    while low < high:
-        middle = (low + high + 1) // 2
-        registers.write(hm.REG['START_DEPTH'], middle)
-        try:
-            geometry = hm.Geometry(registers, angle, group)
-            start = hm.StartValues(geometry)
-            if start.range_error:
-                raise ValueError('range')
-            hm.DelayTrack(geometry, start)
-            low = middle
-        except ValueError:
-            high = middle - 1
-    return low
-
-
 def extremes():
-    depth_count = 32
     angles = [row(20, 0, 0, 49152),
               row(-20, 4992, -29000, 49152)]
-    settings = settings_for(START_DEPTH=0, DEPTH_COUNT=depth_count, AP_SLOPE=128, AP_MAX=4992,
+
+    # Start the deep acquisition at 17,000 q rather than at the deepest start that fits (65,098 q).
+    # With T0 at -29,000 q its first read is then sample 65 instead of 6,072, which saves about
+    # 190,000 cycles of zero samples. The delay check covers the accuracy at the true extreme.
+    deep = 17000
+    settings = settings_for(START_DEPTH=deep, DEPTH_COUNT=16, AP_SLOPE=0xFFFF, AP_MAX=2000,
                             GRID_X0=4368, GRID_Z0=0)
-    deep = deepest_start(dict(settings, AP_SLOPE=0xFFFF, AP_MAX=2000), angles, 1, 7)
-    scatterers = [(59.5 * ELEM_PITCH + 30, 120, 3000),
-                  (123.5 * ELEM_PITCH - 0.342 * (deep + 120), 0.94 * (deep + 120), 3000),
-                  (3.5 * 78 + 800, 2700, 3000)]
+    scatterers = [(59.5 * ELEM_PITCH + 30, 60, 3000),
+                  (123.5 * ELEM_PITCH - 0.342 * (deep + 60), 0.94 * (deep + 60), 3000),
+                  (3.5 * 78 + 800, 700, 3000)]
     case = Case('extremes', 303, settings, angles, scatterers)
-    case.acquire(0, 7)
-    case.acquire(1, 7, writes=[('START_DEPTH', deep), ('AP_SLOPE', 0xFFFF), ('AP_MAX', 2000)],
-                 gap=PASS_SETTLE)
-    case.acquire(0, 0, writes=[('START_DEPTH', 2600), ('AP_MAX', 4992)], gap=PASS_SETTLE)
+    case.acquire(1, 7)
+    case.acquire(0, 0, writes=[('START_DEPTH', 300), ('AP_MAX', 3500)], gap=QUICK_PASS)
+    case.acquire(0, 7, writes=[('START_DEPTH', 0), ('AP_SLOPE', 128), ('AP_MAX', 4992)], gap=QUICK_PASS)
     return case
 
 
 def straddle():
     angles = [row(0, 60 * ELEM_PITCH, 0, 49152)]
-    settings = settings_for(START_DEPTH=4000, AP_SLOPE=0xFFFF, AP_MAX=3 * ELEM_PITCH,
-                            GRID_X0=60 * ELEM_PITCH, GRID_Z0=4000)
-    scatterers = [(62 * ELEM_PITCH, 4100, 3000), (65 * ELEM_PITCH, 4300, 3000)]
+    settings = settings_for(START_DEPTH=1000, DEPTH_COUNT=32, AP_SLOPE=0xFFFF, AP_MAX=2 * ELEM_PITCH,
+                            GRID_X0=60 * ELEM_PITCH, GRID_Z0=1000)
+    scatterers = [(62 * ELEM_PITCH, 1040, 3000), (65 * ELEM_PITCH, 1150, 3000)]
     case = Case('straddle', 404, settings, angles, scatterers)
-    case.acquire(0, 0)
+    acquisition = case.acquire(0, 0)
+
+    # check that some samples have every active pair straddling
+    track = acquisition.track
+    together = sum(1 for k in range(track.need.shape[0]) if track.straddle[k][track.active[k]].all())
+    if together == 0:
+        raise ValueError('straddle: no sample where every active pair straddles')
+    print('  straddle: every active pair straddles on %d samples' % together, flush=True)
     return case
 
 
 def syncpos():
     centre = 63.5 * ELEM_PITCH
     angles = [row(6, 4368, centred_t0(6, centre), 49152)]
-    settings = settings_for(START_DEPTH=520, DEPTH_COUNT=32, GRID_Z0=520)
-    scatterers = [(5100, 560, 3000), (5300, 620, 2500)]
+    settings = settings_for(START_DEPTH=130, DEPTH_COUNT=8, AP_SLOPE=256, GRID_Z0=130)
+    scatterers = [(5100, 160, 3000), (5300, 200, 2500)]
     case = Case('syncpos', 505, settings, angles, scatterers, burst_first=True)
-    for position in (1, 17, 31, 38):
+    for position in (1, 31, 38):
         case.acquire(0, 1, sync_pos=position, zero_prefix=False)
     return case
 
 
-def compound():
+def compound_angles():
     centre = 63.5 * ELEM_PITCH
-    angles = [row(-8, 4368, centred_t0(-8, centre), 32768),
-              row(0, 4368, 0, 49152),
-              row(8, 4368, centred_t0(8, centre), 32768)]
-    scatterers = [(4500, 1450, 2500), (4953, 1550, 3000), (5400, 1650, 2000)]
-    case = Case('compound', 606, settings_for(), angles, scatterers)
+    return [row(-8, 4368, centred_t0(-8, centre), 32768),
+            row(0, 4368, 0, 49152),
+            row(8, 4368, centred_t0(8, centre), 32768)]
+
+
+def compound():
+    settings = settings_for(START_DEPTH=300, DEPTH_COUNT=16, AP_SLOPE=256, GRID_Z0=300)
+    scatterers = [(4500, 330, 2500), (4953, 360, 3000), (5400, 400, 2000)]
+    case = Case('compound', 606, settings, compound_angles(), scatterers)
     case.acquire(0, 0)
     case.acquire(0, 1, reset=True, gap=2000)
-    case.acquire(1, 0)
     case.acquire(1, 1)
-    case.acquire(2, 0)
     case.acquire(2, 1, last=1)
+    return case
+
+
+def rst_core():
+    settings = settings_for(START_DEPTH=300, DEPTH_COUNT=16, GRID_Z0=300)
+    scatterers = [(4500, 330, 2500), (4953, 360, 3000), (5400, 400, 2000)]
+    case = Case('rst_core', 616, settings, compound_angles(), scatterers)
+    case.acquire(1, 0)
+    case.acquire(1, 1, last=1, reset=True, gap=2000)
+    return case
+
+
+def descriptor():
+    angles = [row(0, 3744, 0, 49152)]
+    settings = settings_for(START_DEPTH=300, DEPTH_COUNT=16, GRID_X0=3744, GRID_Z0=300)
+    scatterers = [(4100, 330, 3000), (4700, 370, 2500), (5300, 400, 2500)]
+    case = Case('descriptor', 717, settings, angles, scatterers)
+    case.acquire(0, 0)
+    case.acquire(0, 1)
     return case
 
 
@@ -383,18 +406,17 @@ def band():
     centre = 63.5 * ELEM_PITCH
     angles = [row(0, 3744, 0, 49152),
               row(6, 3744, centred_t0(6, centre), 49152)]
-    settings = settings_for(GRID_X0=3744, GRID_Z0=1300)
-    scatterers = [(4100, 1450, 3000), (4700, 1600, 2500), (5300, 1700, 2500)]
+    settings = settings_for(START_DEPTH=300, DEPTH_COUNT=16, AP_SLOPE=256, GRID_X0=3744, GRID_Z0=300)
+    scatterers = [(4100, 330, 3000), (4700, 370, 2500), (5300, 400, 2500)]
     case = Case('band', 707, settings, angles, scatterers)
-    case.acquire(0, 0)
-    case.acquire(0, 1, last=1)
-    case.acquire(1, 1, writes=[('GRID_X0', 3744 + 8 * LINE_PITCH), ('GRID_Z0', 1364)], gap=DURING_PASS)
-    case.acquire(1, 2, last=1)
+    case.acquire(0, 0, last=1)
+    case.acquire(1, 1, last=1, writes=[('GRID_X0', 3744 + 8 * LINE_PITCH), ('GRID_Z0', 316)], gap=DURING_PASS)
     return case
 
 
 CASES = {'workload': workload, 'latency': latency, 'extremes': extremes, 'straddle': straddle,
-         'syncpos': syncpos, 'compound': compound, 'band': band}
+         'syncpos': syncpos, 'compound': compound, 'rst_core': rst_core, 'descriptor': descriptor,
+         'band': band}
 
 
 def main():

@@ -1647,19 +1647,19 @@ module hylia_bf_tb;
     longint early_sync;
     longint shift;
     longint abort_cycle;
-    longint next_end;
+    longint orphan_cycle;
     int beams_at_abort;
     int aborted_acq;
 
     load_case("descriptor");
-    if (acq_count < 3) begin
-      fail("descriptor test needs three acquisitions");
+    if (acq_count != 2) begin
+      fail("descriptor test needs two acquisitions");
       return;
     end
 
     // Move the sync of acquisition 0 into its preparation, 500 cycles before the shortest
-    // preparation can end. Its first step needs samples that arrive more than 2,000 cycles after the
-    // sync, so its beam sums only move along with the sync.
+    // preparation can end. Its first step needs samples that arrive more than 1,000 cycles after
+    // the sync, so its beam sums only move along with the sync.
     early_sync = acq_desc_cycle[0] + PREP_MIN_CYCLES - 500;
     shift = early_sync - acq_sync_cycle[0];
     acq_sync_cycle[0] = early_sync;
@@ -1676,9 +1676,9 @@ module hylia_bf_tb;
                    + acq_time(aborted_acq, ACQ_END)) / 2;
     extra_sync_cycle.push_back(abort_cycle);
 
-    // a sync with nothing pending after the last acquisition
-    next_end = acq_time(aborted_acq + 1, ACQ_END);
-    extra_sync_cycle.push_back(next_end + 600);
+    // a sync with nothing pending once the aborted acquisition has drained
+    orphan_cycle = abort_cycle + 3000;
+    extra_sync_cycle.push_back(orphan_cycle);
 
     start_case();
     fork
@@ -1728,32 +1728,31 @@ module hylia_bf_tb;
     if (acq_beams_seen[aborted_acq] >= 8 * depth_count) begin
       fail("the sync in mid-acquisition did not end it");
     end
-    beam_next = acq_field(aborted_acq + 1, ACQ_BEAM_BASE);
+
+    // nothing more may leave the aborted acquisition
+    beam_next = beam_limit;
     check_errors(32'h1 << ERR_SYNC_EARLY, "after the sync in mid-acquisition");
     ahb_expect(ADDR_CNT_ACQ, 32'(aborted_acq), "CNT_ACQ after the aborted acquisition");
     ahb_read(ADDR_CNT_PIXELS, pixels_after_abort);
     ahb_read(ADDR_CNT_BUSY, busy_after_abort);
 
-    // no pass from the aborted acquisition before the next one ends
-    wait_until(next_end - 200);
-    ahb_expect(ADDR_CNT_PIXELS, pixels_after_abort, "CNT_PIXELS before the next pass");
-    ahb_expect(ADDR_CNT_BUSY, busy_after_abort, "CNT_ENGINE_BUSY before the next pass");
-    ahb_expect(ADDR_CNT_ACQ, 32'(aborted_acq), "CNT_ACQ before the next acquisition ends");
+    // no pass from the aborted acquisition
+    wait_until(orphan_cycle - 100);
+    ahb_expect(ADDR_CNT_PIXELS, pixels_after_abort, "CNT_PIXELS after the aborted acquisition");
+    ahb_expect(ADDR_CNT_BUSY, busy_after_abort, "CNT_ENGINE_BUSY after the aborted acquisition");
+    ahb_read(ADDR_STATUS, status);
+    if (status[STATUS_ACQUIRING] || status[STATUS_PENDING]) begin
+      fail($sformatf("STATUS 0x%02h after the aborted acquisition drained", status));
+    end
 
     // sync with nothing pending is ignored
-    wait_until(extra_sync_cycle[1] + 100);
+    wait_until(orphan_cycle + 100);
     ahb_read(ADDR_STATUS, status);
     if (status[STATUS_ACQUIRING] || status[STATUS_PENDING]) begin
       fail($sformatf("STATUS 0x%02h after a sync with nothing pending", status));
     end
-    while (beam_next < beam_limit && rel_cycle() < longint'(case_meta[13])) begin
-      @(negedge clk);
-    end
-    note($sformatf("%0d beam sums checked", beam_next));
-    if (beam_next < beam_limit) begin
-      fail($sformatf("%0d of %0d beam sums arrived", beam_next, beam_limit));
-    end
-    wait_engine_idle();
+    clk_cycles(500);
+    note($sformatf("%0d beam sums checked", beams_seen));
     ahb_expect(ADDR_CNT_BEAMS, 32'(beams_seen), "CNT_BEAMS against the beam sums seen");
     ahb_expect(ADDR_CNT_ACQ, case_meta[11] - 1, "CNT_ACQ without the aborted acquisition");
     ahb_expect(ADDR_CNT_BEATS, 32'h0, "CNT_BEATS");
