@@ -309,11 +309,18 @@ def workload():
 
 def latency():
     centre = 63.5 * ELEM_PITCH
-    angles = [row(12, 4680, centred_t0(12, centre), 49152)]
-    scatterers = [(5000, 850, 3000), (5150, 960, 2500)]
+    angles = [row(12, 4680, centred_t0(12, centre), 49152),
+              row(12, 0, centred_t0(12, centre), 49152),
+              row(-12, 0, centred_t0(-12, centre), 49152)]
+    scatterers = [(5000, 850, 3000), (5150, 960, 2500), (300, 900, 3000), (9600, 900, 3000)]
     settings = settings_for(START_DEPTH=780, DEPTH_COUNT=32, GRID_X0=4680, GRID_Z0=780)
     case = Case('latency', 202, settings, angles, scatterers)
+
+    # Steer lines over the middle, the west end and the east end of the array, so that the last window
+    # read of a line falls in every one of the four partitions in turn.
     case.acquire(0, 0)
+    case.acquire(1, 0)
+    case.acquire(2, 15)
     return case
 
 
