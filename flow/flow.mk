@@ -1,6 +1,7 @@
 # Layout flow
 
 FLOW_BUILD ?= build
+export FLOW_BUILD
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PYTHON ?= python3
@@ -24,8 +25,13 @@ SLOW_LIBERTY := $(call corner_liberty,SS)
 # Levels
 LEVELS := bf_part hylia_bf
 MACRO_LIBERTY_bf_part := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_32x46.lib
-MACRO_LIBERTY_hylia_bf := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_2048x39.lib
+MACRO_LIBERTY_hylia_bf := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_2048x39.lib \
+    $(FLOW_BUILD)/bf_part/abstract/bf_part_slow.lib
 SYNTH_BLACKBOXES_hylia_bf := bf_part
+# The top is synthesized against the partition's timing view, so paths into and out of the partitions are timed
+SYNTH_NEEDS_hylia_bf := bf_part-abstract
+SYNTH_INPUTS_hylia_bf := $(FLOW_BUILD)/bf_part/abstract/bf_part_slow.lib
+LAYOUT_INPUTS_hylia_bf := $(addprefix $(FLOW_BUILD)/bf_part/abstract/,bf_part.lef bf_part_slow.lib scan_chains.txt)
 CLOCKS_bf_part := clk
 CLOCKS_hylia_bf := clk hclk
 
@@ -68,22 +74,22 @@ $(FLOW_BUILD)/$(1)/flow.sdc: constraints/$(1).func.sdc
 	@# Leave scan_en free in layout, so that the shift paths get their hold repair too
 	sed '/^set_case_analysis .*scan_en/d' $$< > $$@
 
-$(1)-synth:
+$(1)-synth: $$(SYNTH_NEEDS_$(1))
 	@mkdir -p $(FLOW_BUILD)/$(1)/synth
 	@printf '%s\n' $$(FILES_$(1)) > $(FLOW_BUILD)/$(1)/synth/files.f
-	$$(call stage,$(1),synth,$$(FILES_$(1)) constraints/$(1).func.sdc tools/synth.tcl,\
+	$$(call stage,$(1),synth,$$(FILES_$(1)) constraints/$(1).func.sdc tools/synth.tcl $$(SYNTH_INPUTS_$(1)),\
 	    LIBERTY_FILES="$$(SLOW_LIBERTY)" MACRO_LIBERTY="$$(MACRO_LIBERTY_$(1))" SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(1))" \
 	    $$(SYNTHESIZE) $(1) $(FLOW_BUILD)/$(1)/synth/files.f constraints/$(1).func.sdc $(FLOW_BUILD)/$(1)/synth)
 
 $(1)-floorplan: $(1)-synth $(FLOW_BUILD)/$(1)/flow.sdc
 	$$(call stage,$(1),floorplan,$(FLOW_BUILD)/$(1)/synth/$(1).v $(FLOW_BUILD)/$(1)/flow.sdc $$(FLOW_LIB) \
-	    flow/lib/stage_floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,\
+	    flow/lib/stage_floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(LAYOUT_INPUTS_$(1)),\
 	    FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(FLOW_BUILD)/$(1)/floorplan FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth/$(1).v \
 	    FLOW_SDC=$(FLOW_BUILD)/$(1)/flow.sdc $$(LAYOUT) flow/lib/stage_floorplan.tcl)
 
 $(1)-place: $(1)-floorplan
 	$$(call stage,$(1),place,$(FLOW_BUILD)/$(1)/floorplan/$(1).odb $(FLOW_BUILD)/$(1)/flow.sdc $$(FLOW_LIB) \
-	    flow/lib/stage_place.tcl flow/$(1)/setup.tcl,\
+	    flow/lib/stage_place.tcl flow/$(1)/setup.tcl $$(LAYOUT_INPUTS_$(1)),\
 	    FLOW_LEVEL=$(1) FLOW_STAGE_DIR=$(FLOW_BUILD)/$(1)/place FLOW_DB=$(FLOW_BUILD)/$(1)/floorplan/$(1).odb \
 	    FLOW_SDC=$(FLOW_BUILD)/$(1)/flow.sdc $$(LAYOUT) flow/lib/stage_place.tcl)
 
@@ -96,10 +102,37 @@ $(1)-picture: $(1)-place
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Floorplan and scan targets of the placed partition
-.PHONY: check-floorplan check-floorplan-bad
+# Partition abstract
+# The top takes the placed partition as a black box with a physical view and one timing view a corner. The views
+# are written from constraints without the input driver, because the timing model would count that driver into
+# every arc from a port.
+.PHONY: bf_part-abstract
+ABSTRACT_DIR := $(FLOW_BUILD)/bf_part/abstract
+ABSTRACT_INPUTS = $(FLOW_BUILD)/bf_part/place/bf_part.odb $(ABSTRACT_DIR)/model.sdc $(FLOW_LIB) \
+    flow/lib/stage_abstract.tcl flow/bf_part/setup.tcl
+
+$(ABSTRACT_DIR)/model.sdc: $(FLOW_BUILD)/bf_part/flow.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+bf_part-abstract: bf_part-place $(ABSTRACT_DIR)/model.sdc
+	$(call stage,bf_part,abstract/slow,$(ABSTRACT_INPUTS),\
+	    FLOW_LEVEL=bf_part FLOW_STAGE_DIR=$(ABSTRACT_DIR) FLOW_CORNER=SS FLOW_DB=$(FLOW_BUILD)/bf_part/place/bf_part.odb \
+	    FLOW_SDC=$(ABSTRACT_DIR)/model.sdc $(LAYOUT) flow/lib/stage_abstract.tcl)
+	$(call stage,bf_part,abstract/fast,$(ABSTRACT_INPUTS),\
+	    FLOW_LEVEL=bf_part FLOW_STAGE_DIR=$(ABSTRACT_DIR) FLOW_CORNER=FF FLOW_DB=$(FLOW_BUILD)/bf_part/place/bf_part.odb \
+	    FLOW_SDC=$(ABSTRACT_DIR)/model.sdc $(LAYOUT) flow/lib/stage_abstract.tcl)
+	$(call stage,bf_part,abstract/typical,$(ABSTRACT_INPUTS),\
+	    FLOW_LEVEL=bf_part FLOW_STAGE_DIR=$(ABSTRACT_DIR) FLOW_CORNER=TT FLOW_DB=$(FLOW_BUILD)/bf_part/place/bf_part.odb \
+	    FLOW_SDC=$(ABSTRACT_DIR)/model.sdc $(LAYOUT) flow/lib/stage_abstract.tcl)
+
+# Floorplan and scan targets of the placed levels
+.PHONY: check-floorplan check-floorplan-top check-floorplan-bad
 check-floorplan: bf_part-place
 	CHECK_LEVEL=bf_part CHECK_DEF=$(FLOW_BUILD)/bf_part/place/bf_part.def $(LAYOUT) tests/flow/check_floorplan.tcl
+
+check-floorplan-top: hylia_bf-place
+	CHECK_LEVEL=hylia_bf CHECK_DEF=$(FLOW_BUILD)/hylia_bf/place/hylia_bf.def $(LAYOUT) tests/flow/check_floorplan.tcl
 
 # The check must fail on a known bad partition: a turned register file, a file facing west, a pin on the west
 # edge and one on M7, a cell in a keep-out and a single scan chain.
@@ -117,9 +150,12 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: every planted fault was found"
 
 # Continuous integration
-# The partition is built through placement, proved equal to its RTL and held to the floorplan targets, and each
-# level's constraints are judged early: the partition on its placed DEF, the top on its netlist.
+# The partition is built through placement, proved equal to its RTL and held to the floorplan targets. The top is
+# placed on the partition's abstract and held to its own targets. Each level's constraints are judged early on its
+# placed DEF.
 .PHONY: ci-flow
-ci-flow: bf_part-place bf_part-equiv check-floorplan check-floorplan-bad hylia_bf-synth
+ci-flow: bf_part-place bf_part-equiv check-floorplan check-floorplan-bad check-floorplan-top
 	signoff run signoff/bf_part.toml --early $(FLOW_BUILD)/bf_part/place/bf_part.def
-	signoff run signoff/hylia_bf.toml --early $(FLOW_BUILD)/hylia_bf/synth/hylia_bf.v
+	signoff run signoff/hylia_bf.toml --early $(FLOW_BUILD)/hylia_bf/place/hylia_bf.def
+
+include flow/backend.mk

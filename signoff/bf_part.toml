@@ -3,7 +3,8 @@ design = "designs/bf_part.json"
 
 [files]
 synth = "build/bf_part/synth/bf_part.v"
-def = "build/bf_part/place/bf_part.def"
+def = "build/bf_part/final/bf_part.def"
+gds = "build/bf_part/final/bf_part.gds"
 
 [[mode]]
 name = "func"
@@ -20,6 +21,15 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/macros/fakeregfile_32x46.v"]
+
+# The spine's memories appear only in the bench, which tests the partitions where they stand in the top.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/macros/fakeram7_2048x39.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

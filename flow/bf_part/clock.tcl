@@ -1,20 +1,34 @@
 # bf_part clock tree
 
-# Price clock wires on M5, where the tree is routed
-# The platform's clock estimate takes 51 ohm/um, about three times M5's.
-set_wire_rc -clock -layer M5
+# Give every register file clock its own strong gate
+# The files' clock pins load their gates with 25 fF each, which left ICGx1 with a 460 ps edge.
+set file_gates [macro_clock_gates {wclk rclk}]
+set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+foreach {gate pin} $file_gates { $gate swapMaster $strong_gate }
 
-# Build the tree from strong buffers
+# Build the register tree without the files
+set detached [detach_macro_clocks $file_gates]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} \
-    -sink_clustering_enable
+    {*}$tree_skew_args
+attach_macro_clocks $detached
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # Time the ports from the built tree
-# The port budgets count from the mean arrival at the registers, which is known only now.
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
+read_constraints_after_tree $::env(FLOW_SDC)
+aim_at_signoff
 
-# Repair hold at the register files
-# Every register file input needs about 50 ps of hold, which takes several buffers an input.
-repair_timing -hold -hold_margin 10
+# Join the files to the register tree
+hang_macro_clocks $file_gates 20
+read_constraints_after_tree $::env(FLOW_SDC)
+
+# Repair setup with scan held off
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5
+unset_case_analysis [get_ports scan_en]
+
+# Repair hold at both corners, shift paths included
+# Every register file input needs 50 ps of hold, which takes several buffers an input.
+repair_timing -hold -hold_margin 5
 detailed_placement
+estimate_parasitics -placement

@@ -7,7 +7,8 @@ set top hylia_bf
 # placed database.
 set partition_master bf_part
 set partitions {u_part_sw u_part_nw u_part_se u_part_ne}
-set abstract_dir $::env(FLOW_BUILD)/bf_part/abstract
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+set abstract_dir $build_dir/bf_part/abstract
 set block_views [dict create SS $abstract_dir/bf_part_slow.lib FF $abstract_dir/bf_part_fast.lib \
     TT $abstract_dir/bf_part_typical.lib]
 set partition_chains $abstract_dir/scan_chains.txt
@@ -44,6 +45,6 @@ set supply_pin_layer M9
 
 # Placement
 set place_density 0.60
-set scan_chains 40
+set scan_chains 48
 set scan_chain_limit 1000
 set fabric_scan_chain 47

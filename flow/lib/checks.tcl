@@ -9,7 +9,12 @@ proc flow_fail {message} {
 proc check_constrained {report_dir} {
     check_setup -verbose -unconstrained_endpoints -no_clock > $report_dir/check_setup.txt
     set handle [open $report_dir/check_setup.txt]
-    set text [string trim [read $handle]]
+    set text {}
+    # Warnings of the timer land in the same report, and are shown without failing the check
+    foreach line [split [read $handle] "\n"] {
+        if {[string match {\[WARNING *} $line]} { puts $line } elseif {[string trim $line] ne ""} { lappend text $line }
+    }
+    set text [join $text "\n"]
     close $handle
     if {$text ne ""} {
         puts $text

@@ -8,9 +8,11 @@ proc read_physical {macro_lefs} {
 }
 
 # Read one corner's Liberty, cells and macros
+# A level with hardened partitions names their views by corner in block_views.
 proc read_timing_views {corner macro_libs} {
     foreach lib [corner_liberty $corner] { read_liberty $lib }
     foreach lib $macro_libs { read_liberty $lib }
+    if {[info exists ::block_views]} { read_liberty [dict get $::block_views $corner] }
 }
 
 # Read the constraints with strict queries

@@ -21,8 +21,9 @@ proc draw_picture {file} {
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
+    # Cells smaller than about a pixel are not drawn, so the scale stops at 0.18 um a pixel
     set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-    save_image -resolution [expr {$height / 1000}] $file
+    save_image -resolution [expr {min($height / 1000, 0.18)}] $file
 }
 set picture [file normalize $::env(FLOW_PICTURE)]
 gui::show "draw_picture $picture" false

@@ -14,17 +14,28 @@ read_wire_model
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Hold scan_en low while placing for setup
+# The flow's constraints leave the enable free, so that shift paths get their hold repair with the clock tree.
+# Setup of shift paths at the functional period means nothing, and would steer the placement and repair. The
+# enable's net is still buffered (-case_ports).
+set_case_analysis 0 [get_ports scan_en]
+
 # Place for timing, first pass
 global_placement -timing_driven -density $place_density
 
 # Stitch the scan chains by location
-scan_stitch $scan_chains $scan_chain_limit
+if {[info exists partition_chains]} {
+    scan_stitch_top $partition_chains $partitions $scan_chains $scan_chain_limit $fabric_scan_chain
+} else {
+    scan_stitch $scan_chains $scan_chain_limit
+}
 check_constrained $out_dir
 
 # Place again with the chains, then repair and legalize
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
+repair_timing -setup
 detailed_placement
 check_placement
 estimate_parasitics -placement

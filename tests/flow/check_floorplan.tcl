@@ -91,6 +91,91 @@ foreach inst $macros {
 if {[llength $turned]} { fault "macro orientation: [lrange $turned 0 5]" } else { pass "macro orientation: [llength $macros] macros N or FN" }
 if {[llength $facing]} { fault "macro pins: [lrange $facing 0 5] do not face the lanes" } elseif {$level eq "bf_part"} { pass "macro pins: every register file faces the lanes" }
 
+# Partitions of the top: two on each side, the east pair the mirror of the west pair
+if {$level eq "hylia_bf"} {
+    set boxes {}
+    set orients {}
+    foreach name $partitions {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![$inst isPlaced]} { fault "partitions: $name is not placed"; continue }
+        dict set boxes $name [$inst getBBox]
+        dict set orients $name [$inst getOrient]
+        set box [$inst getBBox]
+        set facing [expr {$name in {u_part_sw u_part_nw} ? [$box xMax] : [$box xMin]}]
+        set away 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            if {[$pin xMin] > $facing || [$pin xMax] < $facing} { incr away }
+        }
+        if {$away} { fault "partitions: $away pins of $name are off the edge that faces the spine" }
+        if {[$box xMin] % round($x_grid * $dbu) || [$box yMin] % round($y_grid * $dbu)} {
+            fault [format "partitions: %s at (%.3f, %.3f) is off the %.3f x %.3f um grid of sites and tracks" \
+                $name [um [$box xMin]] [um [$box yMin]] $x_grid $y_grid]
+        }
+    }
+    if {[dict size $boxes] == 4} {
+        set wrong {}
+        set channels {}
+        foreach {name orient} {u_part_sw R0 u_part_nw R0 u_part_se MY u_part_ne MY} {
+            if {[dict get $orients $name] ne $orient} {
+                lappend wrong "$name is [dict get $orients $name], not $orient"
+            }
+        }
+        foreach {west east} {u_part_sw u_part_se u_part_nw u_part_ne} {
+            set w [dict get $boxes $west]
+            set e [dict get $boxes $east]
+            if {[$w yMin] != [$e yMin] || [$w dx] != [$e dx] || [$w xMin] - [$die xMin] != [$die xMax] - [$e xMax]} {
+                lappend wrong "$east is no mirror of $west about the die's north-south axis"
+            }
+            if {[$w xMin] - [$die xMin] > 2 * $x_grid * $dbu || [$die xMax] - [$e xMax] > 2 * $x_grid * $dbu} {
+                lappend wrong "$west or $east is not at the die's edge"
+            }
+        }
+        foreach {south north} {u_part_sw u_part_nw u_part_se u_part_ne} {
+            set s [dict get $boxes $south]
+            set n [dict get $boxes $north]
+            if {[$s xMin] != [$n xMin]} { lappend wrong "$north does not stand over $south" }
+            set gap [um [expr {[$n yMin] - [$s yMax]}]]
+            if {$gap < 0 || $gap > $partition_channel_limit} {
+                lappend wrong [format "channel between %s and %s is %.3f um, the limit is %.1f um" \
+                    $south $north $gap $partition_channel_limit]
+            } else {
+                lappend channels [format %.3f $gap]
+            }
+        }
+        if {[llength $wrong]} {
+            fault "partitions: [join $wrong {; }]"
+        } else {
+            pass "partitions: west pair N, east pair FN, mirrored, channels $channels um"
+        }
+    }
+
+    # Room beside the pin side of every bank
+    # A bank needs its pin channel free of other macros along its whole pin edge.
+    set crowded {}
+    foreach inst $macros {
+        set master [[$inst getMaster] getName]
+        switch -- $master $beam_master { set need $beam_pin_channel } $image_master { set need $image_pin_channel } default continue
+        set box [$inst getBBox]
+        set east [expr {[$inst getOrient] in {MY R180}}]
+        set free [expr {$east ? [$die xMax] - [$box xMax] : [$box xMin] - [$die xMin]}]
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set near [$other getBBox]
+            if {[$near yMax] <= [$box yMin] || [$near yMin] >= [$box yMax]} continue
+            if {$east && [$near xMin] >= [$box xMax]} { set free [expr {min($free, [$near xMin] - [$box xMax])}] }
+            if {!$east && [$near xMax] <= [$box xMin]} { set free [expr {min($free, [$box xMin] - [$near xMax])}] }
+        }
+        if {[um $free] < $need} { lappend crowded [format "%s (%.2f um, needs %.1f)" [$inst getName] [um $free] $need] }
+    }
+    if {[llength $crowded]} {
+        fault "pin channels: [llength $crowded] banks without room on their pin side, such as [lrange $crowded 0 3]"
+    } else {
+        pass "pin channels: at least $beam_pin_channel um beside every beam bank and $image_pin_channel um beside every image bank"
+    }
+}
+
 # Halos: no cell within the keep-out of a macro
 if {$halo != 2.0} { fault "halo: the flow keeps $halo um around macros, the target is 2 um" }
 set keep [expr {round($halo * $dbu)}]
@@ -126,56 +211,53 @@ if {$level eq "bf_part"} {
     }
 }
 
-# Scan chains: walk each from scan_in[n] to scan_out[n], through buffers and inverters
-# The next SI pin, or the tail port, behind a net and any buffer tree on it
-proc next_on_chain {net tail} {
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        if {[lsearch -exact [$net getBTerms] $tail] >= 0} { return [list tail {}] }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm Y] getNet] }
-        }
-    }
-    return {}
-}
+# Scan chains: walk each from scan_in[n] to scan_out[n], through buffers, inverters and partition chains
+# A partition's chain counts with the length that its abstract records, and runs on the core clock.
+set block_chains {}
+if {[info exists partition_chains]} { set block_chains [read_chain_lengths $partition_chains] }
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { dict set flops [$inst getName] 0 }
 }
 set chains 0
 set lengths {}
+set long_chains {}
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set tail [$block findBTerm "scan_out\[$chain\]"]
-    set count 0
+    set walk [scan_chain_walk $block $chain]
+    set members [dict get $walk flops]
+    set count [llength $members]
     set domains {}
-    set ended 0
-    while {$net ne "NULL" && $count <= [dict size $flops]} {
-        set found [next_on_chain $net $tail]
-        if {![llength $found]} break
-        lassign $found kind inst
-        if {$kind eq "tail"} { set ended 1; break }
+    foreach inst $members {
         dict set domains [clock_root [$inst findITerm CLK]] 1
         dict incr flops [$inst getName]
-        incr count
-        set net [[$inst findITerm QN] getNet]
+    }
+    foreach pin [dict get $walk blocks] {
+        regexp {scan_in\[(\d+)\]} $pin -> part_chain
+        incr count [dict get $block_chains $part_chain]
+        dict set domains clk 1
     }
     if {!$count} continue
-    if {!$ended} { fault "scan chain $chain: broken after $count flops"; continue }
+    if {![dict get $walk ended]} { fault "scan chain $chain: broken after $count flops"; continue }
     incr chains
     lappend lengths $count
-    if {$count > $scan_chain_limit} { fault "scan chain $chain: $count flops, more than $scan_chain_limit" }
+    if {$count > $scan_chain_limit} { lappend long_chains $chain }
     if {[dict size $domains] != 1} { fault "scan chain $chain: mixes clock domains [dict keys $domains]" }
+    set last [lindex [concat [list {}] $members] end]
+    if {![llength [dict get $walk blocks]] && $last ne "" && [first_sync_stage $last]} {
+        fault "scan chain $chain: ends on the synchroniser stage [$last getName]"
+    }
+}
+if {[llength $long_chains]} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    fault "scan chains: [llength $long_chains] hold more than $scan_chain_limit flops, the longest $longest (chains $long_chains)"
 }
 if {$chains} {
     set unchained [llength [lmap {name seen} $flops { if {$seen} continue; set name }]]
     if {$chains != $scan_chains} { fault "scan: $chains chains stitched, the target is $scan_chains" }
     if {$unchained} { fault "scan: $unchained scan flops on no chain" }
-    if {$chains == $scan_chains && !$unchained} { pass "scan: $chains chains of $lengths flops" }
+    if {$chains == $scan_chains && !$unchained} {
+        pass "scan: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+    }
 } else {
     puts "note: scan chains are not stitched yet"
 }

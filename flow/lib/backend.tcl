@@ -1,0 +1,197 @@
+# Clock tree and routing helpers
+
+# Read the layout tool's own options
+source $::env(FLOW_HOOKS)
+
+# Share the machine
+# Every stage from the clock tree on uses the same count, so that its runs repeat.
+set threads 6
+set_thread_count $threads
+
+# Clock wires are priced as M5, where the tree is routed
+# The platform's estimate for clock wires takes 51 ohm/um, about three times M5's.
+set clock_layer M5
+
+# Fill the rows with plain fillers of every Vt
+# They are placed after detailed routing, where decap cells could break spacing to the wires on M1. Each gap takes
+# the Vt of its neighbours, so every flavour is offered.
+set fill_cells {}
+foreach vt $vt_tags { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Read both corners' Liberty, cells and macros
+# Setup is repaired at the slow corner and hold at the fast one, so both stay loaded in every stage.
+proc read_corner_views {macro_libs} {
+    define_corners slow fast
+    foreach {corner tag} {slow SS fast FF} {
+        foreach lib [corner_liberty $tag] { read_liberty -corner $corner $lib }
+        foreach lib $macro_libs { read_liberty -corner $corner $lib }
+    }
+}
+
+# Load a stage's database for timing
+proc load_stage {db sdc} {
+    read_db $db
+    read_corner_views $::macro_libs
+    read_constraints $sdc
+    read_wire_model
+    set_wire_rc -clock -layer $::clock_layer
+    set_dont_use $::dont_use_cells
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+}
+
+# Time the ports from the built tree
+# The constraints set their port budgets from the mean clock arrival at the registers once the tree is built.
+proc read_constraints_after_tree {sdc} {
+    set ::clock_tree_built 1
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+}
+
+# Buffer each input port that meets logic directly
+# Setup repair takes out the port buffers that placement left, so each new buffer is kept by dont_touch.
+proc buffer_input_ports {buffer_cell} {
+    set block [ord::get_db_block]
+    set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+        }
+        if {!$bare} continue
+        set name [$bterm getName]
+        set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
+            -buffer_name port_buffer -net_name port_net]
+        set_dont_touch $buffer
+        puts "port: buffer [get_full_name $buffer] after $name"
+        incr count
+    }
+    detailed_placement
+    puts "port: $count input ports buffered"
+}
+
+# Find the clock gate that drives each register file clock pin
+# Returns a flat list of gate and pin pairs.
+proc macro_clock_gates {pins} {
+    set pairs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin $pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set gate [net_driver [$iterm getNet]]
+            if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+                error "[$inst getName]/$pin is not driven by a clock gate"
+            }
+            lappend pairs $gate $iterm
+        }
+    }
+    return $pairs
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Take the register files' clock pins off their gates
+# Left on, the tree builder balances each file's branch on its own, which puts a whole extra level into the tree.
+proc detach_macro_clocks {pairs} {
+    set detached {}
+    foreach {gate iterm} $pairs {
+        lappend detached $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+    puts "clock: [expr {[llength $detached] / 2}] register file clock pins detached"
+    return $detached
+}
+
+proc attach_macro_clocks {detached} {
+    foreach {iterm net} $detached { $iterm connect $net }
+    puts "clock: [expr {[llength $detached] / 2}] register file clock pins attached"
+}
+
+# Hang each register file's clock gate on the register tree
+# The gate's clock input first sits on a leaf net, where the gate delay makes the file late against the registers.
+# Each gate is moved up the tree, one buffer at a time, until its file's clock arrives no more than the allowance
+# after the mean register arrival at the slow corner.
+proc hang_macro_clocks {pairs allowance} {
+    set target [mean_clock_arrival clk slow]
+    foreach {gate iterm} $pairs {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set moves 0
+        set late [expr {[get_property $pin arrival_max_rise] - $target}]
+        while {$late > $allowance} {
+            set clock_input [$gate findITerm CLK]
+            set buffer [net_driver [$clock_input getNet]]
+            if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} break
+            $clock_input disconnect
+            $clock_input connect [[$buffer findITerm A] getNet]
+            incr moves
+            estimate_parasitics -placement
+            set late [expr {[get_property $pin arrival_max_rise] - $target}]
+        }
+        puts [format "clock: %s %+.1f ps from the register mean after %d moves" [get_full_name $pin] $late $moves]
+    }
+}
+
+# Report skew and latency by corner
+proc report_clock_arrivals {file} {
+    set handle [open $file w]
+    foreach corner {slow fast} {
+        puts $handle "corner $corner"
+        with_output_to_variable text { report_clock_skew -corner $corner }
+        puts $handle $text
+        with_output_to_variable text { report_clock_latency -corner $corner }
+        puts $handle $text
+    }
+    close $handle
+}
+
+# Count the cells that hold repair added
+proc count_hold_buffers {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} { incr count }
+    }
+    puts "figure: hold_buffers $count"
+    return $count
+}
+
+# Worst slack of one corner, in ps
+proc corner_slack {corner delay} {
+    with_output_to_variable text { report_checks -scenes $corner -path_delay $delay -format slack_only }
+    if {![regexp {(-?[0-9]+\.[0-9]+)} $text -> slack]} { return "none" }
+    return $slack
+}
+
+# Report setup and hold paths and figures by corner
+# Setup is read as in the functional mode, with scan_en held low. Hold is read with scan_en free, so that the
+# shift paths count too.
+proc report_corner_paths {dir} {
+    set_case_analysis 0 [get_ports scan_en]
+    foreach corner {slow fast} {
+        report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+            > $dir/setup_paths_$corner.txt
+        puts "figure: setup_wns_${corner}_ps [corner_slack $corner max]"
+    }
+    unset_case_analysis [get_ports scan_en]
+    foreach corner {slow fast} {
+        report_checks -scenes $corner -path_delay min -group_path_count 10 -fields {slew capacitance fanout} \
+            > $dir/hold_paths_$corner.txt
+        puts "figure: hold_wns_${corner}_ps [corner_slack $corner min]"
+    }
+}
+
+# Report the stage's figures in the functional mode
+proc report_stage_figures {file} {
+    set_case_analysis 0 [get_ports scan_en]
+    report_figures $file
+    unset_case_analysis [get_ports scan_en]
+}
