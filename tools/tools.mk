@@ -12,6 +12,10 @@ LAYOUT = $(LAYOUT_TOOL) -exit
 SIM_TOOL := poppy
 SIMULATE = $(SIM_TOOL) sim
 
+# Simulation beside other work, on at most SIM_THREADS threads
+SIM_THREADS ?= 3
+SIMULATE_SHARED = $(SIMULATE) --threads $(SIM_THREADS)
+
 # Equivalence of a layout netlist against the RTL
 EQUIV_TOOL := eqcheck
 EQUIV_WALL_S := 900

@@ -1,0 +1,28 @@
+# Layout tool options
+
+# Bound the clock tree's skew
+# The tree builder otherwise spends skew on setup, and the port registers must stay within 30 ps of the mean arrival.
+set tree_skew_args {-max_skew 30}
+
+# Time as sign-off does
+# The aim adds the sign-off tables' pessimism to every later step and report, and is kept in the database.
+proc aim_at_signoff {} {
+    set_signoff_aim
+}
+
+# Repair timing on extracted routes
+# Each round repairs setup and hold, routes the changed nets again and extracts, and a round that loses is undone.
+# The first call holds scan_en low, as in the functional mode. The second holds it high, so that the shift paths
+# get their hold repair, while their setup at the functional period asks for nothing. Give exact to price every
+# net exactly, in place of the nets near a limit and a sample.
+proc repair_after_route {{pricing selective}} {
+    set extraction [list -ext_model_file $::extraction_rules]
+    if {$pricing eq "exact"} { lappend extraction -exact }
+    set options [list -setup_margin 2 -hold_margin 3 -extract_args $extraction \
+        -route_args [list -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer]]
+    foreach scan_mode {0 1} {
+        set_case_analysis $scan_mode [get_ports scan_en]
+        repair_routed_timing {*}$options
+    }
+    unset_case_analysis [get_ports scan_en]
+}
