@@ -7,8 +7,8 @@ source flow/$level/setup.tcl
 file mkdir $out_dir
 
 # Load the routed partition with exact parasitics
-# The repair after routing times most nets from quick estimates, which read hold at the fast corner up to 6 ps
-# better than a full extraction.
+# The repair after routing prices most nets quickly, and read hold at the fast corner up to 8 ps better than a full
+# extraction does. The repair runs again, on exact parasitics, where the full extraction still finds a miss.
 load_stage $::env(FLOW_DB) $::env(FLOW_SDC)
 read_constraints_after_tree $::env(FLOW_SDC)
 aim_at_signoff

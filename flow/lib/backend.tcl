@@ -13,8 +13,8 @@ set_thread_count $threads
 set clock_layer M5
 
 # Fill the rows with plain fillers of every Vt
-# They are placed after detailed routing, where decap cells could break spacing to the wires on M1. Each gap takes
-# the Vt of its neighbours, so every flavour is offered.
+# They are placed after detailed routing, where decap cells could break spacing to the wires on M1. A gap needs a
+# filler of its neighbours' Vt implant, so every flavour is offered.
 set fill_cells {}
 foreach vt $vt_tags { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
 set extraction_rules $platform_dir/rcx_patterns.rules

@@ -1,0 +1,35 @@
+# Hylia-BF
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+
+include flow/flow.mk
+include model/model.mk
+include tb/tb.mk
+include tests/own/own.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+
+.PHONY: help ci ci-bench check-flow-faults
+
+help:
+	@echo "make model              reference model, delay check and test vectors"
+	@echo "make sim                testbench runs in Verilator"
+	@echo "make ci                 what every landing runs"
+	@echo "make bf_part-place      partition through placement (hylia_bf-place for the top)"
+	@echo "make bf_part-final      partition through routing and GDS"
+
+# Sign-off's design, bench and mutant checks of the sources
+ci-bench:
+	$(SIGNOFF) run signoff/hylia_bf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+
+# The flow's stopping checks on planted faults
+check-flow-faults: bf_part-place
+	@mkdir -p $(FLOW_BUILD)/flow/faults
+	CHECK_DB=$(FLOW_BUILD)/bf_part/place/bf_part.odb CHECK_SDC=$(FLOW_BUILD)/bf_part/flow.sdc \
+	    CHECK_DIR=$(FLOW_BUILD)/flow/faults $(LAYOUT) tests/flow/check_flow_faults.tcl
+
+# Every landing
+ci: ci-bench ci-flow check-flow-faults
+	@echo "ci: all checks passed"
