@@ -24,6 +24,7 @@ module lane_fifo #(
   reg [COUNT_BITS-1:0] count;
   reg                  empty_flag;
   wire [DEPTH*WIDTH-1:0] entries;
+  wire [(1 << INDEX_BITS)*WIDTH-1:0] read_table;
 
   wire [COUNT_BITS-1:0] count_next = count - {{(COUNT_BITS-1){1'b0}}, pop}
                                      + {{(COUNT_BITS-1){1'b0}}, push};
@@ -68,7 +69,9 @@ module lane_fifo #(
     end
   end
 
-  assign head = entries[read_index*WIDTH +: WIDTH];
+  // Pad the read table to every index value, so that the read is defined for all of them
+  assign read_table = {{((1 << INDEX_BITS) - DEPTH)*WIDTH{1'b0}}, entries};
+  assign head = read_table[read_index*WIDTH +: WIDTH];
   assign empty = empty_flag;
   assign full = count == DEPTH[COUNT_BITS-1:0];
 
