@@ -345,12 +345,24 @@ def extremes():
 
 
 def straddle():
-    angles = [row(0, 60 * ELEM_PITCH, 0, 49152)]
-    settings = settings_for(START_DEPTH=1000, DEPTH_COUNT=32, AP_SLOPE=0xFFFF, AP_MAX=2 * ELEM_PITCH,
-                            GRID_X0=60 * ELEM_PITCH, GRID_Z0=1000)
-    scatterers = [(62 * ELEM_PITCH, 1040, 3000), (65 * ELEM_PITCH, 1150, 3000)]
+    angles = [row(-6, 288, 0, 49152),
+              row(0, 60 * ELEM_PITCH, 0, 49152)]
+
+    # Crowd the elements to 6 q and put all lines at 288 q, over the middle of the array. The pairs of
+    # the two middle partitions then share one delay and straddle together, while the outer partitions
+    # have few active pairs and run ahead, so that their alignment FIFOs fill to 8 entries.
+    settings = settings_for(ELEM_PITCH=6, LINE_PITCH=0, START_DEPTH=600, DEPTH_COUNT=32, AP_SLOPE=0xFFFF,
+                            AP_MAX=300, GRID_X0=60 * ELEM_PITCH, GRID_Z0=1000)
+    scatterers = [(300, 700, 3000), (62 * ELEM_PITCH, 1040, 3000), (65 * ELEM_PITCH, 1150, 3000)]
     case = Case('straddle', 404, settings, angles, scatterers)
     acquisition = case.acquire(0, 0)
+    if acquisition.align_peak < 8:
+        raise ValueError('straddle: alignment FIFO peak %d, expected 8' % acquisition.align_peak)
+
+    # narrow aperture on the real pitch
+    acquisition = case.acquire(1, 0, writes=[('ELEM_PITCH', ELEM_PITCH), ('LINE_PITCH', LINE_PITCH),
+                                             ('START_DEPTH', 1000), ('AP_MAX', 2 * ELEM_PITCH)],
+                               gap=QUICK_PASS)
 
     # check that some samples have every active pair straddling
     track = acquisition.track

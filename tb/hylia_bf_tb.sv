@@ -26,11 +26,15 @@ module hylia_bf_tb;
   localparam int ERR_DROPPED     = 0;
   localparam int ERR_SYNC_EARLY  = 1;
   localparam int ERR_SYNC_ORPHAN = 2;
+  localparam int ERR_OVERFLOW    = 4;
+  localparam int ERR_START_RANGE = 8;
 
   localparam int SAMPLE_CYCLES = 45;
   localparam int GROUPS        = 32;
   localparam int QUIET         = 8;
   localparam int CLEAR_CYCLES  = 2048;
+  localparam int BAND_CYCLES   = 33 * 512;
+  localparam int READY_CYCLES  = 16;
 
   // Preparation runs one 16-cycle root for each of the 1,024 pairs, so it lasts at least this long.
   localparam int PREP_MIN_CYCLES = 16384;
@@ -1143,6 +1147,8 @@ module hylia_bf_tb;
   int     stream_acq = 0;
   bit     force_beat = 1'b0;
   int     beats_sent = 0;
+  longint burst_start = -1;
+  int     burst_group = 0;
   event   core_reset_released;
 
   function automatic longint rel_cycle();
@@ -1181,6 +1187,13 @@ module hylia_bf_tb;
       end
       if (stream_acq < acq_count && rel >= stream_start(stream_acq)) begin
         beat = stream_beat(stream_acq, rel, group, data);
+      end
+
+      // three beats of one group in consecutive cycles
+      if (!beat && burst_start >= 0 && rel >= burst_start && rel < burst_start + 3) begin
+        beat = 1'b1;
+        group = 5'(burst_group);
+        data = {$urandom(), $urandom()};
       end
       if (!beat && force_beat) begin
         beat = 1'b1;
@@ -1314,11 +1327,14 @@ module hylia_bf_tb;
   int     column_next = 0;
   int     column_limit = 0;
   int     col_stall_percent = 0;
+  int     col_steady_beats = 0;
   bit     col_hold_valid = 1'b0;
   logic [64:0] col_hold_beat = '0;
+  longint band_first_beat = 0;
+  int     band_stalls = 0;
 
   always @(negedge clk) begin
-    if (col_stall_percent > 0) begin
+    if (col_stall_percent > 0 && column_next >= col_steady_beats) begin
       col_ready = $urandom_range(99) >= col_stall_percent;
     end else begin
       col_ready = 1'b1;
@@ -1328,6 +1344,9 @@ module hylia_bf_tb;
     end
     col_hold_valid = rst_n_sampled && col_valid === 1'b1 && !col_ready;
     col_hold_beat = {col_last, col_data};
+    if (col_hold_valid) begin
+      band_stalls++;
+    end
     if (col_valid === 1'b1 && col_ready) begin
       if (!case_running || column_next >= column_limit) begin
         fail($sformatf("unexpected column beat 0x%016h at cycle %0d", col_data, rel_cycle()));
@@ -1340,6 +1359,22 @@ module hylia_bf_tb;
         if (col_last !== (column_next % 128 == 127)) begin
           fail($sformatf("column %0d beat %0d: col_last %b", (column_next / 128) % 32, column_next % 128,
                          col_last));
+        end
+        if (column_next % 4096 == 0) begin
+          band_first_beat = rel_cycle();
+          band_stalls = 0;
+        end
+
+        // A band takes 33 rounds of 512 cycles when col_ready stays high
+        if (column_next % 4096 == 4095) begin
+          longint span;
+          span = rel_cycle() - band_first_beat + 1;
+          note($sformatf("band %0d: 4096 beats in %0d cycles, %0d of them stalled", column_next / 4096, span,
+                         band_stalls));
+          if (band_stalls == 0 && span > BAND_CYCLES) begin
+            fail($sformatf("band %0d took %0d cycles from its first beat with col_ready high, more than %0d",
+                           column_next / 4096, span, BAND_CYCLES));
+          end
         end
         column_next++;
         if (column_next % 1024 == 0) begin
@@ -1823,9 +1858,59 @@ module hylia_bf_tb;
       fail($sformatf("STATUS 0x%02h after the reset in mid-column, expected 0x01", status));
     end
     check_counters("after the reset in mid-column", 0, 0, 0);
-    check_errors(32'h0, "end of run");
-    if (reset_accesses_refused != 2) begin
-      fail($sformatf("%0d of 2 accesses after a core reset answered ERROR", reset_accesses_refused));
+    check_errors(32'h0, "after the reset in mid-column");
+
+    // Send a descriptor right after a short reset. It is held until the partitions leave reset,
+    // 4 cycles after core_ready, so a sync in the cycle after core_ready rises is an orphan.
+    cut_cycle = rel_cycle() + 2;
+    reset_start.push_back(cut_cycle);
+    reset_length.push_back(READY_CYCLES);
+    extra_desc_cycle = cut_cycle + READY_CYCLES + 2;
+    extra_desc_angle = 0;
+    extra_desc_group = 0;
+    extra_sync_cycle.push_back(cut_cycle + 2 * READY_CYCLES + 1);
+    note($sformatf("descriptor 2 cycles after rst_n rises at cycle %0d, sync 1 cycle after core_ready",
+                   cut_cycle + READY_CYCLES));
+    wait_until(cut_cycle + 2 * READY_CYCLES + 300);
+    check_errors(32'h1 << ERR_SYNC_ORPHAN, "sync before the held descriptor was taken");
+    ahb_read(ADDR_STATUS, status);
+    if (!status[STATUS_ACQUIRING] || status[STATUS_PENDING]) begin
+      fail($sformatf("STATUS 0x%02h, expected the held descriptor taken", status));
+    end
+    if (reset_accesses_refused != 3) begin
+      fail($sformatf("%0d of 3 accesses after a core reset answered ERROR", reset_accesses_refused));
+    end
+  endtask
+
+  // Error bits that the case leaves out, after its checked part
+  task automatic check_overflow_and_range();
+    logic [31:0] status;
+
+    // Overflow each lane's two-beat buffer in turn with three beats in consecutive cycles, and
+    // read ERRORS after each, since every lane sets the same bit.
+    note("three beats in consecutive cycles to each lane in turn");
+    for (int group = 0; group < GROUPS; group++) begin
+      burst_group = group;
+      burst_start = rel_cycle() + 2;
+      wait_until(burst_start + 20);
+      check_errors(32'h1 << ERR_OVERFLOW, $sformatf("after three beats of group %0d", group));
+    end
+    burst_start = -1;
+
+    // Steer row 7 at 30 degrees with the lines 12,000 q from element 0, so the steering term
+    // of the first entries exceeds 4,095 q.
+    table_write(12'h0F0, 32'h0000_4000);
+    table_write(12'h0F4, 32'd12000);
+    table_write(12'h0F8, 32'h0);
+    table_write(12'h0FC, 32'h0000_4000);
+    extra_desc_cycle = rel_cycle() + 10;
+    extra_desc_angle = 7;
+    extra_desc_group = 0;
+    wait_until(extra_desc_cycle + 1000);
+    check_errors(32'h1 << ERR_START_RANGE, "in the preparation of a steering term out of range");
+    ahb_read(ADDR_STATUS, status);
+    if (!status[STATUS_ACQUIRING]) begin
+      fail($sformatf("STATUS 0x%02h, expected the preparation running", status));
     end
   endtask
 
@@ -1874,10 +1959,16 @@ module hylia_bf_tb;
         check_schedule();
       end
       "extremes":   run_case("extremes", 10, 1'b1);
-      "straddle":   run_case("straddle", 10, 1'b1);
+      "straddle": begin
+        run_case("straddle", 10, 1'b1);
+        check_overflow_and_range();
+      end
       "syncpos":    run_case("syncpos", 10, 1'b1);
       "compound":   run_case("compound", 20, 1'b1);
-      "band":       run_case("band", 20, 1'b1);
+      "band": begin
+        col_steady_beats = 4096;
+        run_case("band", 20, 1'b1);
+      end
       "descriptor": test_descriptor();
       "ahb":        test_ahb();
       "rst_core":   test_rst_core();
