@@ -29,7 +29,7 @@ module col_out (
   reg        reading;
   reg  [5:0] next_col;
   reg  [8:0] next_row;
-  reg  [1:0] beats_held;
+  reg  [2:0] beats_held;
   wire       slot_free;
   wire       beat_start;
   wire       credit;
@@ -42,7 +42,9 @@ module col_out (
   assign beat_out = col_valid && col_ready;
 
   // reserve room for a beat before its first read
-  assign credit = !beat_start || (beats_held != 2'd3) || beat_out;
+  // Five beats cover the dozen cycles from a beat's first read to the port, so the reads never wait on a
+  // free-running port.
+  assign credit = !beat_start || (beats_held != 3'd5) || beat_out;
   assign request = reading && slot_free && credit;
   assign clear_col = next_col[4:0] - 5'd1;
 
@@ -86,11 +88,11 @@ module col_out (
   // beats reserved: in flight, queued or at the port
   always @(posedge clk) begin
     if (rst_core) begin
-      beats_held <= 2'd0;
+      beats_held <= 3'd0;
     end else if (request && beat_start && !beat_out) begin
-      beats_held <= beats_held + 2'd1;
+      beats_held <= beats_held + 3'd1;
     end else if (beat_out && !(request && beat_start)) begin
-      beats_held <= beats_held - 2'd1;
+      beats_held <= beats_held - 3'd1;
     end
   end
 
@@ -99,7 +101,7 @@ module col_out (
       status_band_out <= 1'b0;
     end else if (band_done) begin
       status_band_out <= 1'b1;
-    end else if (!reading && !col_rd_en && !col_clr_en && beats_held == 2'd0) begin
+    end else if (!reading && !col_rd_en && !col_clr_en && beats_held == 3'd0) begin
       status_band_out <= 1'b0;
     end
   end
@@ -196,20 +198,26 @@ module col_out (
     pixel_row <= product_row;
   end
 
-  // pack beats, two-entry queue, port register
+  // pack beats, four-entry queue, port register
   reg  [47:0] pack;
   reg  [64:0] queue0;
   reg  [64:0] queue1;
-  reg  [1:0]  queue_count;
+  reg  [64:0] queue2;
+  reg  [64:0] queue3;
+  reg  [2:0]  queue_count;
   wire        push;
   wire [64:0] push_beat;
   wire        port_load;
   wire        pop;
+  wire        queue_in;
+  wire [2:0]  queue_slot;
 
   assign push = pixel_valid && (pixel_row[1:0] == 2'd3);
   assign push_beat = {pixel_row[8:2] == 7'd127, pixel, pack};
   assign port_load = !col_valid || col_ready;
-  assign pop = port_load && (queue_count != 2'd0);
+  assign pop = port_load && (queue_count != 3'd0);
+  assign queue_in = push && !(port_load && queue_count == 3'd0);
+  assign queue_slot = pop ? queue_count - 3'd1 : queue_count;
 
   always @(posedge clk) begin
     if (pixel_valid) begin
@@ -224,23 +232,28 @@ module col_out (
 
   always @(posedge clk) begin
     if (rst_core) begin
-      queue_count <= 2'd0;
-    end else begin
-      if (push && !(port_load && queue_count == 2'd0) && !pop) begin
-        queue_count <= queue_count + 2'd1;
-      end else if (pop && !push) begin
-        queue_count <= queue_count - 2'd1;
-      end
+      queue_count <= 3'd0;
+    end else if (queue_in && !pop) begin
+      queue_count <= queue_count + 3'd1;
+    end else if (pop && !queue_in) begin
+      queue_count <= queue_count - 3'd1;
     end
+  end
+
+  // shift on a pop, then place a new beat behind the last one
+  always @(posedge clk) begin
     if (pop) begin
       queue0 <= queue1;
+      queue1 <= queue2;
+      queue2 <= queue3;
     end
-    if (push && !(port_load && queue_count == 2'd0)) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && pop)) begin
-        queue0 <= push_beat;
-      end else begin
-        queue1 <= push_beat;
-      end
+    if (queue_in) begin
+      case (queue_slot)
+        3'd0: queue0 <= push_beat;
+        3'd1: queue1 <= push_beat;
+        3'd2: queue2 <= push_beat;
+        default: queue3 <= push_beat;
+      endcase
     end
   end
 
@@ -251,18 +264,18 @@ module col_out (
     end else begin
       cnt_beat_inc <= beat_out;
       if (port_load) begin
-        col_valid <= push || (queue_count != 2'd0);
+        col_valid <= push || (queue_count != 3'd0);
       end
     end
     if (rst_core) begin
       col_last <= 1'b0;
-    end else if (port_load && queue_count != 2'd0) begin
+    end else if (port_load && queue_count != 3'd0) begin
       col_last <= queue0[64];
     end else if (port_load && push) begin
       col_last <= push_beat[64];
     end
     if (port_load) begin
-      if (queue_count != 2'd0) begin
+      if (queue_count != 3'd0) begin
         col_data <= queue0[63:0];
       end else if (push) begin
         col_data <= push_beat[63:0];
@@ -270,18 +283,14 @@ module col_out (
     end
   end
 
-`ifndef SYNTHESIS
-  // check the queue never overflows
+  // check the queue and the bank use
   always @(posedge clk) begin
     if (!rst_core) begin
-      if (push && queue_count == 2'd2 && !pop) begin
-        $error("col_out: beat queue overflow");
-      end
-      if (col_rd_en && col_clr_en && col_rd_bank == col_clr_bank) begin
-        $error("col_out: read and clear in one bank");
-      end
+      assert (!(queue_in && queue_count == 3'd4 && !pop))
+        else $error("col_out: beat queue overflow");
+      assert (!(col_rd_en && col_clr_en && col_rd_bank == col_clr_bank))
+        else $error("col_out: read and clear in one bank");
     end
   end
-`endif
 
 endmodule
