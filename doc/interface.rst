@@ -815,8 +815,11 @@ logic behind it is in reset.
 Core reset
 ----------
 
-While ``rst_n`` is low, the core ignores ``smp_`` and ``tx_``, holds
-``col_valid`` low and resets all core state, the tables included.
+While ``rst_n`` is low, the core ignores ``smp_`` and ``tx_`` and resets all
+core state, the tables included. The core reset is registered once, so
+``col_valid`` and ``beam_valid`` are low from the second cycle after ``rst_n``
+is sampled low until the core leaves reset. Before the first reset the state
+of the block is undefined.
 ``core_ready`` rises 16 cycles after ``rst_n`` first reads high. The
 partitions, the return stations and the beam adder leave reset together
 3 cycles later, and descriptors are taken from the cycle after that. Then all

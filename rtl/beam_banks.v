@@ -22,6 +22,18 @@ module beam_banks (
   wire [7:0]   return_valid;
 
   genvar g;
+`ifndef SYNTHESIS
+  // Check only once a reset has acted, since the state is random before it
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_core) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+`endif
+
   generate
     for (g = 0; g < 8; g = g + 1) begin : decode
       assign env_hit[g] = env_wr_valid && (env_wr_bank == g);
@@ -127,7 +139,7 @@ module beam_banks (
       always @(posedge clk) begin
         if (rst_core) begin
           issue_tag <= 5'd0;
-        end else begin
+        end else if (checks_armed) begin
           issue_tag <= {issue_tag[3:0], beam_rd_en[g]};
           if (beam_rd_en[g] && env_hit[g]) begin
             $error("beam bank %0d: engine read in the cycle of an envelope write", g);
@@ -167,7 +179,7 @@ module beam_banks (
   assign return_odd = {return_valid[7], return_valid[5], return_valid[3], return_valid[1]};
 
   always @(posedge clk) begin
-    if (!rst_core) begin
+    if (!rst_core && checks_armed) begin
       if ((return_even & (return_even - 4'd1)) != 4'd0) begin
         $error("beam banks: two even banks returned in one cycle");
       end

@@ -725,10 +725,19 @@ module bf_lane #(
   // Simulation checks
 
 `ifndef SYNTHESIS
+  // Check only once a reset has acted, since the state is random before it
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   wire signed [23:0] round_root_wide = {{7{round_root[16]}}, round_root};
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(win_wen && issue_en && win_waddr == issue_addr))
         else $error("bf_lane: window word %0d written and read in one cycle", issue_addr);
       assert (dly_ren == fetch_move)

@@ -271,8 +271,17 @@ module bf_part_ctl #(
   endgenerate
 
 `ifndef SYNTHESIS
+  // Check only once a reset has acted, since the state is random before it
+  reg checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(step_valid && queue_full))
         else $error("bf_part_ctl: step queue overflow");
     end

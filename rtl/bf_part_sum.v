@@ -144,8 +144,17 @@ module bf_part_sum #(
   end
 
 `ifndef SYNTHESIS
+  // Check only once a reset has acted, since the state is random before it
+  reg checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (fifo_overflow == {LANES{1'b0}})
         else $error("bf_part_sum: lane FIFO overflow %b", fifo_overflow);
     end

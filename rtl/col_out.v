@@ -283,9 +283,18 @@ module col_out (
     end
   end
 
+  // Check only once a reset has acted, since the state is random before it
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_core) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the queue and the bank use
   always @(posedge clk) begin
-    if (!rst_core) begin
+    if (!rst_core && checks_armed) begin
       assert (!(queue_in && queue_count == 3'd4 && !pop))
         else $error("col_out: beat queue overflow");
       assert (!(col_rd_en && col_clr_en && col_rd_bank == col_clr_bank))

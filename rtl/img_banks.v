@@ -69,6 +69,18 @@ module img_banks (
 
   // decode with compares, so that an unknown idle bank index stays harmless in simulation
   genvar d;
+`ifndef SYNTHESIS
+  // Check only once a reset has acted, since the state is random before it
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_core) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+`endif
+
   generate
     for (d = 0; d < 8; d = d + 1) begin : decode
       assign read_hit[d] = any_read && (read_bank == d);
@@ -177,7 +189,7 @@ module img_banks (
       always @(posedge clk) begin
         if (rst_core) begin
           issue_tag <= 5'd0;
-        end else begin
+        end else if (checks_armed) begin
           issue_tag <= {issue_tag[3:0], read_hit[g]};
           if (requests > 3'd1) begin
             $error("image bank %0d: read and write in one cycle", g);
@@ -225,7 +237,7 @@ module img_banks (
 `ifndef SYNTHESIS
   // check that one read returns a cycle
   always @(posedge clk) begin
-    if (!rst_core) begin
+    if (!rst_core && checks_armed) begin
       if ((return_valid & (return_valid - 8'd1)) != 8'd0) begin
         $error("image banks: two reads returned in one cycle");
       end

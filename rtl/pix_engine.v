@@ -784,9 +784,18 @@ module pix_engine (
   end
 
 `ifndef SYNTHESIS
+  // Check only once a reset has acted, since the state is random before it
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_core) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check bank latency
   always @(posedge clk) begin
-    if (!rst_core) begin
+    if (!rst_core && checks_armed) begin
       if (beam_rd_valid != beam_tag_valid[4]) begin
         $error("pix_engine: beam data not 5 cycles after its read issue");
       end

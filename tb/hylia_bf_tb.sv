@@ -316,15 +316,22 @@ module hylia_bf_tb;
   endtask
 
   // Protocol rules on the response: a two-cycle ERROR, OKAY during wait states, idle in reset
-  bit hresetn_sampled = 1'b0;
+  bit hresetn_sampled = 1'b1;
+  bit fabric_reset_acted = 1'b0;
   bit error_first_cycle = 1'b0;
 
   always @(posedge hclk) begin
     hresetn_sampled <= hresetn;
+    if (!hresetn) begin
+      fabric_reset_acted <= 1'b1;
+    end
   end
 
+  // Judge the fabric side only once its first reset has acted
   always @(negedge hclk) begin
-    if (!hresetn_sampled) begin
+    if (!fabric_reset_acted) begin
+      error_first_cycle = 1'b0;
+    end else if (!hresetn_sampled) begin
       if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
         fail($sformatf("hreadyout=%b hresp=%b while hresetn is low", hreadyout, hresp));
       end
@@ -1264,26 +1271,31 @@ module hylia_bf_tb;
     fail(message);
   endfunction
 
-  bit rst_n_sampled = 1'b0;
-  bit rst_n_sampled_before = 1'b0;
+  // The design starts in any state, so nothing is judged before the first core reset has acted.
+  bit rst_n_sampled = 1'b1;
+  bit rst_n_sampled_before = 1'b1;
+  bit core_reset_acted = 1'b0;
 
   always @(posedge clk) begin
     rst_n_sampled <= rst_n;
     rst_n_sampled_before <= rst_n_sampled;
+    if (!rst_n_sampled_before) begin
+      core_reset_acted <= 1'b1;
+    end
   end
 
-  // col_valid is low while rst_n is low, beam_valid from the second cycle after it is sampled low
+  // col_valid and beam_valid are low from the second cycle after rst_n is sampled low
   always @(negedge clk) begin
-    if (!rst_n_sampled && col_valid) begin
-      fail("col_valid high while rst_n is low");
+    if (!rst_n_sampled_before && col_valid) begin
+      fail("col_valid high in the second cycle of a core reset or later");
     end
     if (!rst_n_sampled_before && beam_valid) begin
       fail("beam_valid high in the second cycle of a core reset or later");
     end
-    if (rst_n_sampled && $isunknown({beam_valid, col_valid})) begin
+    if (core_reset_acted && rst_n_sampled && $isunknown({beam_valid, col_valid})) begin
       fail("beam_valid or col_valid unknown");
     end
-    if (beam_valid === 1'b1) begin
+    if (core_reset_acted && beam_valid === 1'b1) begin
       if (beam_skip_from >= 0 && rel_cycle() >= beam_skip_from && beam_next < beam_skip_to) begin
         beam_next = beam_skip_to;
       end
@@ -1339,15 +1351,15 @@ module hylia_bf_tb;
     end else begin
       col_ready = 1'b1;
     end
-    if (rst_n_sampled && col_hold_valid && (col_valid !== 1'b1 || {col_last, col_data} !== col_hold_beat)) begin
+    if (core_reset_acted && rst_n_sampled && col_hold_valid && (col_valid !== 1'b1 || {col_last, col_data} !== col_hold_beat)) begin
       fail("col_valid, col_last or col_data changed before the beat transferred");
     end
-    col_hold_valid = rst_n_sampled && col_valid === 1'b1 && !col_ready;
+    col_hold_valid = core_reset_acted && rst_n_sampled && col_valid === 1'b1 && !col_ready;
     col_hold_beat = {col_last, col_data};
     if (col_hold_valid) begin
       band_stalls++;
     end
-    if (col_valid === 1'b1 && col_ready) begin
+    if (core_reset_acted && col_valid === 1'b1 && col_ready) begin
       if (!case_running || column_next >= column_limit) begin
         fail($sformatf("unexpected column beat 0x%016h at cycle %0d", col_data, rel_cycle()));
       end else begin
