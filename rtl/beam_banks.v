@@ -22,18 +22,6 @@ module beam_banks (
   wire [7:0]   return_valid;
 
   genvar g;
-`ifndef SYNTHESIS
-  // Check only once a reset has acted, since the state is random before it
-  reg checks_armed = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst_core) begin
-      checks_armed <= 1'b1;
-    end
-  end
-
-`endif
-
   generate
     for (g = 0; g < 8; g = g + 1) begin : decode
       assign env_hit[g] = env_wr_valid && (env_wr_bank == g);
@@ -133,6 +121,15 @@ module beam_banks (
       assign return_valid[g] = return_read;
 
 `ifndef SYNTHESIS
+      // check only once a reset has acted, since the state is random before it
+      reg checks_armed = 1'b0;
+
+      always @(posedge clk) begin
+        if (rst_core) begin
+          checks_armed <= 1'b1;
+        end
+      end
+
       // check the read latency of this bank
       reg [4:0] issue_tag;
 
@@ -171,6 +168,15 @@ module beam_banks (
   end
 
 `ifndef SYNTHESIS
+  // Check only once a reset has acted, since the state is random before it
+  reg returns_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_core) begin
+      returns_armed <= 1'b1;
+    end
+  end
+
   // check that depth D and D+1 never share a return port
   wire [3:0] return_even;
   wire [3:0] return_odd;
@@ -179,7 +185,7 @@ module beam_banks (
   assign return_odd = {return_valid[7], return_valid[5], return_valid[3], return_valid[1]};
 
   always @(posedge clk) begin
-    if (!rst_core && checks_armed) begin
+    if (!rst_core && returns_armed) begin
       if ((return_even & (return_even - 4'd1)) != 4'd0) begin
         $error("beam banks: two even banks returned in one cycle");
       end

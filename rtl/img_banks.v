@@ -69,18 +69,6 @@ module img_banks (
 
   // decode with compares, so that an unknown idle bank index stays harmless in simulation
   genvar d;
-`ifndef SYNTHESIS
-  // Check only once a reset has acted, since the state is random before it
-  reg checks_armed = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst_core) begin
-      checks_armed <= 1'b1;
-    end
-  end
-
-`endif
-
   generate
     for (d = 0; d < 8; d = d + 1) begin : decode
       assign read_hit[d] = any_read && (read_bank == d);
@@ -177,6 +165,15 @@ module img_banks (
       assign return_valid[g] = return_read;
 
 `ifndef SYNTHESIS
+      // check only once a reset has acted, since the state is random before it
+      reg checks_armed = 1'b0;
+
+      always @(posedge clk) begin
+        if (rst_core) begin
+          checks_armed <= 1'b1;
+        end
+      end
+
       // check the read latency of this bank and its single port
       reg [4:0] issue_tag;
       wire [2:0] requests;
@@ -235,9 +232,18 @@ module img_banks (
   end
 
 `ifndef SYNTHESIS
+  // Check only once a reset has acted, since the state is random before it
+  reg returns_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_core) begin
+      returns_armed <= 1'b1;
+    end
+  end
+
   // check that one read returns a cycle
   always @(posedge clk) begin
-    if (!rst_core && checks_armed) begin
+    if (!rst_core && returns_armed) begin
       if ((return_valid & (return_valid - 8'd1)) != 8'd0) begin
         $error("image banks: two reads returned in one cycle");
       end
