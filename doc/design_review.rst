@@ -38,7 +38,8 @@ passes.
        alignment FIFOs (12 entries each) follow from the worst straddle
        burst. One outstanding step was not enough: with lanes taking turns
        to straddle whole samples, the steps fell behind at about 182 M/s.
-     - bench run workload, bench run extremes (planned)
+     - bench runs workload and extremes (FIFO and window error bits), bench
+       run straddle (alignment and lane FIFOs at 8 entries)
    * - DR2
      - A constant second difference cannot follow the delay. For an
        unsteered line, an element 3 mm off it and a start depth of 10 mm, the
@@ -49,7 +50,7 @@ passes.
        in depth, and steps the path by the correction its error selects. The
        square root sets only the start values.
      - reference model delay check over 4,096 steps at the extremes, bench
-       run straddle, bench run extremes (planned)
+       run straddle, bench run extremes
    * - DR3
      - A one-cycle ``rst_n`` is shorter than an ``hclk`` period, so the
        fabric side misses it and ``hreadyout`` stays low for good. After
@@ -91,8 +92,8 @@ passes.
      - high
      - Each bump is modelled as a 16 um pad on the M9 straps, and the drop is
        shared as 0.5% in a partition and 2.5% at the top.
-     - IR analysis at both levels with the workload's power (layout run,
-       planned)
+     - IR analysis with the workload's power: the partition in run 003
+       (0.14% against its 0.5% share); the top's run is planned
    * - DR7
      - A sample period with correlated straddles runs to 64 cycles, so a read
        of a channel's newest word can meet the next beat's masked write to
@@ -116,7 +117,8 @@ passes.
      - The 32x46 macros stand in two columns of four. The partition was
        planned at about 96 by 144 um and, after first synthesis, is about
        112 by 168 um.
-     - partition floorplan with the floorplan check (layout run, planned)
+     - partition floorplan with the floorplan check in every landing (run
+       002: both macro columns fit the 166 um core with their halos)
    * - DR10
      - The cell estimates leave out the SRAM hold buffers (about 9,900 in a
        partition) and the spine's bank registers, stations and return muxes
@@ -125,8 +127,9 @@ passes.
      - The floorplan leaves room for them, bank channels are wider and logic
        moves to the south band. Cells are counted at first synthesis and after
        placement.
-     - cell counts by level and unit in run 001, first synthesis, and after
-       clock tree synthesis (layout run, planned)
+     - cell counts by level and unit in run 001, first synthesis, run 002
+       after placement and run 003 after the clock tree (6,667 hold buffers
+       in the partition)
    * - DR11
      - Start values could be loaded only after the acquisition ended, and
        1,024 roots of 16 cycles take 15 us, which cuts a 4,096-sample
@@ -136,7 +139,7 @@ passes.
        no dead time from 2,917 q on. ``beam_msps`` is measured over
        acquisitions.
      - bench run workload with back-to-back transmits, bench run descriptor
-       (planned)
+       (a sync during preparation and one during an acquisition)
    * - SR1
      - A short core reset left an orphan partial sum. The reset emptied the
        spine's alignment FIFOs at once but reached the partitions about two
@@ -167,7 +170,7 @@ passes.
      - ``tx_valid`` is captured at any time into a one-entry pending register
        and taken when the acquisition ends. A pulse while it is full is
        dropped and sets ERRORS[0].
-     - bench run descriptor (planned)
+     - bench run descriptor
    * - SR4
      - Nothing said where the next image band lies or when a new grid origin
        takes effect.
