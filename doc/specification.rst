@@ -152,8 +152,10 @@ The macros stand in columns along the edge away from the spine with their
 pins facing the lanes. The 128x64 macros form two columns of four, each
 4 x 33.6 = 134.4 um tall, so with a 2 um halo round each column they take
 138.4 um of the 168 um height. The macros of a column abut, so each 33.6 um
-band of the height holds the windows of two lanes. The 32x46 macros form
-two columns of four (67.2 um tall) nearer the logic. Lane logic fills the
+band of the height holds the windows of two lanes. The 32x46 macros stand
+in one column nearer the logic, one beside each lane at an even pitch down
+the height. Two stacked columns of four would sit 67 um from the outer lanes,
+and each delay file is read by its own lane every cycle. Lane logic fills the
 space between the macros and the pin edge, lanes 0 to 7 from north to south.
 The partition adder and the port registers sit against the pin edge.
 Macros keep orientation N or FN, S or FS only where the pin side needs it,
