@@ -20,9 +20,9 @@ help:
 	@echo "make bf_part-place      partition through placement (hylia_bf-place for the top)"
 	@echo "make bf_part-final      partition through routing and GDS"
 
-# Sign-off's design, bench and mutant checks of the sources
+# Sign-off's design, bench, coverage and mutant checks of the sources
 ci-bench:
-	$(SIGNOFF) run signoff/hylia_bf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+	$(SIGNOFF) run signoff/hylia_bf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
 # The flow's stopping checks on planted faults
 check-flow-faults: bf_part-place
