@@ -159,3 +159,35 @@ The register files have a typical timing view only, so every path through
 them is an estimate with a doubled derate. The GDS holds the register files as
 black boxes, since the platform has no layout for them, and DRC ran on 41 of
 the die's 204 windows.
+
+Whole sign-off on the current RTL
+---------------------------------
+
+A whole run on the layout rebuilt from commit 235afb9 (the lane FIFO read
+defined for every index), with the bench, coverage and gate-level runs on the
+RTL of commit ed3abdc, passes 26 checks and fails one::
+
+    FAIL  mutants      1 of 2 items passed, 3608 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+    SIGNOFF FAIL bf_part (not signed off): 26 passed; failed: mutants
+
+=========================================  ==============
+Figure                                     Value
+=========================================  ==============
+Setup slack, slow corner (ps)              +85.1
+Hold slack, fast corner (ps)               +10.3
+Clock latency and skew (ps)                325 and 40
+Placed cells                               57,372
+Utilization                                61.7%
+Router violations, DRC markers beyond      0, 0
+stock blocks
+Static IR drop                             0.14%
+Power on the workload (mW)                 28.7
+Gate-level runs                            22 of 22 pass
+Line and branch coverage                   99.7% and 99.3%
+=========================================  ==============
+
+The partition's own mutant draw lands where the short test acquisitions do
+not reach: element positions above 2^17 q, window checks at sample counts
+above 512, the top bit of the path-correction sum, and a write-slot register
+whose extra loads nothing reads. That row stands in the list of open items.
