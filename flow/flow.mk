@@ -159,3 +159,4 @@ ci-flow: bf_part-place bf_part-equiv check-floorplan check-floorplan-bad check-f
 	signoff run signoff/hylia_bf.toml --early $(FLOW_BUILD)/hylia_bf/place/hylia_bf.def
 
 include flow/backend.mk
+include flow/top_backend.mk

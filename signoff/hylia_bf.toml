@@ -3,7 +3,8 @@ design = "designs/hylia_bf.json"
 
 [files]
 synth = "build/hylia_bf/synth/hylia_bf.v"
-def = "build/hylia_bf/place/hylia_bf.def"
+def = "build/hylia_bf/final/hylia_bf.def"
+gds = "build/hylia_bf/final/hylia_bf.gds"
 
 [[mode]]
 name = "func"
@@ -35,13 +36,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched by placement, so the RTL leaves scan_in unread and ties scan_out low"
 
-# The partition enters as its abstract, written from its placed database, until its routed views exist
+# The routed partition, a hardened block with its abstract written one corner a session from the routed database
 [[macro]]
 name = "bf_part"
-lef = "build/bf_part/abstract/bf_part.lef"
-lib.slow = "build/bf_part/abstract/bf_part_slow.lib"
-lib.fast = "build/bf_part/abstract/bf_part_fast.lib"
-lib.typical = "build/bf_part/abstract/bf_part_typical.lib"
+lef = "build/bf_part/final/abstract/bf_part.lef"
+gds = "build/bf_part/final/bf_part.gds"
+lib.slow = "build/bf_part/final/abstract/bf_part_slow.lib"
+lib.fast = "build/bf_part/final/abstract/bf_part_fast.lib"
+lib.typical = "build/bf_part/final/abstract/bf_part_typical.lib"
 
 # Clock-domain crossings of the AHB-Lite bridge
 [[crossing]]
@@ -185,3 +187,8 @@ sources.VSS = [
     ["M9", 377.864, 242.0], ["M9", 377.864, 250.0], ["M9", 377.864, 258.0],
     ["M9", 377.864, 292.0], ["M9", 377.864, 300.0], ["M9", 377.864, 308.0],
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave serves NONSEQ and SEQ transfers alike, so of htrans it reads only bit 1 (transfer or idle)"

@@ -25,10 +25,17 @@ read_constraints_after_tree $::env(FLOW_SDC)
 # Repair setup with scan held off
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
+if {$slvt_rule eq "recover"} {
+    # Swap SLVT back to LVT, leaving 20 ps for the routes to come
+    recover_lvt 20
+    report_slvt_share
+}
 unset_case_analysis [get_ports scan_en]
 
 # Repair hold at both corners, shift paths included
 # Every register file input needs 50 ps of hold, which takes several buffers an input.
+if {$slvt_rule eq "recover"} { set_dont_use $slvt_cells }
 repair_timing -hold -hold_margin 5
+if {$slvt_rule eq "recover"} { unset_dont_use $slvt_cells }
 detailed_placement
 estimate_parasitics -placement

@@ -26,6 +26,19 @@ proc worst_slacks {} {
     dict for {name slack} $slacks { puts [format "eco: worst %s slack %.2f ps" $name $slack] }
     return $slacks
 }
+
+# Swap SLVT back to LVT on exact parasitics
+# The extraction reaches timing only through a SPEF file, and without it the swaps were judged on a view that
+# read setup 120 ps better than the extracted wires. What the swaps leave late is repaired below.
+if {$slvt_rule eq "recover"} {
+    extract_parasitics -ext_model_file $extraction_rules -exact
+    write_spef $out_dir/$top.spef
+    foreach corner {slow fast} { read_spef -corner $corner $out_dir/$top.spef }
+    set_case_analysis 0 [get_ports scan_en]
+    recover_lvt 10
+    unset_case_analysis [get_ports scan_en]
+}
+report_slvt_share
 set before [worst_slacks]
 
 if {[tcl::mathfunc::min {*}[dict values $before]] < 0} {

@@ -11,7 +11,7 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($cell_growth * $cell_area + $macro_area) / $utilization}]
 set margin_x [expr {2 * $x_grid}]
 set margin_y [expr {$y_grid / 2}]
 
@@ -22,7 +22,8 @@ set core_height [expr {max(sqrt($core_area * $height_over_width), $least_height)
 set core_width [expr {$core_area / $core_height}]
 set die_width [expr {$x_grid * round(($core_width + 2 * $margin_x) / $x_grid)}]
 set die_height [expr {$y_grid * round(($core_height + 2 * $margin_y) / $y_grid)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]
+puts [format "floorplan: cells %.0f um2 (%.0f um2 when routed), macros %.0f um2, die %.3f x %.3f um" $cell_area \
+    [expr {$cell_growth * $cell_area}] $macro_area $die_width $die_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

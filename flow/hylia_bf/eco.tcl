@@ -1,12 +1,41 @@
 # hylia_bf ECO
 
-# Load the routed top and sign-off parasitics
-read_db $::env(FLOW_DB)
-read_timing_views SS $macro_libs
-read_constraints $::env(FLOW_SDC)
-read_spef $::env(FLOW_SPEF)
+set level hylia_bf
+set out_dir $::env(FLOW_STAGE_DIR)
+foreach part {settings design checks scan report backend} { source flow/lib/$part.tcl }
+source flow/$level/setup.tcl
+file mkdir $out_dir
 
-# Keep every existing cell in place, so that only new and resized cells move
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+# Load the routed top with exact parasitics
+load_stage $::env(FLOW_DB) $::env(FLOW_SDC)
+read_constraints_after_tree $::env(FLOW_SDC)
+aim_at_signoff
+extract_parasitics -ext_model_file $extraction_rules -exact
+
+# Read the worst setup and hold in both scan modes
+proc worst_slacks {} {
+    set slacks {}
+    foreach scan_mode {0 1} {
+        set_case_analysis $scan_mode [get_ports scan_en]
+        if {$scan_mode == 0} { dict set slacks setup [sta::time_sta_ui [sta::worst_slack_cmd max]] }
+        dict set slacks hold_$scan_mode [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    }
+    unset_case_analysis [get_ports scan_en]
+    dict for {name slack} $slacks { puts [format "eco: worst %s slack %.2f ps" $name $slack] }
+    return $slacks
 }
+set before [worst_slacks]
+
+if {[tcl::mathfunc::min {*}[dict values $before]] < 0} {
+    # Repair on exact parasitics and route the changed nets
+    repair_after_route exact
+    extract_parasitics -ext_model_file $extraction_rules -exact
+    worst_slacks
+    count_hold_buffers
+} else {
+    puts "eco: nothing to repair"
+}
+
+# Save
+report_corner_paths $out_dir
+write_stage $out_dir $top

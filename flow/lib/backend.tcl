@@ -26,7 +26,16 @@ proc read_corner_views {macro_libs} {
     foreach {corner tag} {slow SS fast FF} {
         foreach lib [corner_liberty $tag] { read_liberty -corner $corner $lib }
         foreach lib $macro_libs { read_liberty -corner $corner $lib }
+        if {[info exists ::block_views]} { read_liberty -corner $corner [block_view $tag] }
     }
+}
+
+# Timing view of the hardened partitions at one corner
+# From the clock tree on, the top is timed on the routed partition's views, in the folder that FLOW_BLOCK_DIR names.
+proc block_view {tag} {
+    set view [dict get $::block_views $tag]
+    if {[info exists ::env(FLOW_BLOCK_DIR)]} { set view $::env(FLOW_BLOCK_DIR)/[file tail $view] }
+    return $view
 }
 
 # Load a stage's database for timing

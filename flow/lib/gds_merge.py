@@ -1,7 +1,8 @@
 # Stream a routed DEF with its cells' layouts
 #
 # Run with klayout -zz -r, with these given by -rd: in_def, lef_files, gds_files (each a space-separated list),
-# tech_file, top, out_file, and allow_empty, a pattern of cells that may have no layout.
+# tech_file, top, out_file, and allow_empty, a pattern of cells that may have no layout. block_gds optionally lists
+# the merged GDS of hardened blocks.
 
 import re
 import sys
@@ -32,6 +33,22 @@ def merge():
     for gds in gds_files.split():
         print(f"gds: merging {gds}")
         layout.read(gds)
+
+    # Fill the hardened blocks from their own merged GDS. Their cells and vias are already in the layout and are
+    # skipped, so that each keeps one copy, while the emptied block cells are marked as ghosts and take the GDS.
+    blocks = globals().get("block_gds", "")
+    if blocks:
+        block_options = pya.LoadLayoutOptions()
+        block_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+        for gds in blocks.split():
+            block = pya.Layout()
+            block.read(gds)
+            for name in [block.cell(index).name for index in block.each_top_cell()]:
+                cell = layout.cell(name)
+                if cell is not None:
+                    cell.ghost_cell = True
+            print(f"gds: merging block {gds}")
+            layout.read(gds, block_options)
 
     # Copy the design's tree alone into the output.
     result = pya.Layout()

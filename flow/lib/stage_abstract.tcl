@@ -12,9 +12,19 @@ file mkdir $out_dir
 # slow corner's clock-to-output and hide hold misses at the top.
 read_db $::env(FLOW_DB)
 read_timing_views $corner $macro_libs
-read_constraints $::env(FLOW_SDC)
-read_wire_model
-estimate_parasitics -placement
+
+# Time a routed partition with its built tree and its extracted wires
+# The tree's latency then enters the view as the clock pin's insertion delay, which the top's tree is balanced to.
+if {[info exists ::env(FLOW_SPEF)]} {
+    set ::clock_tree_built 1
+    read_constraints $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(FLOW_SPEF)
+} else {
+    read_constraints $::env(FLOW_SDC)
+    read_wire_model
+    estimate_parasitics -placement
+}
 
 # Write the timing view
 set corner_name [string tolower [dict get {SS slow FF fast TT typical} $corner]]
