@@ -16,7 +16,7 @@ VERILATOR ?= verilator
 # The simulator's command comes from tools/tools.mk
 SIMULATE ?= $(SIMULATOR)
 
-.PHONY: sim sim-poppy
+.PHONY: sim sim-4state
 
 $(TB_BUILD)/files.f: $(TB_SOURCES)
 	@mkdir -p $(TB_BUILD)
@@ -45,21 +45,21 @@ sim: $(TB_VERILATED)
 	if [ -n "$$failed" ]; then echo "sim: failed:$$failed"; exit 1; fi; \
 	echo "sim: all $(words $(TB_TESTS)) runs pass"
 
-sim-poppy: $(TB_BUILD)/files.f
-	@if [ -z "$(SIMULATE)" ]; then echo "sim-poppy: no simulator command (SIMULATE), see tools/"; exit 1; fi
+sim-4state: $(TB_BUILD)/files.f
+	@if [ -z "$(SIMULATE)" ]; then echo "sim-4state: no simulator command (SIMULATE), see tools/"; exit 1; fi
 	@failed=""; \
 	for test in $(TB_TESTS); do \
-	    log=$(TB_BUILD)/poppy_$$test.log; \
-	    echo "sim-poppy: $$test"; \
+	    log=$(TB_BUILD)/4state_$$test.log; \
+	    echo "sim-4state: $$test"; \
 	    $(SIMULATE) --timescale 1ns/1ps -f $(TB_BUILD)/files.f --top $(TB_TOP) --seed $(TB_SEED) \
 	        +test=$$test +seed=$(TB_SEED) +period_ns=$(TB_PERIOD) > $$log 2>&1; \
 	    status=$$?; \
 	    last=$$(tail -n 1 $$log); \
 	    grep '^FIGURE' $$log; \
-	    printf 'sim-poppy: %-11s %s (exit %d)\n' $$test "$$last" $$status; \
+	    printf 'sim-4state: %-11s %s (exit %d)\n' $$test "$$last" $$status; \
 	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
 	        failed="$$failed $$test"; \
 	    fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "sim-poppy: failed:$$failed"; exit 1; fi; \
-	echo "sim-poppy: all $(words $(TB_TESTS)) runs pass"
+	if [ -n "$$failed" ]; then echo "sim-4state: failed:$$failed"; exit 1; fi; \
+	echo "sim-4state: all $(words $(TB_TESTS)) runs pass"

@@ -26,7 +26,7 @@ OWN_TOP_DB ?= $(OWN_TOP_PLACE)/hylia_bf.odb
 # assertions.
 OWN_PART_REPORT ?= $(FLOW_BUILD)/signoff/bf_part_full/report.json
 OWN_TOP_REPORT ?= $(FLOW_BUILD)/signoff/hylia_bf/report.json
-OWN_LATENCY_LOG ?= build/tb/$(SIM_TOOL)_latency.log
+OWN_LATENCY_LOG ?= build/tb/4state_latency.log
 
 # Views and models
 OWN_MACRO_LIBERTY := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_32x46.lib \
