@@ -15,10 +15,10 @@ foreach master [list $window_master $delay_master] {
 
 # Floorplan targets
 # The core is sized for the utilization of the routed partition. The clock tree and the repairs grow the cell
-# area after synthesis, so the synthesized area is scaled by cell_growth first. FLOW_CELL_GROWTH sets it for a
-# run, and 1.0 sizes the core from the synthesized area alone.
+# area after synthesis 1.20 times (run 005), so the synthesized area is scaled by cell_growth first.
+# FLOW_CELL_GROWTH replaces it for a trial run, and 1.0 sizes the core from the synthesized area alone.
 set utilization 0.54
-set cell_growth [expr {[info exists ::env(FLOW_CELL_GROWTH)] ? double($::env(FLOW_CELL_GROWTH)) : 1.0}]
+set cell_growth [expr {[info exists ::env(FLOW_CELL_GROWTH)] ? double($::env(FLOW_CELL_GROWTH)) : 1.20}]
 set height_over_width 1.5
 set halo 2.0
 set pin_half_span 35.0
@@ -35,9 +35,10 @@ set max_routing_layer M6
 set supply_pin_layer M6
 
 # Threshold voltages
-# Setup repair takes SLVT cells freely, also on paths that meet. With FLOW_SLVT=recover, the clock tree and ECO
-# stages swap every SLVT cell back to its LVT twin where the slack through it stays above a margin, and hold
-# repair in the clock tree stage takes no SLVT cell. The default, free, leaves the repairs' choice as it is.
+# Setup repair takes SLVT cells freely, also on paths that meet. With the rule recover, the default, the clock
+# tree and ECO stages swap every SLVT cell back to its LVT twin where the slack through it stays above a margin,
+# and hold repair in the clock tree stage takes no SLVT cell. FLOW_SLVT=free leaves the repairs' choice as it is,
+# for a trial run.
 set slvt_cells *_ASAP7_75t_SL
 set slvt_rule [expr {[info exists ::env(FLOW_SLVT)] ? $::env(FLOW_SLVT) : "free"}]
 if {$slvt_rule ni {free recover}} { error "FLOW_SLVT is $slvt_rule, not free or recover" }

@@ -194,20 +194,30 @@ foreach inst [$block getInsts] {
 if {[llength $intruders]} { fault "halos: [llength $intruders] cells inside a 2 um keep-out, such as [lrange $intruders 0 3]" } else { pass "halos: no cell within 2 um of a macro" }
 
 # Utilization of the partition
-# Taps and the buffers of placement repair come on top of the floorplan's 54%, so 3 points are allowed above it.
+# The floorplan sizes the core for 54% of routed cells, from the synthesized cell area grown by cell_growth, so
+# the placed cells lie between the synthesized area and the routed one. The lowest placed utilization that fits
+# the sizing takes the placed cells as synthesized. Half a point above 54% is allowed for the snapping of the die
+# to its grid.
 if {$level eq "bf_part"} {
-    set area 0.0
+    set cell_area 0.0
+    set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isFiller]} continue
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
     }
-    set percent [expr {100 * $area / (double([$core dx]) * [$core dy])}]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set percent [expr {100 * ($cell_area + $macro_area) / $core_area}]
+    set highest [expr {100 * $utilization + 0.5}]
+    set lowest [expr {100 * $utilization * ($cell_area + $macro_area) / ($cell_growth * $cell_area + $macro_area)}]
     if {$utilization != 0.54} { fault "utilization: the flow sizes the core for [expr {100 * $utilization}]%, the target is 54%" }
-    if {$percent < 53.0 || $percent > 57.0} {
-        fault [format "utilization: %.1f%% of the core, the target is 54%% (53 to 57 with taps and repair)" $percent]
+    if {$cell_growth <= 1.0} { fault "utilization: the flow sizes the core from the synthesized cell area, not the routed one" }
+    if {$percent < $lowest || $percent > $highest} {
+        fault [format "utilization: %.1f%% of the core when placed, the sizing for 54%% routed allows %.1f to %.1f" \
+            $percent $lowest $highest]
     } else {
-        pass [format "utilization: %.1f%% of the core" $percent]
+        pass [format "utilization: %.1f%% of the core when placed, %.1f to %.1f for 54%% routed" $percent $lowest $highest]
     }
 }
 
