@@ -922,6 +922,14 @@ s = 0}. ERRORS[8] is also set when x_e, x_l or t_l does not fit signed 16
 bits, and the value is then saturated. The step lead is taken from the
 values as loaded.
 
+When x_e does not fit, the entries (d, s, R0) still use the true position
+e * ELEM_PITCH, while each lane judges its aperture and weight from the
+positions that its partition derives from the saturated channels 0 and 1. A
+clamped entry describes no pair and must stay outside the aperture, and its
+beam sums are undefined. It still steps: its error term grows by 16(r + 4)
+each output sample, so in a long acquisition R passes 65,535 and the lane's
+simulation check on the delay range fires although the pair is inactive.
+
 The settings (t_l, x_l, x_e and the weights) are interleaved with the delay
 entries at fixed slots, and the entries are loaded in table order. The loads
 overlap the next roots, so the time is

@@ -326,12 +326,14 @@ def latency():
 
 def extremes():
     angles = [row(20, 0, 0, 49152),
-              row(-20, 4992, -29000, 49152)]
+              row(-20, 4992, -29000, 49152),
+              row(0, 0, 0, 49152)]
 
-    # Start the deep acquisition at 17,000 q rather than at the deepest start that fits (65,098 q).
-    # With T0 at -29,000 q its first read is then sample 65 instead of 6,072, which saves about
-    # 190,000 cycles of zero samples. The delay check covers the accuracy at the true extreme.
-    deep = 17000
+    # Start the deep acquisition at 20,200 q rather than at the deepest start that fits (65,098 q).
+    # With T0 at -29,000 q its reads then lie between samples 464 and 540 instead of beyond 6,000,
+    # which saves about 180,000 cycles of zero samples, while the lanes still count more than 512
+    # written samples. The delay check covers the accuracy at the true extreme.
+    deep = 20200
     settings = settings_for(START_DEPTH=deep, DEPTH_COUNT=16, AP_SLOPE=0xFFFF, AP_MAX=2000,
                             GRID_X0=4368, GRID_Z0=0)
     scatterers = [(59.5 * ELEM_PITCH + 30, 60, 3000),
@@ -341,6 +343,15 @@ def extremes():
     case.acquire(1, 7)
     case.acquire(0, 0, writes=[('START_DEPTH', 300), ('AP_MAX', 3500)], gap=QUICK_PASS)
     case.acquire(0, 7, writes=[('START_DEPTH', 0), ('AP_SLOPE', 128), ('AP_MAX', 4992)], gap=QUICK_PASS)
+
+    # Space the elements 4,400 q apart, so that only elements 0 to 7 fit 16 bits (ERRORS[8]). Line l
+    # lies 140 l q west of element l, which puts all four weights to use, and the partitions
+    # extrapolate channels 30 and 31 of partition sw past 131,072 q, where only the clamp keeps them
+    # out of lines 0 and 1.
+    acquisition = case.acquire(2, 0, writes=[('ELEM_PITCH', 4400), ('LINE_PITCH', 4260), ('AP_SLOPE', 0xFFFF),
+                                             ('AP_MAX', 1100)], gap=QUICK_PASS)
+    if not acquisition.errors >> hm.ERR_START_RANGE & 1:
+        raise ValueError('extremes: element positions beyond 16 bits did not set ERRORS[8]')
     return case
 
 

@@ -93,6 +93,14 @@ def nearest_root(square):
     return root + (square - root * root > root)
 
 
+def partition_positions(loaded):
+    """Element positions as the partitions derive them from their channels 0 and 1, by global element."""
+    first = loaded[0::32].reshape(4, 1)
+    second = loaded[1::32].reshape(4, 1)
+    channel = np.arange(32).reshape(1, 32)
+    return saturate(first + channel * (second - first), 16).reshape(-1)
+
+
 class Registers:
     def __init__(self):
         self.words = {}
@@ -167,9 +175,15 @@ class StartValues:
         line_index = 8 * g.group + np.arange(LINES)
         self.x_line = (g.xoff + line_index * g.line_pitch).astype(np.int64)
         x_l = np.broadcast_to(self.x_line.reshape(1, LINES, 1), (GROUPS, LINES, CHANNELS))
-        for name, value in (('x_e', self.x_e), ('x_l', self.x_line)):
-            if not fits(value, 16):
-                raise ValueError('%s does not fit its 16-bit load field' % name)
+        if not fits(self.x_line, 16):
+            raise ValueError('x_l does not fit its 16-bit load field')
+
+        # Element positions beyond 16 bits are loaded saturated, and the lanes judge the aperture
+        # from the positions that the partition derives. The entries keep the true offset.
+        element_positions = np.arange(GROUPS * CHANNELS, dtype=np.int64) * g.elem_pitch
+        self.position_error = not fits(element_positions, 16)
+        derived = partition_positions(saturate(element_positions, 16)).reshape(GROUPS, 1, CHANNELS)
+        self.offset = (x_l - derived).astype(np.int64)
         self.d = (x_l - self.x_e).astype(np.int64)
         self.s = (self.d * g.sin + (1 << 14)) >> 15
         self.t_line = ((self.x_line * g.sin + (1 << 14)) >> 15) + g.t0
@@ -182,8 +196,14 @@ class StartValues:
         square = r0 * r0 + 2 * self.s * r0 + self.d * self.d
         self.R = nearest_root(square)
         self.e = square - self.R * self.R
-        self.range_error = bool(np.any(self.R > 65535) or np.any(np.abs(self.s) > 4095)
-                                or not fits(self.e, 17))
+
+        # clamp the entries out of range
+        e_limit = 1 << 16
+        self.clamped = (self.R > 65535) | (np.abs(self.s) > 4095) | (self.e < -e_limit) | (self.e >= e_limit)
+        self.R = np.where(self.clamped, 65535, self.R)
+        self.e = np.where(self.clamped, 0, self.e)
+        self.s = np.where(self.clamped, 0, self.s)
+        self.range_error = bool(self.clamped.any()) or self.position_error
 
         # derive the step lead from pairs inside the last aperture
         r_last = r0 + 8 * (g.depth_count - 1)
@@ -202,8 +222,11 @@ class StartValues:
         return (R << 30) | (e << 13) | s
 
 
-def recurrence_step(R, e, s, r, d=None):
-    """Advance every entry from range r to r + 8, in the six steps of the lane."""
+def recurrence_step(R, e, s, r, d=None, followed=None):
+    """Advance every entry from range r to r + 8, in the six steps of the lane.
+
+    Only the entries in followed (all by default) are checked against the exact root.
+    """
     e1 = e + 16 * (r + s + 4)
     negative = e1 < 0
     R1 = np.where(negative, R - 9, R)
@@ -220,14 +243,16 @@ def recurrence_step(R, e, s, r, d=None):
     R1 = R1 + up
 
     # check the result against the exact root
+    if followed is None:
+        followed = np.ones(np.shape(R1), dtype=bool)
     square = e1 + R * R
     if d is not None:
         exact = (r + 8) * (r + 8) + 2 * s * (r + 8) + d * d
-        if np.any(exact != square):
+        if np.any((exact != square) & followed):
             raise AssertionError('error term lost track of the squared path')
-    if np.any(R1 != nearest_root(square)):
+    if np.any((R1 != nearest_root(np.where(followed, square, 0))) & followed):
         raise AssertionError('recurrence missed the nearest root at range %d' % (r + 8))
-    if any(not fits(value, 24) for value in widest):
+    if any(not fits(np.broadcast_to(value, followed.shape)[followed], 24) for value in widest):
         raise AssertionError('recurrence intermediate exceeds 24 bits')
     return R1, e2
 
@@ -244,7 +269,8 @@ class DelayTrack:
         self.weight = np.zeros(shape, dtype=np.int64)
         self.ranges = g.r0 + 8 * np.arange(count)
         self.apertures = g.aperture(self.ranges)
-        magnitude = np.abs(start.d)
+        magnitude = np.abs(start.offset)
+        followed = ~start.clamped
         R = start.R.copy()
         e = start.e.copy()
         for k in range(count):
@@ -255,8 +281,14 @@ class DelayTrack:
             index = ((4 * magnitude > a).astype(np.int64) + (4 * magnitude > 2 * a)
                      + (4 * magnitude > 3 * a))
             self.weight[k] = np.where(self.active[k], g.apod[index], 0)
+
+            # A clamped entry no longer describes its pair, so the model keeps such pairs out of the aperture.
+            if np.any(self.active[k] & start.clamped):
+                raise ValueError('a pair with a clamped entry is active at k = %d' % k)
             if k + 1 < count:
-                R, e = recurrence_step(R, e, start.s, r, start.d)
+                R_next, e_next = recurrence_step(R, e, start.s, r, start.d, followed)
+                R = np.where(followed, R_next, R)
+                e = np.where(followed, e_next, e)
                 if np.any(R > 65535) or np.any(R < 0) or not fits(e, 17):
                     raise ValueError('delay entry leaves its field range at k = %d' % (k + 1))
         if not fits(self.tau[self.active], 18):
@@ -376,12 +408,12 @@ class Acquisition:
     def __init__(self, geometry, stream, prep_done=None):
         self.geometry = geometry
         self.start = StartValues(geometry)
+        self.errors = 0
         if self.start.range_error:
-            raise ValueError('start value out of range (ERRORS[8])')
+            self.errors |= 1 << ERR_START_RANGE
         self.track = DelayTrack(geometry, self.start)
         self.stream = stream
         self.schedule = Schedule(self.track, stream, prep_done)
-        self.errors = 0
         self._beamform()
         self._fifo_check()
         self._envelope()
