@@ -26,3 +26,10 @@ proc repair_after_route {{pricing selective}} {
     }
     unset_case_analysis [get_ports scan_en]
 }
+
+# Time as sign-off does, without the aim
+# The database keeps the aim of the repairs, whose pessimism read 75 ps of setup slack away inside the partition.
+# A timing view must model the partition as sign-off times it, so it is written without the aim.
+proc time_plainly {} {
+    set_signoff_aim -off
+}
