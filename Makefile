@@ -11,7 +11,7 @@ include tests/own/own.mk
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: help ci ci-bench check-flow-faults
+.PHONY: help ci ci-bench check-flow-faults signoff
 
 help:
 	@echo "make model              reference model, delay check and test vectors"
@@ -19,6 +19,7 @@ help:
 	@echo "make ci                 what every landing runs"
 	@echo "make bf_part-place      partition through placement (hylia_bf-place for the top)"
 	@echo "make bf_part-final      partition through routing and GDS"
+	@echo "make signoff            both levels to GDS, their whole sign-off and the own checks"
 
 # Sign-off's design, bench, coverage and mutant checks of the sources
 ci-bench:
@@ -33,3 +34,14 @@ check-flow-faults: bf_part-place
 # Every landing
 ci: ci-bench ci-flow check-flow-faults
 	@echo "ci: all checks passed"
+
+# Every result from the committed files
+# Both levels are built to GDS, each is signed off whole, the partition first because the top counts its run, and
+# the own checks then read the layouts and the sign-off reports.
+signoff:
+	$(MAKE) --no-print-directory bf_part-signoff
+	$(MAKE) --no-print-directory hylia_bf-place
+	$(MAKE) --no-print-directory hylia_bf-signoff
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks-bad
+	@echo "signoff: both levels signed off and every own check passed"

@@ -109,7 +109,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 .PHONY: bf_part-abstract
 ABSTRACT_DIR := $(FLOW_BUILD)/bf_part/abstract
 ABSTRACT_INPUTS = $(FLOW_BUILD)/bf_part/place/bf_part.odb $(ABSTRACT_DIR)/model.sdc $(FLOW_LIB) \
-    flow/lib/stage_abstract.tcl flow/bf_part/setup.tcl
+    flow/lib/stage_abstract.tcl flow/bf_part/setup.tcl $(LAYOUT_HOOKS)
 
 $(ABSTRACT_DIR)/model.sdc: $(FLOW_BUILD)/bf_part/flow.sdc
 	@mkdir -p $(@D)
@@ -117,13 +117,13 @@ $(ABSTRACT_DIR)/model.sdc: $(FLOW_BUILD)/bf_part/flow.sdc
 
 bf_part-abstract: bf_part-place $(ABSTRACT_DIR)/model.sdc
 	$(call stage,bf_part,abstract/slow,$(ABSTRACT_INPUTS),\
-	    FLOW_LEVEL=bf_part FLOW_STAGE_DIR=$(ABSTRACT_DIR) FLOW_CORNER=SS FLOW_DB=$(FLOW_BUILD)/bf_part/place/bf_part.odb \
+	    FLOW_LEVEL=bf_part FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_STAGE_DIR=$(ABSTRACT_DIR) FLOW_CORNER=SS FLOW_DB=$(FLOW_BUILD)/bf_part/place/bf_part.odb \
 	    FLOW_SDC=$(ABSTRACT_DIR)/model.sdc $(LAYOUT) flow/lib/stage_abstract.tcl)
 	$(call stage,bf_part,abstract/fast,$(ABSTRACT_INPUTS),\
-	    FLOW_LEVEL=bf_part FLOW_STAGE_DIR=$(ABSTRACT_DIR) FLOW_CORNER=FF FLOW_DB=$(FLOW_BUILD)/bf_part/place/bf_part.odb \
+	    FLOW_LEVEL=bf_part FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_STAGE_DIR=$(ABSTRACT_DIR) FLOW_CORNER=FF FLOW_DB=$(FLOW_BUILD)/bf_part/place/bf_part.odb \
 	    FLOW_SDC=$(ABSTRACT_DIR)/model.sdc $(LAYOUT) flow/lib/stage_abstract.tcl)
 	$(call stage,bf_part,abstract/typical,$(ABSTRACT_INPUTS),\
-	    FLOW_LEVEL=bf_part FLOW_STAGE_DIR=$(ABSTRACT_DIR) FLOW_CORNER=TT FLOW_DB=$(FLOW_BUILD)/bf_part/place/bf_part.odb \
+	    FLOW_LEVEL=bf_part FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_STAGE_DIR=$(ABSTRACT_DIR) FLOW_CORNER=TT FLOW_DB=$(FLOW_BUILD)/bf_part/place/bf_part.odb \
 	    FLOW_SDC=$(ABSTRACT_DIR)/model.sdc $(LAYOUT) flow/lib/stage_abstract.tcl)
 
 # Floorplan and scan targets of the placed levels

@@ -16,9 +16,9 @@ TOP_VIEWS := $(addprefix $(ROUTED_ABSTRACT)/bf_part_,slow.lib fast.lib typical.l
 # and the extracted wires. The targets below start from the partition's saved result as it stands and never rerun
 # its stages.
 ROUTED_ABSTRACT_INPUTS = $(ROUTED_PART)/bf_part.odb $(ROUTED_PART)/bf_part.spef $(ABSTRACT_DIR)/model.sdc $(FLOW_LIB) \
-    flow/lib/stage_abstract.tcl flow/bf_part/setup.tcl
+    flow/lib/stage_abstract.tcl flow/bf_part/setup.tcl $(LAYOUT_HOOKS)
 routed_abstract = $(call stage,bf_part,final/abstract/$(1),$(ROUTED_ABSTRACT_INPUTS),\
-    FLOW_LEVEL=bf_part FLOW_STAGE_DIR=$(ROUTED_ABSTRACT) FLOW_CORNER=$(2) FLOW_DB=$(ROUTED_PART)/bf_part.odb \
+    FLOW_LEVEL=bf_part FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_STAGE_DIR=$(ROUTED_ABSTRACT) FLOW_CORNER=$(2) FLOW_DB=$(ROUTED_PART)/bf_part.odb \
     FLOW_SPEF=$(ROUTED_PART)/bf_part.spef FLOW_SDC=$(ABSTRACT_DIR)/model.sdc $(LAYOUT) flow/lib/stage_abstract.tcl)
 
 bf_part-routed-abstract: $(ABSTRACT_DIR)/model.sdc

@@ -7,12 +7,10 @@ source flow/$level/setup.tcl
 file mkdir $out_dir
 
 # Load the routed partition with exact parasitics
-# The repair after routing prices most nets quickly, and read hold at the fast corner up to 8 ps better than a full
-# extraction does. The repair runs again, on exact parasitics, where the full extraction still finds a miss.
 load_stage $::env(FLOW_DB) $::env(FLOW_SDC)
 read_constraints_after_tree $::env(FLOW_SDC)
 aim_at_signoff
-extract_parasitics -ext_model_file $extraction_rules -exact
+extract_and_time $out_dir/$top.spef
 
 # Read the worst setup and hold in both scan modes
 proc worst_slacks {} {
@@ -27,13 +25,9 @@ proc worst_slacks {} {
     return $slacks
 }
 
-# Swap SLVT back to LVT on exact parasitics
-# The extraction reaches timing only through a SPEF file, and without it the swaps were judged on a view that
-# read setup 120 ps better than the extracted wires. What the swaps leave late is repaired below.
+# Swap SLVT back to LVT where the slack allows
+# What the swaps leave late is repaired below.
 if {$slvt_rule eq "recover"} {
-    extract_parasitics -ext_model_file $extraction_rules -exact
-    write_spef $out_dir/$top.spef
-    foreach corner {slow fast} { read_spef -corner $corner $out_dir/$top.spef }
     set_case_analysis 0 [get_ports scan_en]
     recover_lvt 10
     unset_case_analysis [get_ports scan_en]
@@ -44,7 +38,7 @@ set before [worst_slacks]
 if {[tcl::mathfunc::min {*}[dict values $before]] < 0} {
     # Repair on exact parasitics and route the changed nets
     repair_after_route exact
-    extract_parasitics -ext_model_file $extraction_rules -exact
+    extract_and_time $out_dir/$top.spef
     worst_slacks
     count_hold_buffers
 } else {

@@ -40,7 +40,7 @@ set supply_pin_layer M6
 # and hold repair in the clock tree stage takes no SLVT cell. FLOW_SLVT=free leaves the repairs' choice as it is,
 # for a trial run.
 set slvt_cells *_ASAP7_75t_SL
-set slvt_rule [expr {[info exists ::env(FLOW_SLVT)] ? $::env(FLOW_SLVT) : "free"}]
+set slvt_rule [expr {[info exists ::env(FLOW_SLVT)] ? $::env(FLOW_SLVT) : "recover"}]
 if {$slvt_rule ni {free recover}} { error "FLOW_SLVT is $slvt_rule, not free or recover" }
 
 # A swapped cell must keep its output slew under 300 ps, 20 ps inside the cells' limit, because the finishing

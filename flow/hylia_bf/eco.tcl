@@ -10,7 +10,7 @@ file mkdir $out_dir
 load_stage $::env(FLOW_DB) $::env(FLOW_SDC)
 read_constraints_after_tree $::env(FLOW_SDC)
 aim_at_signoff
-extract_parasitics -ext_model_file $extraction_rules -exact
+extract_and_time $out_dir/$top.spef
 
 # Read the worst setup and hold in both scan modes
 proc worst_slacks {} {
@@ -29,7 +29,7 @@ set before [worst_slacks]
 if {[tcl::mathfunc::min {*}[dict values $before]] < 0} {
     # Repair on exact parasitics and route the changed nets
     repair_after_route exact
-    extract_parasitics -ext_model_file $extraction_rules -exact
+    extract_and_time $out_dir/$top.spef
     worst_slacks
     count_hold_buffers
 } else {

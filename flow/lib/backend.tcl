@@ -49,6 +49,14 @@ proc load_stage {db sdc} {
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 }
 
+# Extract the routed wires and time them
+# The extraction reaches the timer only through a SPEF file, read once for each corner.
+proc extract_and_time {spef} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
 # Time the ports from the built tree
 # The constraints set their port budgets from the mean clock arrival at the registers once the tree is built.
 proc read_constraints_after_tree {sdc} {
@@ -174,10 +182,12 @@ proc count_hold_buffers {} {
 }
 
 # Worst slack of one corner, in ps
+# The report gives one line a path group, and the worst of them counts.
 proc corner_slack {corner delay} {
     with_output_to_variable text { report_checks -scenes $corner -path_delay $delay -format slack_only }
-    if {![regexp {(-?[0-9]+\.[0-9]+)} $text -> slack]} { return "none" }
-    return $slack
+    set slacks [regexp -all -inline {\-?[0-9]+\.[0-9]+} $text]
+    if {![llength $slacks]} { return "none" }
+    return [tcl::mathfunc::min {*}$slacks]
 }
 
 # Report setup and hold paths and figures by corner

@@ -12,6 +12,8 @@ file mkdir $out_dir
 # slow corner's clock-to-output and hide hold misses at the top.
 read_db $::env(FLOW_DB)
 read_timing_views $corner $macro_libs
+source $::env(FLOW_HOOKS)
+time_plainly
 
 # Time a routed partition with its built tree and its extracted wires
 # The tree's latency then enters the view as the clock pin's insertion delay, which the top's tree is balanced to.

@@ -31,8 +31,7 @@ set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 puts "figure: antenna_violations $antennas"
 
 # Extract and time both corners
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out_dir/$top.spef
+extract_and_time $out_dir/$top.spef
 report_clock_arrivals $out_dir/clock.txt
 report_corner_paths $out_dir
 count_hold_buffers

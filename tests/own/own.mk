@@ -25,7 +25,7 @@ OWN_TOP_DB ?= $(OWN_TOP_PLACE)/hylia_bf.odb
 # Take the latency run from the four-state simulator, because the Verilator build leaves out the RTL's immediate
 # assertions.
 OWN_PART_REPORT ?= $(FLOW_BUILD)/signoff/bf_part_full/report.json
-OWN_TOP_REPORT ?= $(FLOW_BUILD)/signoff/hylia_bf/report.json
+OWN_TOP_REPORT ?= $(FLOW_BUILD)/signoff/hylia_bf_full/report.json
 OWN_LATENCY_LOG ?= build/tb/4state_latency.log
 
 # Views and models
