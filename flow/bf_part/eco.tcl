@@ -13,12 +13,13 @@ aim_at_signoff
 extract_and_time $out_dir/$top.spef
 
 # Read the worst setup and hold in both scan modes
+# Each corner is read on its own, because the worst slack over all of them read hold at neither corner.
 proc worst_slacks {} {
     set slacks {}
     foreach scan_mode {0 1} {
         set_case_analysis $scan_mode [get_ports scan_en]
-        if {$scan_mode == 0} { dict set slacks setup [sta::time_sta_ui [sta::worst_slack_cmd max]] }
-        dict set slacks hold_$scan_mode [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        if {$scan_mode == 0} { dict set slacks setup [corner_slack slow max] }
+        dict set slacks hold_$scan_mode [tcl::mathfunc::min [corner_slack slow min] [corner_slack fast min]]
     }
     unset_case_analysis [get_ports scan_en]
     dict for {name slack} $slacks { puts [format "eco: worst %s slack %.2f ps" $name $slack] }
