@@ -105,15 +105,16 @@ sample time of a transmit.
 Floorplan
 =========
 
-The block is a rectangle about 424 um wide and 346 um tall. The spine runs
-south to north through the middle, about 200 um wide. The four partitions sit
+The block is a rectangle 464.4 um wide and 362.9 um tall. The spine runs
+south to north through the middle. The four partitions sit
 in pairs against its west and east sides, ``u_part_sw`` and ``u_part_nw`` on
 the west, ``u_part_se`` and ``u_part_ne`` on the east. The east pair is the
 mirror image of the west pair about the north-south axis. The channel between
-two partitions is at most 10 um, so two partitions take 2 x 168 + 10 = 346 um
-of the height, and the width is about 2 x 112 + 200 = 424 um. The plan's
-estimates gave 390 um by 300 um. The outline follows the synthesis counts of
-the Size section, and the layout run records give the exact figures.
+two partitions is at most 10 um, and the layout uses 4.3 um, so two partitions
+take 2 x 177.1 + 4.3 = 358.6 um of the 362.9 um height. The spine is 226.8 um
+wide, set by its two bank rows, and the width is 2 x 117.9 + 226.8 + 1.7 um of
+margins = 464.4 um. The plan's estimates gave 390 um by 300 um. The outline follows the synthesis counts of
+the Size section and the routed cell area of the partition (run 006).
 
 .. code-block:: text
 
@@ -133,17 +134,18 @@ the Size section, and the layout run records give the exact figures.
 Partition
 ---------
 
-A partition is a 1.5:1 rectangle of about 112 um by 168 um, long side against
-the spine. Its area follows from the macros, the synthesized cells
-after the area pass, the hold buffers and the 54% target:
+A partition is a 1.5:1 rectangle of 117.9 um by 177.1 um, long side against
+the spine. Its area follows from the macros, the routed cells and the 54%
+target. The clock tree, the hold buffers and the repairs grow the synthesized
+cell area by about 1.20 times, so the core is sized for that:
 
 .. code-block:: text
 
     8 x fakeregfile_128x64   8 x 8.36 x 33.6 um       2,247 um2
     8 x fakeregfile_32x46    8 x 6.08 x 16.8 um         817 um2
-    cells (43,570)                              about 6,000 um2
-    hold buffers (about 9,900 at 0.11 um2)      about 1,100 um2
-    (3,064 + 7,100) / 0.54                     about 18,800 um2  (112 x 168 um)
+    cells at synthesis (43,482)                      6,567 um2
+    cells when routed (1.20 x, taps included)        7,881 um2
+    (3,064 + 7,881) / 0.54, snapped to the grids    20,332 um2  (117.9 x 177.1 um)
 
 The plan counted 4,400 um2 of cells with the hold buffers, which gave
 (3,064 + 4,400) / 0.54 = 13,822 um2 and 96 um by 144 um.
@@ -151,7 +153,7 @@ The plan counted 4,400 um2 of cells with the hold buffers, which gave
 The macros stand in columns along the edge away from the spine with their
 pins facing the lanes. The 128x64 macros form two columns of four, each
 4 x 33.6 = 134.4 um tall, so with a 2 um halo round each column they take
-138.4 um of the 168 um height. The macros of a column abut, so each 33.6 um
+138.4 um of the 177.1 um height. The macros of a column abut, so each 33.6 um
 band of the height holds the windows of two lanes. The 32x46 macros stand
 in one column nearer the logic, one beside each lane at an even pitch down
 the height. Two stacked columns of four would sit 67 um from the outer lanes,
