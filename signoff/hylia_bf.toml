@@ -44,6 +44,7 @@ gds = "build/bf_part/final/bf_part.gds"
 lib.slow = "build/bf_part/final/abstract/bf_part_slow.lib"
 lib.fast = "build/bf_part/final/abstract/bf_part_fast.lib"
 lib.typical = "build/bf_part/final/abstract/bf_part_typical.lib"
+report = "build/signoff/bf_part_full/report.json"
 
 # Clock-domain crossings of the AHB-Lite bridge
 [[crossing]]
