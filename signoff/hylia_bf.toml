@@ -31,10 +31,10 @@ name = "fakeram7_2048x39"
 model = ["rtl/macros/fakeram7_2048x39.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops after the floorplan and the chains are stitched by placement, so the RTL leaves scan_in unread and ties scan_out low"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched by placement, so the RTL leaves scan_in unread and ties scan_out low; the stitching also joins each partition's scan inputs to the spine's chain segments, where the RTL ties them low, and a partition leaves its scan inputs unread with scan_en low (its own equivalence proves that), so they are held at the RTL's value"
 
 # The routed partition, a hardened block with its abstract written one corner a session from the routed database
 [[macro]]
