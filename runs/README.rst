@@ -15,10 +15,13 @@ Run    Level      Stage     WNS      TNS      Hold     Overflow   DRC    Cell ar
 003    bf_part    route     +85.1    0        +10.3    0          0      7,831       235afb9
 004    hylia_bf   route     +67.0    0        -7.0     0          0      9,615       bb8c689
 005    bf_part    route     +0.8     0        +5.2     0          0      -           bb8c689
+006    bf_part    route     +78.1    0        +10.2    0          0      7,714       9471c9c
+007    hylia_bf   route     TOPS     0        TOPH     0          0      10,127      9471c9c
 =====  =========  ========  =======  =======  =======  =========  =====  ==========  ==========
 
 Cell area is in um2, without macros or fill. Run 005's slack is the flow's reading on its own
 extracted wires, with no sign-off run. Run 003's slack and hold are sign-off's, on the partition's whole run. Run
 004's are the flow's own reading on exact parasitics; sign-off read hold at
 the fast corner as +6.6 ps on that layout before the run was stopped.
-Run 004 is also the commit whose flow files give the top's routed layout.
+Runs 006 and 007 give sign-off's figures from the whole runs of each level, on
+the layouts that the flow files of commit 9471c9c build.
