@@ -28,7 +28,6 @@ takes it wherever it saves a size step. The clock stage of run 003 alone
 changed the threshold voltage of 29,048 cells::
 
     [INFO RSZ-0051] Resized 40665 instances: 7655 up, 0 up match, 3962 down, 29048 VT
-    [INFO RSZ-9969] Before detailed routing all cells are sized together, for slack and area, whichever ends fail: most of these are on paths that met.
 
 Change
 ------

@@ -33,8 +33,8 @@ of this layout gives a minimum period of 817.6 ps.
 
 An attempt to buy the margin inside the partition instead, with a 10 ps setup
 margin in the ECO stage's repair and a larger share of area for it, changed
-no cell: the repair after routing found no step that gained more than it cost
-(``RSZ-9933``), and setup stayed at +1.3 ps by the flow's reading.
+no cell: the repair after routing found no step that gained more than it cost,
+and setup stayed at +1.3 ps by the flow's reading.
 
 Two faults in the flow's own figures came out on the way. The finishing
 stage extracted the wires but timed the estimate, because the extraction
