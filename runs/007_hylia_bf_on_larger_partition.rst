@@ -71,10 +71,10 @@ Sign-off
 
 The whole run (``signoff run signoff/hylia_bf.toml --out
 build/signoff/hylia_bf_full -j 4``, beside the partition's second run)
-passed 24 checks, among them slack, electrical, LVS on the corrected merge,
+passed 27 checks, among them slack, electrical, LVS on the corrected merge,
 equivalence and rtl, gate-level simulation, coverage, mutants (29 of 30, the
 same survivors as on the partition's boundary check and a lane FIFO entry)
-and power, and failed two::
+and power, and failed IR and clocks::
 
     FAIL  ir           0 of 2 items passed, 2496 s
             fail drop/VDD: 3.268 % (at most 2.5), 22.9 mV at clkbuf_leaf_498_clk (256.932, 349.65)
@@ -82,9 +82,17 @@ and power, and failed two::
     FAIL  clocks       14 of 16 items passed, 2940 s
             fail slew/func/TT: 61.861 ps (at most 60), u_start_calc.u_root.pending_bits[18]$_DFF_P_/CLK; 20 of 10271 pins over
 
-The DRC deck on the top's merged GDS was still running after 77 minutes when
-this record was written, so the run's verdict, its DRC, levels and record
-checks, and its IR figure in the own IR check are not recorded here.
+The DRC deck on the merged GDS passed after 114 minutes, on a sample of 348
+of the die's 1,739 windows (197,715 markers of 15 rules that stock blocks also
+break are not judged), and the levels check found the partition's whole run passed
+on the same GDS and RTL. The record check had no row for the top yet, since
+this run was made without ``--record``::
+
+    PASS  drc          3 of 3 items passed, 6848 s
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    figures: ... power_mw=236.08 period_ns=0.88889 setup_slack_ns=0.030076 hold_slack_ns=0.009732
+    SIGNOFF FAIL hylia_bf (not signed off): 27 passed; failed: ir, clocks, record; not applicable: frozen, antenna, rebuilt, faults
 
 A first run on the same layout had failed equivalence and rtl on the 32
 partition scan inputs, which the RTL ties low and the layout stitches to the
