@@ -255,7 +255,8 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_wi
 # Build the power grid
 # Rails on M1 and M2 follow the rows. M5 and M6 straps serve the spine and end at the partitions, whose own M6
 # straps are their supply pins. M7 straps cross everything and take the partitions' M6 pins. The M8 and M9 mesh
-# carries the supply from the bumps, which stand on the M9 straps.
+# carries the supply from the bumps, which stand on the M9 straps. The mesh has a strap of each rail every 12.5 um,
+# because every 25 um the top's static drop was 3.9%, and the deck allows straps no wider than 2 um.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -266,8 +267,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
