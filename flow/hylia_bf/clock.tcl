@@ -26,6 +26,29 @@ puts "clock: [llength $sram_pins] SRAM and [llength $partition_pins] partition c
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} \
     {*}$tree_skew_args
 set_propagated_clock [all_clocks]
+
+# Spread the tree's buffers over the bank rows
+# The centre band between the beam and image rows is full, so the tree builder's buffers crowd the nearest free
+# rows. Forty of them on one row end beside the image row drew 20 mV of static drop there. Each buffer from the
+# beam row's top edge to the image row's top edge gets free sites on both sides while it is placed. Spread in the
+# south band too, they pushed the port buffers there 70 um from their ports.
+set beam_top 0
+set image_top 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $beam_master} { set beam_top [expr {max($beam_top, [[$inst getBBox] yMax])}] }
+    if {$master eq $image_master} { set image_top [expr {max($image_top, [[$inst getBBox] yMax])}] }
+}
+set band_bottom [expr {$beam_top - 2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set tree_buffers {}
+foreach cell [get_cells clkbuf_*] {
+    set y [lindex [[$block findInst [get_full_name $cell]] getLocation] 1]
+    if {$y >= $band_bottom && $y <= $image_top} { lappend tree_buffers $cell }
+}
+set_placement_padding -instances $tree_buffers -left 12 -right 12
+detailed_placement
+set_placement_padding -instances $tree_buffers -left 0 -right 0
+puts "clock: [llength $tree_buffers] tree buffers spread over the bank rows"
 estimate_parasitics -placement
 
 # Time the ports from the built tree

@@ -12,12 +12,12 @@ read_constraints_after_tree $::env(FLOW_SDC)
 aim_at_signoff
 extract_and_time $out_dir/$top.spef
 
-# Strengthen the clock nets whose registers see a slow edge
-# Sign-off holds the registers' clock pins to 60 ps at the typical corner, and its extraction read one leaf at
-# 65 ps whose slow-corner slew here was 70 ps. Every net over 58 ps at the slow corner gets the next larger buffer.
-set larger_buffer [dict create BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R \
-    BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R]
-set clock_slew_limit 58.0
+# Split the clock nets whose registers see a slow edge
+# Sign-off holds the registers' clock pins to 60 ps at the typical corner. On a long leaf most of the slew is in the
+# wire, and a larger driver took one such leaf only from 65 to 62 ps. Every leaf over 56 ps at the slow corner gets
+# a copy of its buffer, fed from the same net, that drives the half of its sinks farther along the leaf's longer
+# side. Both halves then keep the same depth of tree.
+set clock_slew_limit 56.0
 set block [ord::get_db_block]
 set register_clocks [dict create]
 foreach inst [$block getInsts] {
@@ -30,33 +30,133 @@ foreach inst [$block getInsts] {
         dict set register_clocks $net $slew
     }
 }
+
+proc destroy_wire {net} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+proc split_clock_net {net} {
+    set block [ord::get_db_block]
+    set driver [net_driver $net]
+    set input [[$driver findITerm A] getNet]
+
+    # Order the sinks along the longer side of their box
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $driver && [$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    set box [$net getTermBBox]
+    set axis [expr {[$box getDX] >= [$box getDY] ? 0 : 1}]
+    set placed {}
+    foreach iterm $sinks { lappend placed [list [lindex [$iterm getAvgXY] [expr {$axis + 1}]] $iterm] }
+    set placed [lsort -integer -index 0 $placed]
+    set half [expr {[llength $placed] / 2}]
+    set driver_place [lindex [[$driver findITerm Y] getAvgXY] [expr {$axis + 1}]]
+    set middle [lindex $placed $half 0]
+    set moved [expr {$driver_place <= $middle ? [lrange $placed $half end] : [lrange $placed 0 [expr {$half - 1}]]}]
+
+    # Add the copy at the centre of its sinks
+    set name [$driver getName]_split
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $moved {
+        set iterm [lindex $entry 1]
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    destroy_wire $net
+    destroy_wire $input
+    return [llength $moved]
+}
+
 global_route -start_incremental
-set strengthened 0
+set split 0
 dict for {net slew} $register_clocks {
     if {$slew <= $clock_slew_limit} continue
     set driver [net_driver $net]
-    if {$driver eq "NULL"} continue
-    set master [[$driver getMaster] getName]
-    if {![dict exists $larger_buffer $master]} {
-        puts [format "eco: clock net %s reaches %.1f ps from %s, which has no larger buffer" [$net getName] $slew $master]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        puts [format "eco: clock net %s reaches %.1f ps and has no buffer to copy" [$net getName] $slew]
         continue
     }
-    $driver swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
-    foreach iterm [$driver getITerms] {
-        set touched [$iterm getNet]
-        if {$touched ne "NULL" && [$touched getWire] ne "NULL"} { odb::dbWire_destroy [$touched getWire] }
-    }
-    puts [format "eco: clock net %s at %.1f ps, %s now %s" [$net getName] $slew [$driver getName] \
-        [dict get $larger_buffer $master]]
-    incr strengthened
+    set moved [split_clock_net $net]
+    puts [format "eco: clock net %s at %.1f ps, %d of its sinks moved to a copy of %s" [$net getName] $slew $moved \
+        [$driver getName]]
+    incr split
 }
+global_connect
 detailed_placement
 global_route -end_incremental
-if {$strengthened} {
+if {$split} {
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
     extract_and_time $out_dir/$top.spef
 }
-puts "eco: $strengthened clock drivers strengthened"
+puts "eco: $split clock nets split"
+
+# Repair as sign-off reads
+# The aim reads the input ports' paths about 57 ps worse than sign-off. Repairs for that missed setup on the real
+# worst paths and gave them hold buffers, so the rest of this stage reads plainly. Hold buffers that setup cannot
+# afford are taken back first, and the repair then adds only those that plain timing asks for.
+time_plainly
+
+# Take back hold buffers that setup cannot afford
+# The earlier stages' aim reads early edges at the ports so pessimistically that input paths got up to seven hold
+# buffers with 67 to 177 ps of hold slack left when read plainly, and they then missed setup by up to 82 ps. On the
+# paths within a setup margin at the slow corner, each hold buffer goes while the hold slack through it, over both
+# corners and both scan modes, stays above a floor. Timing is read again after each, and the touched nets are
+# routed again at the end.
+proc near_setup_hold_buffers {margin} {
+    set_case_analysis 0 [get_ports scan_en]
+    set buffers {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max $margin -sort_by_slack] {
+        foreach pin [[$path_end path] pins] {
+            set cell [get_cells -of_objects $pin]
+            if {$cell ne "" && [regexp {^hold[0-9]+$} [get_full_name $cell]]} { lappend buffers [get_full_name $cell] }
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    lsort -unique $buffers
+}
+
+proc release_hold_buffers {margin hold_floor limit} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    set released 0
+    while {$released < $limit} {
+        set chosen ""
+        set best $hold_floor
+        foreach name [near_setup_hold_buffers $margin] {
+            set hold [get_property [get_pins $name/Y] slack_min]
+            if {$hold > $best} { set best $hold; set chosen $name }
+        }
+        if {$chosen eq ""} break
+        set inst [$block findInst $chosen]
+        set net_names [lmap net [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]] { $net getName }]
+        remove_buffers [list $chosen]
+        foreach name $net_names { destroy_wire [$block findNet $name] }
+        incr released
+    }
+    detailed_placement
+    global_route -end_incremental
+    if {$released} {
+        detailed_route -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer
+        extract_and_time $::out_dir/$::top.spef
+    }
+    puts "eco: $released hold buffers taken back within $margin ps of setup"
+}
+
+# Take back those on missing paths first, keeping about 15 ps of hold once a buffer's delay is gone
+release_hold_buffers 0 30.0 400
 
 # Read the worst setup and hold in both scan modes
 # Each corner is read on its own, because the worst slack over all of them read hold at neither corner.
@@ -82,6 +182,12 @@ if {[tcl::mathfunc::min {*}[dict values $before]] < 0} {
 } else {
     puts "eco: nothing to repair"
 }
+
+# Take back a few more where the plain reading is close
+# The plain reading came 9 ps better than sign-off's on an input path with seven hold buffers and 112 ps of hold
+# slack. Taken back before the repair, with many paths close, the buffers of long wires went too.
+release_hold_buffers 12 60.0 24
+worst_slacks
 
 # Save
 report_corner_paths $out_dir
