@@ -82,134 +82,134 @@ reason = "read data held by the core while the acknowledge is high"
 # strap, 8 um apart. The arrays cover the whole die. The lists are printed by signoff/bumps.py.
 [power]
 sources.VDD = [
-    ["M9", 34.114, 10.9], ["M9", 34.114, 18.9], ["M9", 34.114, 26.9],
-    ["M9", 34.114, 60.9], ["M9", 34.114, 68.9], ["M9", 34.114, 76.9],
-    ["M9", 34.114, 110.9], ["M9", 34.114, 118.9], ["M9", 34.114, 126.9],
-    ["M9", 34.114, 160.9], ["M9", 34.114, 168.9], ["M9", 34.114, 176.9],
-    ["M9", 34.114, 210.9], ["M9", 34.114, 218.9], ["M9", 34.114, 226.9],
-    ["M9", 34.114, 260.9], ["M9", 34.114, 268.9], ["M9", 34.114, 276.9],
-    ["M9", 34.114, 310.9], ["M9", 34.114, 318.9], ["M9", 34.114, 326.9],
-    ["M9", 84.114, 10.9], ["M9", 84.114, 18.9], ["M9", 84.114, 26.9],
-    ["M9", 84.114, 60.9], ["M9", 84.114, 68.9], ["M9", 84.114, 76.9],
-    ["M9", 84.114, 110.9], ["M9", 84.114, 118.9], ["M9", 84.114, 126.9],
-    ["M9", 84.114, 160.9], ["M9", 84.114, 168.9], ["M9", 84.114, 176.9],
-    ["M9", 84.114, 210.9], ["M9", 84.114, 218.9], ["M9", 84.114, 226.9],
-    ["M9", 84.114, 260.9], ["M9", 84.114, 268.9], ["M9", 84.114, 276.9],
-    ["M9", 84.114, 310.9], ["M9", 84.114, 318.9], ["M9", 84.114, 326.9],
-    ["M9", 134.114, 10.9], ["M9", 134.114, 18.9], ["M9", 134.114, 26.9],
-    ["M9", 134.114, 60.9], ["M9", 134.114, 68.9], ["M9", 134.114, 76.9],
-    ["M9", 134.114, 110.9], ["M9", 134.114, 118.9], ["M9", 134.114, 126.9],
-    ["M9", 134.114, 160.9], ["M9", 134.114, 168.9], ["M9", 134.114, 176.9],
-    ["M9", 134.114, 210.9], ["M9", 134.114, 218.9], ["M9", 134.114, 226.9],
-    ["M9", 134.114, 260.9], ["M9", 134.114, 268.9], ["M9", 134.114, 276.9],
-    ["M9", 134.114, 310.9], ["M9", 134.114, 318.9], ["M9", 134.114, 326.9],
-    ["M9", 184.114, 10.9], ["M9", 184.114, 18.9], ["M9", 184.114, 26.9],
-    ["M9", 184.114, 60.9], ["M9", 184.114, 68.9], ["M9", 184.114, 76.9],
-    ["M9", 184.114, 110.9], ["M9", 184.114, 118.9], ["M9", 184.114, 126.9],
-    ["M9", 184.114, 160.9], ["M9", 184.114, 168.9], ["M9", 184.114, 176.9],
-    ["M9", 184.114, 210.9], ["M9", 184.114, 218.9], ["M9", 184.114, 226.9],
-    ["M9", 184.114, 260.9], ["M9", 184.114, 268.9], ["M9", 184.114, 276.9],
-    ["M9", 184.114, 310.9], ["M9", 184.114, 318.9], ["M9", 184.114, 326.9],
-    ["M9", 234.114, 10.9], ["M9", 234.114, 18.9], ["M9", 234.114, 26.9],
-    ["M9", 234.114, 60.9], ["M9", 234.114, 68.9], ["M9", 234.114, 76.9],
-    ["M9", 234.114, 110.9], ["M9", 234.114, 118.9], ["M9", 234.114, 126.9],
-    ["M9", 234.114, 160.9], ["M9", 234.114, 168.9], ["M9", 234.114, 176.9],
-    ["M9", 234.114, 210.9], ["M9", 234.114, 218.9], ["M9", 234.114, 226.9],
-    ["M9", 234.114, 260.9], ["M9", 234.114, 268.9], ["M9", 234.114, 276.9],
-    ["M9", 234.114, 310.9], ["M9", 234.114, 318.9], ["M9", 234.114, 326.9],
-    ["M9", 284.114, 10.9], ["M9", 284.114, 18.9], ["M9", 284.114, 26.9],
-    ["M9", 284.114, 60.9], ["M9", 284.114, 68.9], ["M9", 284.114, 76.9],
-    ["M9", 284.114, 110.9], ["M9", 284.114, 118.9], ["M9", 284.114, 126.9],
-    ["M9", 284.114, 160.9], ["M9", 284.114, 168.9], ["M9", 284.114, 176.9],
-    ["M9", 284.114, 210.9], ["M9", 284.114, 218.9], ["M9", 284.114, 226.9],
-    ["M9", 284.114, 260.9], ["M9", 284.114, 268.9], ["M9", 284.114, 276.9],
-    ["M9", 284.114, 310.9], ["M9", 284.114, 318.9], ["M9", 284.114, 326.9],
-    ["M9", 334.114, 10.9], ["M9", 334.114, 18.9], ["M9", 334.114, 26.9],
-    ["M9", 334.114, 60.9], ["M9", 334.114, 68.9], ["M9", 334.114, 76.9],
-    ["M9", 334.114, 110.9], ["M9", 334.114, 118.9], ["M9", 334.114, 126.9],
-    ["M9", 334.114, 160.9], ["M9", 334.114, 168.9], ["M9", 334.114, 176.9],
-    ["M9", 334.114, 210.9], ["M9", 334.114, 218.9], ["M9", 334.114, 226.9],
-    ["M9", 334.114, 260.9], ["M9", 334.114, 268.9], ["M9", 334.114, 276.9],
-    ["M9", 334.114, 310.9], ["M9", 334.114, 318.9], ["M9", 334.114, 326.9],
-    ["M9", 384.114, 10.9], ["M9", 384.114, 18.9], ["M9", 384.114, 26.9],
-    ["M9", 384.114, 60.9], ["M9", 384.114, 68.9], ["M9", 384.114, 76.9],
-    ["M9", 384.114, 110.9], ["M9", 384.114, 118.9], ["M9", 384.114, 126.9],
-    ["M9", 384.114, 160.9], ["M9", 384.114, 168.9], ["M9", 384.114, 176.9],
-    ["M9", 384.114, 210.9], ["M9", 384.114, 218.9], ["M9", 384.114, 226.9],
-    ["M9", 384.114, 260.9], ["M9", 384.114, 268.9], ["M9", 384.114, 276.9],
-    ["M9", 384.114, 310.9], ["M9", 384.114, 318.9], ["M9", 384.114, 326.9],
-    ["M9", 434.114, 10.9], ["M9", 434.114, 18.9], ["M9", 434.114, 26.9],
-    ["M9", 434.114, 60.9], ["M9", 434.114, 68.9], ["M9", 434.114, 76.9],
-    ["M9", 434.114, 110.9], ["M9", 434.114, 118.9], ["M9", 434.114, 126.9],
-    ["M9", 434.114, 160.9], ["M9", 434.114, 168.9], ["M9", 434.114, 176.9],
-    ["M9", 434.114, 210.9], ["M9", 434.114, 218.9], ["M9", 434.114, 226.9],
-    ["M9", 434.114, 260.9], ["M9", 434.114, 268.9], ["M9", 434.114, 276.9],
-    ["M9", 434.114, 310.9], ["M9", 434.114, 318.9], ["M9", 434.114, 326.9],
+    ["M9", 34.114, 34.0], ["M9", 34.114, 42.0], ["M9", 34.114, 50.0],
+    ["M9", 34.114, 84.0], ["M9", 34.114, 92.0], ["M9", 34.114, 100.0],
+    ["M9", 34.114, 134.0], ["M9", 34.114, 142.0], ["M9", 34.114, 150.0],
+    ["M9", 34.114, 184.0], ["M9", 34.114, 192.0], ["M9", 34.114, 200.0],
+    ["M9", 34.114, 234.0], ["M9", 34.114, 242.0], ["M9", 34.114, 250.0],
+    ["M9", 34.114, 284.0], ["M9", 34.114, 292.0], ["M9", 34.114, 300.0],
+    ["M9", 34.114, 334.0], ["M9", 34.114, 342.0], ["M9", 34.114, 350.0],
+    ["M9", 84.114, 34.0], ["M9", 84.114, 42.0], ["M9", 84.114, 50.0],
+    ["M9", 84.114, 84.0], ["M9", 84.114, 92.0], ["M9", 84.114, 100.0],
+    ["M9", 84.114, 134.0], ["M9", 84.114, 142.0], ["M9", 84.114, 150.0],
+    ["M9", 84.114, 184.0], ["M9", 84.114, 192.0], ["M9", 84.114, 200.0],
+    ["M9", 84.114, 234.0], ["M9", 84.114, 242.0], ["M9", 84.114, 250.0],
+    ["M9", 84.114, 284.0], ["M9", 84.114, 292.0], ["M9", 84.114, 300.0],
+    ["M9", 84.114, 334.0], ["M9", 84.114, 342.0], ["M9", 84.114, 350.0],
+    ["M9", 134.114, 34.0], ["M9", 134.114, 42.0], ["M9", 134.114, 50.0],
+    ["M9", 134.114, 84.0], ["M9", 134.114, 92.0], ["M9", 134.114, 100.0],
+    ["M9", 134.114, 134.0], ["M9", 134.114, 142.0], ["M9", 134.114, 150.0],
+    ["M9", 134.114, 184.0], ["M9", 134.114, 192.0], ["M9", 134.114, 200.0],
+    ["M9", 134.114, 234.0], ["M9", 134.114, 242.0], ["M9", 134.114, 250.0],
+    ["M9", 134.114, 284.0], ["M9", 134.114, 292.0], ["M9", 134.114, 300.0],
+    ["M9", 134.114, 334.0], ["M9", 134.114, 342.0], ["M9", 134.114, 350.0],
+    ["M9", 184.114, 34.0], ["M9", 184.114, 42.0], ["M9", 184.114, 50.0],
+    ["M9", 184.114, 84.0], ["M9", 184.114, 92.0], ["M9", 184.114, 100.0],
+    ["M9", 184.114, 134.0], ["M9", 184.114, 142.0], ["M9", 184.114, 150.0],
+    ["M9", 184.114, 184.0], ["M9", 184.114, 192.0], ["M9", 184.114, 200.0],
+    ["M9", 184.114, 234.0], ["M9", 184.114, 242.0], ["M9", 184.114, 250.0],
+    ["M9", 184.114, 284.0], ["M9", 184.114, 292.0], ["M9", 184.114, 300.0],
+    ["M9", 184.114, 334.0], ["M9", 184.114, 342.0], ["M9", 184.114, 350.0],
+    ["M9", 234.114, 34.0], ["M9", 234.114, 42.0], ["M9", 234.114, 50.0],
+    ["M9", 234.114, 84.0], ["M9", 234.114, 92.0], ["M9", 234.114, 100.0],
+    ["M9", 234.114, 134.0], ["M9", 234.114, 142.0], ["M9", 234.114, 150.0],
+    ["M9", 234.114, 184.0], ["M9", 234.114, 192.0], ["M9", 234.114, 200.0],
+    ["M9", 234.114, 234.0], ["M9", 234.114, 242.0], ["M9", 234.114, 250.0],
+    ["M9", 234.114, 284.0], ["M9", 234.114, 292.0], ["M9", 234.114, 300.0],
+    ["M9", 234.114, 334.0], ["M9", 234.114, 342.0], ["M9", 234.114, 350.0],
+    ["M9", 284.114, 34.0], ["M9", 284.114, 42.0], ["M9", 284.114, 50.0],
+    ["M9", 284.114, 84.0], ["M9", 284.114, 92.0], ["M9", 284.114, 100.0],
+    ["M9", 284.114, 134.0], ["M9", 284.114, 142.0], ["M9", 284.114, 150.0],
+    ["M9", 284.114, 184.0], ["M9", 284.114, 192.0], ["M9", 284.114, 200.0],
+    ["M9", 284.114, 234.0], ["M9", 284.114, 242.0], ["M9", 284.114, 250.0],
+    ["M9", 284.114, 284.0], ["M9", 284.114, 292.0], ["M9", 284.114, 300.0],
+    ["M9", 284.114, 334.0], ["M9", 284.114, 342.0], ["M9", 284.114, 350.0],
+    ["M9", 334.114, 34.0], ["M9", 334.114, 42.0], ["M9", 334.114, 50.0],
+    ["M9", 334.114, 84.0], ["M9", 334.114, 92.0], ["M9", 334.114, 100.0],
+    ["M9", 334.114, 134.0], ["M9", 334.114, 142.0], ["M9", 334.114, 150.0],
+    ["M9", 334.114, 184.0], ["M9", 334.114, 192.0], ["M9", 334.114, 200.0],
+    ["M9", 334.114, 234.0], ["M9", 334.114, 242.0], ["M9", 334.114, 250.0],
+    ["M9", 334.114, 284.0], ["M9", 334.114, 292.0], ["M9", 334.114, 300.0],
+    ["M9", 334.114, 334.0], ["M9", 334.114, 342.0], ["M9", 334.114, 350.0],
+    ["M9", 384.114, 34.0], ["M9", 384.114, 42.0], ["M9", 384.114, 50.0],
+    ["M9", 384.114, 84.0], ["M9", 384.114, 92.0], ["M9", 384.114, 100.0],
+    ["M9", 384.114, 134.0], ["M9", 384.114, 142.0], ["M9", 384.114, 150.0],
+    ["M9", 384.114, 184.0], ["M9", 384.114, 192.0], ["M9", 384.114, 200.0],
+    ["M9", 384.114, 234.0], ["M9", 384.114, 242.0], ["M9", 384.114, 250.0],
+    ["M9", 384.114, 284.0], ["M9", 384.114, 292.0], ["M9", 384.114, 300.0],
+    ["M9", 384.114, 334.0], ["M9", 384.114, 342.0], ["M9", 384.114, 350.0],
+    ["M9", 434.114, 34.0], ["M9", 434.114, 42.0], ["M9", 434.114, 50.0],
+    ["M9", 434.114, 84.0], ["M9", 434.114, 92.0], ["M9", 434.114, 100.0],
+    ["M9", 434.114, 134.0], ["M9", 434.114, 142.0], ["M9", 434.114, 150.0],
+    ["M9", 434.114, 184.0], ["M9", 434.114, 192.0], ["M9", 434.114, 200.0],
+    ["M9", 434.114, 234.0], ["M9", 434.114, 242.0], ["M9", 434.114, 250.0],
+    ["M9", 434.114, 284.0], ["M9", 434.114, 292.0], ["M9", 434.114, 300.0],
+    ["M9", 434.114, 334.0], ["M9", 434.114, 342.0], ["M9", 434.114, 350.0],
 ]
 sources.VSS = [
-    ["M9", 27.864, 35.9], ["M9", 27.864, 43.9], ["M9", 27.864, 51.9],
-    ["M9", 27.864, 85.9], ["M9", 27.864, 93.9], ["M9", 27.864, 101.9],
-    ["M9", 27.864, 135.9], ["M9", 27.864, 143.9], ["M9", 27.864, 151.9],
-    ["M9", 27.864, 185.9], ["M9", 27.864, 193.9], ["M9", 27.864, 201.9],
-    ["M9", 27.864, 235.9], ["M9", 27.864, 243.9], ["M9", 27.864, 251.9],
-    ["M9", 27.864, 285.9], ["M9", 27.864, 293.9], ["M9", 27.864, 301.9],
-    ["M9", 27.864, 335.9], ["M9", 27.864, 343.9], ["M9", 27.864, 351.9],
-    ["M9", 77.864, 35.9], ["M9", 77.864, 43.9], ["M9", 77.864, 51.9],
-    ["M9", 77.864, 85.9], ["M9", 77.864, 93.9], ["M9", 77.864, 101.9],
-    ["M9", 77.864, 135.9], ["M9", 77.864, 143.9], ["M9", 77.864, 151.9],
-    ["M9", 77.864, 185.9], ["M9", 77.864, 193.9], ["M9", 77.864, 201.9],
-    ["M9", 77.864, 235.9], ["M9", 77.864, 243.9], ["M9", 77.864, 251.9],
-    ["M9", 77.864, 285.9], ["M9", 77.864, 293.9], ["M9", 77.864, 301.9],
-    ["M9", 77.864, 335.9], ["M9", 77.864, 343.9], ["M9", 77.864, 351.9],
-    ["M9", 127.864, 35.9], ["M9", 127.864, 43.9], ["M9", 127.864, 51.9],
-    ["M9", 127.864, 85.9], ["M9", 127.864, 93.9], ["M9", 127.864, 101.9],
-    ["M9", 127.864, 135.9], ["M9", 127.864, 143.9], ["M9", 127.864, 151.9],
-    ["M9", 127.864, 185.9], ["M9", 127.864, 193.9], ["M9", 127.864, 201.9],
-    ["M9", 127.864, 235.9], ["M9", 127.864, 243.9], ["M9", 127.864, 251.9],
-    ["M9", 127.864, 285.9], ["M9", 127.864, 293.9], ["M9", 127.864, 301.9],
-    ["M9", 127.864, 335.9], ["M9", 127.864, 343.9], ["M9", 127.864, 351.9],
-    ["M9", 177.864, 35.9], ["M9", 177.864, 43.9], ["M9", 177.864, 51.9],
-    ["M9", 177.864, 85.9], ["M9", 177.864, 93.9], ["M9", 177.864, 101.9],
-    ["M9", 177.864, 135.9], ["M9", 177.864, 143.9], ["M9", 177.864, 151.9],
-    ["M9", 177.864, 185.9], ["M9", 177.864, 193.9], ["M9", 177.864, 201.9],
-    ["M9", 177.864, 235.9], ["M9", 177.864, 243.9], ["M9", 177.864, 251.9],
-    ["M9", 177.864, 285.9], ["M9", 177.864, 293.9], ["M9", 177.864, 301.9],
-    ["M9", 177.864, 335.9], ["M9", 177.864, 343.9], ["M9", 177.864, 351.9],
-    ["M9", 227.864, 35.9], ["M9", 227.864, 43.9], ["M9", 227.864, 51.9],
-    ["M9", 227.864, 85.9], ["M9", 227.864, 93.9], ["M9", 227.864, 101.9],
-    ["M9", 227.864, 135.9], ["M9", 227.864, 143.9], ["M9", 227.864, 151.9],
-    ["M9", 227.864, 185.9], ["M9", 227.864, 193.9], ["M9", 227.864, 201.9],
-    ["M9", 227.864, 235.9], ["M9", 227.864, 243.9], ["M9", 227.864, 251.9],
-    ["M9", 227.864, 285.9], ["M9", 227.864, 293.9], ["M9", 227.864, 301.9],
-    ["M9", 227.864, 335.9], ["M9", 227.864, 343.9], ["M9", 227.864, 351.9],
-    ["M9", 277.864, 35.9], ["M9", 277.864, 43.9], ["M9", 277.864, 51.9],
-    ["M9", 277.864, 85.9], ["M9", 277.864, 93.9], ["M9", 277.864, 101.9],
-    ["M9", 277.864, 135.9], ["M9", 277.864, 143.9], ["M9", 277.864, 151.9],
-    ["M9", 277.864, 185.9], ["M9", 277.864, 193.9], ["M9", 277.864, 201.9],
-    ["M9", 277.864, 235.9], ["M9", 277.864, 243.9], ["M9", 277.864, 251.9],
-    ["M9", 277.864, 285.9], ["M9", 277.864, 293.9], ["M9", 277.864, 301.9],
-    ["M9", 277.864, 335.9], ["M9", 277.864, 343.9], ["M9", 277.864, 351.9],
-    ["M9", 327.864, 35.9], ["M9", 327.864, 43.9], ["M9", 327.864, 51.9],
-    ["M9", 327.864, 85.9], ["M9", 327.864, 93.9], ["M9", 327.864, 101.9],
-    ["M9", 327.864, 135.9], ["M9", 327.864, 143.9], ["M9", 327.864, 151.9],
-    ["M9", 327.864, 185.9], ["M9", 327.864, 193.9], ["M9", 327.864, 201.9],
-    ["M9", 327.864, 235.9], ["M9", 327.864, 243.9], ["M9", 327.864, 251.9],
-    ["M9", 327.864, 285.9], ["M9", 327.864, 293.9], ["M9", 327.864, 301.9],
-    ["M9", 327.864, 335.9], ["M9", 327.864, 343.9], ["M9", 327.864, 351.9],
-    ["M9", 377.864, 35.9], ["M9", 377.864, 43.9], ["M9", 377.864, 51.9],
-    ["M9", 377.864, 85.9], ["M9", 377.864, 93.9], ["M9", 377.864, 101.9],
-    ["M9", 377.864, 135.9], ["M9", 377.864, 143.9], ["M9", 377.864, 151.9],
-    ["M9", 377.864, 185.9], ["M9", 377.864, 193.9], ["M9", 377.864, 201.9],
-    ["M9", 377.864, 235.9], ["M9", 377.864, 243.9], ["M9", 377.864, 251.9],
-    ["M9", 377.864, 285.9], ["M9", 377.864, 293.9], ["M9", 377.864, 301.9],
-    ["M9", 377.864, 335.9], ["M9", 377.864, 343.9], ["M9", 377.864, 351.9],
-    ["M9", 427.864, 35.9], ["M9", 427.864, 43.9], ["M9", 427.864, 51.9],
-    ["M9", 427.864, 85.9], ["M9", 427.864, 93.9], ["M9", 427.864, 101.9],
-    ["M9", 427.864, 135.9], ["M9", 427.864, 143.9], ["M9", 427.864, 151.9],
-    ["M9", 427.864, 185.9], ["M9", 427.864, 193.9], ["M9", 427.864, 201.9],
-    ["M9", 427.864, 235.9], ["M9", 427.864, 243.9], ["M9", 427.864, 251.9],
-    ["M9", 427.864, 285.9], ["M9", 427.864, 293.9], ["M9", 427.864, 301.9],
-    ["M9", 427.864, 335.9], ["M9", 427.864, 343.9], ["M9", 427.864, 351.9],
+    ["M9", 15.364, 9.0], ["M9", 15.364, 17.0], ["M9", 15.364, 25.0],
+    ["M9", 15.364, 59.0], ["M9", 15.364, 67.0], ["M9", 15.364, 75.0],
+    ["M9", 15.364, 109.0], ["M9", 15.364, 117.0], ["M9", 15.364, 125.0],
+    ["M9", 15.364, 159.0], ["M9", 15.364, 167.0], ["M9", 15.364, 175.0],
+    ["M9", 15.364, 209.0], ["M9", 15.364, 217.0], ["M9", 15.364, 225.0],
+    ["M9", 15.364, 259.0], ["M9", 15.364, 267.0], ["M9", 15.364, 275.0],
+    ["M9", 15.364, 309.0], ["M9", 15.364, 317.0], ["M9", 15.364, 325.0],
+    ["M9", 65.364, 9.0], ["M9", 65.364, 17.0], ["M9", 65.364, 25.0],
+    ["M9", 65.364, 59.0], ["M9", 65.364, 67.0], ["M9", 65.364, 75.0],
+    ["M9", 65.364, 109.0], ["M9", 65.364, 117.0], ["M9", 65.364, 125.0],
+    ["M9", 65.364, 159.0], ["M9", 65.364, 167.0], ["M9", 65.364, 175.0],
+    ["M9", 65.364, 209.0], ["M9", 65.364, 217.0], ["M9", 65.364, 225.0],
+    ["M9", 65.364, 259.0], ["M9", 65.364, 267.0], ["M9", 65.364, 275.0],
+    ["M9", 65.364, 309.0], ["M9", 65.364, 317.0], ["M9", 65.364, 325.0],
+    ["M9", 115.364, 9.0], ["M9", 115.364, 17.0], ["M9", 115.364, 25.0],
+    ["M9", 115.364, 59.0], ["M9", 115.364, 67.0], ["M9", 115.364, 75.0],
+    ["M9", 115.364, 109.0], ["M9", 115.364, 117.0], ["M9", 115.364, 125.0],
+    ["M9", 115.364, 159.0], ["M9", 115.364, 167.0], ["M9", 115.364, 175.0],
+    ["M9", 115.364, 209.0], ["M9", 115.364, 217.0], ["M9", 115.364, 225.0],
+    ["M9", 115.364, 259.0], ["M9", 115.364, 267.0], ["M9", 115.364, 275.0],
+    ["M9", 115.364, 309.0], ["M9", 115.364, 317.0], ["M9", 115.364, 325.0],
+    ["M9", 165.364, 9.0], ["M9", 165.364, 17.0], ["M9", 165.364, 25.0],
+    ["M9", 165.364, 59.0], ["M9", 165.364, 67.0], ["M9", 165.364, 75.0],
+    ["M9", 165.364, 109.0], ["M9", 165.364, 117.0], ["M9", 165.364, 125.0],
+    ["M9", 165.364, 159.0], ["M9", 165.364, 167.0], ["M9", 165.364, 175.0],
+    ["M9", 165.364, 209.0], ["M9", 165.364, 217.0], ["M9", 165.364, 225.0],
+    ["M9", 165.364, 259.0], ["M9", 165.364, 267.0], ["M9", 165.364, 275.0],
+    ["M9", 165.364, 309.0], ["M9", 165.364, 317.0], ["M9", 165.364, 325.0],
+    ["M9", 215.364, 9.0], ["M9", 215.364, 17.0], ["M9", 215.364, 25.0],
+    ["M9", 215.364, 59.0], ["M9", 215.364, 67.0], ["M9", 215.364, 75.0],
+    ["M9", 215.364, 109.0], ["M9", 215.364, 117.0], ["M9", 215.364, 125.0],
+    ["M9", 215.364, 159.0], ["M9", 215.364, 167.0], ["M9", 215.364, 175.0],
+    ["M9", 215.364, 209.0], ["M9", 215.364, 217.0], ["M9", 215.364, 225.0],
+    ["M9", 215.364, 259.0], ["M9", 215.364, 267.0], ["M9", 215.364, 275.0],
+    ["M9", 215.364, 309.0], ["M9", 215.364, 317.0], ["M9", 215.364, 325.0],
+    ["M9", 265.364, 9.0], ["M9", 265.364, 17.0], ["M9", 265.364, 25.0],
+    ["M9", 265.364, 59.0], ["M9", 265.364, 67.0], ["M9", 265.364, 75.0],
+    ["M9", 265.364, 109.0], ["M9", 265.364, 117.0], ["M9", 265.364, 125.0],
+    ["M9", 265.364, 159.0], ["M9", 265.364, 167.0], ["M9", 265.364, 175.0],
+    ["M9", 265.364, 209.0], ["M9", 265.364, 217.0], ["M9", 265.364, 225.0],
+    ["M9", 265.364, 259.0], ["M9", 265.364, 267.0], ["M9", 265.364, 275.0],
+    ["M9", 265.364, 309.0], ["M9", 265.364, 317.0], ["M9", 265.364, 325.0],
+    ["M9", 315.364, 9.0], ["M9", 315.364, 17.0], ["M9", 315.364, 25.0],
+    ["M9", 315.364, 59.0], ["M9", 315.364, 67.0], ["M9", 315.364, 75.0],
+    ["M9", 315.364, 109.0], ["M9", 315.364, 117.0], ["M9", 315.364, 125.0],
+    ["M9", 315.364, 159.0], ["M9", 315.364, 167.0], ["M9", 315.364, 175.0],
+    ["M9", 315.364, 209.0], ["M9", 315.364, 217.0], ["M9", 315.364, 225.0],
+    ["M9", 315.364, 259.0], ["M9", 315.364, 267.0], ["M9", 315.364, 275.0],
+    ["M9", 315.364, 309.0], ["M9", 315.364, 317.0], ["M9", 315.364, 325.0],
+    ["M9", 365.364, 9.0], ["M9", 365.364, 17.0], ["M9", 365.364, 25.0],
+    ["M9", 365.364, 59.0], ["M9", 365.364, 67.0], ["M9", 365.364, 75.0],
+    ["M9", 365.364, 109.0], ["M9", 365.364, 117.0], ["M9", 365.364, 125.0],
+    ["M9", 365.364, 159.0], ["M9", 365.364, 167.0], ["M9", 365.364, 175.0],
+    ["M9", 365.364, 209.0], ["M9", 365.364, 217.0], ["M9", 365.364, 225.0],
+    ["M9", 365.364, 259.0], ["M9", 365.364, 267.0], ["M9", 365.364, 275.0],
+    ["M9", 365.364, 309.0], ["M9", 365.364, 317.0], ["M9", 365.364, 325.0],
+    ["M9", 415.364, 9.0], ["M9", 415.364, 17.0], ["M9", 415.364, 25.0],
+    ["M9", 415.364, 59.0], ["M9", 415.364, 67.0], ["M9", 415.364, 75.0],
+    ["M9", 415.364, 109.0], ["M9", 415.364, 117.0], ["M9", 415.364, 125.0],
+    ["M9", 415.364, 159.0], ["M9", 415.364, 167.0], ["M9", 415.364, 175.0],
+    ["M9", 415.364, 209.0], ["M9", 415.364, 217.0], ["M9", 415.364, 225.0],
+    ["M9", 415.364, 259.0], ["M9", 415.364, 267.0], ["M9", 415.364, 275.0],
+    ["M9", 415.364, 309.0], ["M9", 415.364, 317.0], ["M9", 415.364, 325.0],
 ]
 
 [[allow]]
