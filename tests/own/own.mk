@@ -143,6 +143,7 @@ own-ir-top:
 	@$(OWN_TARGETS) ir --report $(OWN_TOP_REPORT) --level hylia_bf --limit 2.5
 
 own-latency:
+	@$(OWN_MAKE) sim-4state TB_TESTS=latency
 	@$(OWN_TARGETS) latency --log $(OWN_LATENCY_LOG)
 
 # Every check, with a summary at the end
