@@ -93,8 +93,10 @@ passes.
      - Each bump is modelled as a 16 um pad on the M9 straps, and the drop is
        shared as 0.5% in a partition and 2.5% at the top.
      - IR analysis with the workload's power: the partition in run 006
-       (0.12% against its 0.5% share); the top in run 007 reads 3.27% on
-       VDD and 3.93% on VSS against its 2.5% share, so the risk stands open
+       (0.12% against its 0.5% share); the top in run 008 reads 2.30% on
+       VDD and 2.40% on VSS against its 2.5% share, after its M8 and M9
+       mesh was doubled and piles of clock buffers were spread (3.27% and
+       3.93% in run 007)
    * - DR7
      - A sample period with correlated straddles runs to 64 cycles, so a read
        of a channel's newest word can meet the next beat's masked write to
