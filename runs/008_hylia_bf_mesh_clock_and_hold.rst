@@ -137,8 +137,10 @@ and found no marker outside the 15 rules that stock blocks also break.
 
 The own checks (``make own-checks``) on this layout read flat timing across
 both levels at +37.7 ps setup (slow corner) and +4.0 ps hold (fast corner),
-13.8% SLVT among the top's own cells, channels of 4.32 um, and scan shift
-through every chain of both levels.
+13.8% SLVT among the top's own cells, channels of 4.32 um, the top's IR
+share from the report above, and scan shift through every chain of both
+levels. All 12 own checks passed, and ``make own-checks-bad`` saw each fail
+on its bad input.
 
 Not checked
 -----------
