@@ -110,11 +110,13 @@ south to north through the middle. The four partitions sit
 in pairs against its west and east sides, ``u_part_sw`` and ``u_part_nw`` on
 the west, ``u_part_se`` and ``u_part_ne`` on the east. The east pair is the
 mirror image of the west pair about the north-south axis. The channel between
-two partitions is at most 10 um, and the layout uses 4.3 um, so two partitions
-take 2 x 177.1 + 4.3 = 358.6 um of the 362.9 um height. The spine is 226.8 um
-wide, set by its two bank rows, and the width is 2 x 117.9 + 226.8 + 1.7 um of
-margins = 464.4 um. The plan's estimates gave 390 um by 300 um. The outline follows the synthesis counts of
-the Size section and the routed cell area of the partition (run 006).
+two partitions is at most 10 um, and the layout uses 4.3 um (run 008), so two
+partitions take 2 x 177.1 + 4.3 = 358.6 um of the 362.9 um height. The spine
+is 226.8 um wide, set by the image row and the port columns beside it (Spine
+bands), and the width is 2 x 117.9 + 226.8 + 1.7 um of margins = 464.4 um.
+The plan's estimates gave 390 um by 300 um. The outline follows the synthesis
+counts of the Size section and the routed cell area of the partition
+(run 006).
 
 .. code-block:: text
 
@@ -145,7 +147,11 @@ cell area by about 1.20 times, so the core is sized for that:
     8 x fakeregfile_32x46    8 x 6.08 x 16.8 um         817 um2
     cells at synthesis (43,482)                      6,567 um2
     cells when routed (1.20 x, taps included)        7,881 um2
-    (3,064 + 7,881) / 0.54, snapped to the grids    20,332 um2  (117.9 x 177.1 um)
+    core, (3,064 + 7,881) / 0.54 on the grids       20,332 um2  (116.2 x 175.0 um)
+
+Margins of 0.864 um east and west and 1.08 um north and south make the
+outline 117.9 x 177.1 um. Routed, the cells take 7,789 um2, 53.4% of the
+core (run 006).
 
 The plan counted 4,400 um2 of cells with the hold buffers, which gave
 (3,064 + 4,400) / 0.54 = 13,822 um2 and 96 um by 144 um.
@@ -154,14 +160,16 @@ The macros stand in columns along the edge away from the spine with their
 pins facing the lanes. The 128x64 macros form two columns of four, each
 4 x 33.6 = 134.4 um tall, so with a 2 um halo round each column they take
 138.4 um of the 177.1 um height. The macros of a column abut, so each 33.6 um
-band of the height holds the windows of two lanes. The 32x46 macros stand
-in one column nearer the logic, one beside each lane at an even pitch down
-the height. Two stacked columns of four would sit 67 um from the outer lanes,
-and each delay file is read by its own lane every cycle. Lane logic fills the
-space between the macros and the pin edge, lanes 0 to 7 from north to south.
-The partition adder and the port registers sit against the pin edge.
-Macros keep orientation N or FN, S or FS only where the pin side needs it,
-and are never rotated.
+band of the height holds the windows of two lanes, the even lane in the outer
+column and the odd lane in the inner one. The two columns stand 4 um apart,
+which leaves the outer column's pins room to climb over the inner one. The
+32x46 macros stand in one column nearer the logic, one beside each lane at an
+even pitch down the height. Two stacked columns of four would sit 67 um from
+the outer lanes, and each delay file is read by its own lane every cycle. Lane
+logic fills the space between the macros and the pin edge, lanes 0 to 7 from
+north to south. The partition adder and the port registers sit against the pin
+edge. Every register file stands mirrored (FN), which turns its pins, drawn on
+the west side of its view, east toward the lanes. No macro is rotated.
 
 Partition pins
 --------------
@@ -191,13 +199,13 @@ Spine bands
      - Macros
      - Logic
    * - north
-     - 8 x ``fakeram7_2048x39`` (20.33 x 166.6 um) in one row,
-       162.6 um of the 200 um width
+     - 8 x ``fakeram7_2048x39`` (20.33 x 166.6 um) in one row of
+       facing pairs, 206.6 um of the 226.8 um width
      - ``img_banks`` stations and return mux, ``col_out``, ``beam_`` output
        register
    * - centre
-     - 8 x ``fakeram_256x128`` (16.72 x 84.0 um) in one row,
-       133.8 um of the width
+     - 8 x ``fakeram_256x128`` (16.72 x 84.0 um) in one row of
+       facing pairs, 193.8 um of the width
      - ``beam_adder``, ``env_detect``, ``pix_engine``, ``beam_banks``
        stations
    * - south
@@ -205,11 +213,22 @@ Spine bands
      - ``smp_dist``, ``ahb_regs``, ``geom_tables``, ``tx_seq``,
        ``start_calc``, the ``hclk`` tree
 
-Each macro has its pins on one side. Leave a channel beside that side for pin
-escape, the bank registers and the hold buffers that the SRAM inputs need
-(50 ps of hold on each input). The channel beside a beam bank is at least
-6 um, which the centre row leaves room for (133.8 + 8 x 6 = 181.8 um). Logic
-that need not sit between the bank rows goes to the south band.
+Each macro has its pins on one side. The banks of a row stand in pairs that
+face each other, the first of a pair mirrored (FN) and the second as drawn
+(N), so the two share one channel for pin escape, the bank registers and the
+hold buffers that the SRAM inputs need (50 ps of hold on each input). That
+channel is 12 um wide in the beam row and 8 um in the image row, and
+the pairs stand 4 um apart, back to back. The rows are then
+8 x 16.72 + 4 x 12 + 3 x 4 = 193.8 um and 8 x 20.33 + 4 x 8 + 3 x 4 = 206.6 um
+wide. A 10 um port column on each side of the spine holds the spine's
+registers of the partition ports next to the partition pins, so the spine is
+206.6 + 2 x 10 = 226.6 um, 226.8 um on the site grid. Logic that need not sit
+between the bank rows goes to the south band.
+
+From north to south the spine holds a strip of 12.7 um for ``col_out`` and
+the output registers of the north edge, the image row, a band of 26.5 um
+between the rows' halos for ``beam_adder``, ``env_detect`` and
+``pix_engine``, the beam row, and the south band of 62.8 um (run 008).
 
 The sample and load buses climb the spine from the south band to the northern
 partitions on M5 to M7. All four partitions get the same number of stations, so
@@ -219,16 +238,21 @@ Top pins
 --------
 
 ``smp_``, ``tx_``, ``rst_n``, the AHB-Lite port, ``hresetn``, ``scan_``,
-``clk`` and ``hclk`` are placed on the south edge (253 pins). ``beam_`` and
+``clk`` and ``hclk`` are placed on the south edge (269 pins). ``beam_`` and
 ``col_`` are placed on the north edge (95 pins). The east and west edges face
-neighbouring blocks and carry no pins.
+neighbouring blocks and carry no pins. The signal pins are on M5, within the
+spine's share of each edge (x = 120.8 to 343.6 um, run 008). The supply pins
+are the M9 straps of the mesh.
 
 Layers
 ------
 
-Partitions route signals on M1 to M6 and bring their supply pins out on M6.
-The top routes signals on M1 to M7 and carries its supply mesh on M8 and M9,
-joined to the partitions' M6 straps.
+Partitions route signals on M2 to M6, with the cell rails on M1 and M2.
+Their M6 straps run to the edge of the partition and are its supply pins. The
+top routes signals on M2 to M7. Its M5 and M6 straps serve the spine and end
+at the partitions, and its M7 straps cross the whole block and take the
+partitions' M6 pins. The M8 and M9 mesh, a 1.6 um strap of each rail every
+12.5 um on both layers, carries the supply from the bumps on M9 (run 008).
 
 Clocks, scan and clock gating
 =============================
@@ -245,31 +269,48 @@ Clocks, scan and clock gating
      - core: partitions and spine. Uncertainty 25 ps setup, 8 ps hold.
    * - ``hclk``
      - 2666.667 ps
-     - AHB-Lite fabric side, asynchronous to ``clk``. Uncertainty 80 ps setup.
+     - AHB-Lite fabric side, asynchronous to ``clk``. Uncertainty 80 ps
+       setup, 8 ps hold.
    * - both
      - 10 ns
      - scan shift mode (``shift``)
 
-``clk`` enters on the south edge. The top tree drives the spine registers and
-the four partition clock pins, and is balanced to the insertion delay inside
-the partitions, so a register on either side of a partition port sees the
-same clock. The SRAM clock pins are taken off a macro tree that joins the
-register tree. ``hclk`` has a small tree of its own in the south band.
+``clk`` enters on the south edge. Each partition clock pin is fed from the
+port by a buffer chain of its own, which runs along the south band and up the
+port column beside the partition with a strong buffer every 80 um. The four
+chains share one buffer at the port. Behind its clock pin a partition reaches
+its registers in 188 to 296 ps at the slow corner (run 008), and the chains
+to the northern partitions are 367 and 374 um long. The spine's register tree
+is therefore delayed at its root and each chain is padded until the
+partition's registers come no more than 15 ps from the spine's register mean
+(run 008: 4.0 to 12.6 ps after it). A register on either side of a partition port then sees
+the same clock. Each SRAM clock pin has a buffer of its own on the net that
+feeds its nearest leaf, moved up the tree until the SRAM clock comes no more
+than 20 ps after the register mean. The tree buffers between the top of the
+beam row and the top of the image row are spread out with free sites on both
+sides, because a pile of them there drew too much static drop (run 008).
+``hclk`` has a small tree of its own in the south band.
 
 Clock gates are the wrapper ``clock_gate`` around ``ICGx1_ASAP7_75t_R``. They
 gate the write and read clocks of each lane window and the wide enabled
-registers (the tables among them). Their test enable is ``scan_en``.
+registers (the tables among them). Their test enable is ``scan_en``. In the
+partition the gates that drive register file clocks are swapped to
+``ICGx5_ASAP7_75t_SL``, because the 25 fF clock pin of a file left
+``ICGx1_ASAP7_75t_R`` with a 460 ps edge, and each is hung on the register
+tree where its file's clock comes no more than 20 ps after the register mean.
 
 Every flop is on a scan chain. Chains do not mix the two clock domains, do not
 end on the first stage of a synchroniser, and hold at most 1,000 flops. Each
 partition has 8 chains, and partition p takes top chains 8p to 8p + 7, so the
-partitions use chains 0 to 31. With 7,574 registers in a partition, each of
-its chains stays under 1,000 flops. The top joins each partition chain with a
-short segment of spine flops, so chains 0 to 31 stay under 1,000 flops too.
-Chains 32 to 46 hold the rest of the spine's ``clk`` flops (the spine has about
-10,100 registers, more than eight chains can hold) and chain 47 holds the
-``hclk`` domain. ``scan_out`` is tied to 0 in the RTL and the chains are stitched
-during layout.
+partitions use chains 0 to 31. With 7,574 registers in a partition, its
+chains hold 946 or 947 flops. The top adds three spine flops to each partition
+chain, a head and a tail among the southernmost flops next to the scan pins
+and one next to the partition's ``scan_in`` pin, so chains 0 to 31 hold 949 or
+950 flops. Chains 32 to 46 share out the rest of the spine's ``clk`` flops,
+673 on each and 663 on chain 46, and chain 47 holds the 90 flops of the
+``hclk`` domain (10,271 spine registers in all, run 008). ``scan_out`` is tied
+to 0 in the RTL and the chains are stitched during layout, after the first
+placement.
 
 Resets
 ======

@@ -1,0 +1,455 @@
+====================
+Hylia-BF integration
+====================
+
+Hylia-BF comes to the SoC as one hard block, ``hylia_bf``, built in ASAP7 at
+1.125 GHz. Inside it four placements of one hardened partition, ``bf_part``,
+stand around a spine that holds the 16 SRAMs of the beam and image banks, the
+AHB-Lite slave and the transmit sequencer. Both levels are signed off, the
+partition in run 006 (rebuilt in run 008 with the same figures) and the top
+around four copies of it in run 008. Every figure below names the run that
+made it. The ports and registers are described in the
+Hylia-BF interface document, and the reasons behind the floorplan and clocking
+in the Hylia-BF specification.
+
+Outline
+=======
+
+The die is 464.4 x 362.88 um (168,521 um2, run 008). The spine runs south to
+north through the middle, and the partitions stand in pairs against its west
+and east sides, 4.32 um apart. The east pair is the west pair mirrored about
+the north-south axis.
+
+=============  ==========  ====================  ===========
+Instance       Channels    Origin (um, run 008)  Orientation
+=============  ==========  ====================  ===========
+``u_part_sw``  0 to 31     (0.864, 2.160)        N
+``u_part_nw``  32 to 63    (0.864, 183.600)      N
+``u_part_se``  64 to 95    (345.600, 2.160)      FN
+``u_part_ne``  96 to 127   (345.600, 183.600)    FN
+=============  ==========  ====================  ===========
+
+The partition outline is 117.936 x 177.12 um (run 006). Its 211 signal pins
+(171 inputs, 40 outputs) lie on M4 on its east edge, from y = 53.6 to
+123.5 um, so after mirroring they face the spine in all four placements. Its
+supply pins are M6 straps over the whole partition, which the top's M7 straps
+take.
+
+The top's signal pins are all on M5, within the spine's share of the north
+and south edges (x = 120.8 to 343.6 um). The east and west edges carry no
+pins and can abut neighbouring blocks.
+
+==============================================  =========  =====  ==============  ========================
+Group                                           Edge       Layer  Count           x in um (run 008)
+==============================================  =========  =====  ==============  ========================
+samples (``smp_``)                              south      M5     70              147.6 to 261.6
+transmit control (``tx_``)                      south      M5     12              197.0 to 201.6
+core clock and reset (``clk``, ``rst_n``)       south      M5     2               228.2 and 202.8
+AHB-Lite with ``hclk`` and ``hresetn``          south      M5     88              122.4 to 206.7
+scan (``scan_en``, ``scan_in``, ``scan_out``)   south      M5     97              120.8 to 343.5
+beam sums (``beam_``)                           north      M5     28              193.0 to 298.9
+image columns (``col_``)                        north      M5     67              235.0 to 273.4
+supply (``VDD``, ``VSS``)                       whole die  M9     37 straps each  every 12.5 um
+==============================================  =========  =====  ==============  ========================
+
+The south edge carries 269 signal pins and the north edge 95.
+
+Clocks
+======
+
+================  =========  ===========  =========================  =================================
+Clock             Frequency  Period       Uncertainty (setup, hold)  Use
+================  =========  ===========  =========================  =================================
+``clk``           1.125 GHz  888.889 ps   25 ps, 8 ps                core (partitions and spine)
+``hclk``          375 MHz    2666.667 ps  80 ps, 8 ps                fabric side of the AHB-Lite slave
+both, shift mode  100 MHz    10 ns        as above                   scan shift
+================  =========  ===========  =========================  =================================
+
+``hclk`` is asynchronous to ``clk``. Every path between the two domains ends
+on a two-flop synchroniser or on a word that a synchronised handshake holds
+still, and the constraints bound each such path to one core period
+(888.889 ps, with clock latency ignored) and drop its hold check. Keep these
+exceptions when you time the block in the SoC.
+
+The block's tree delivers the clocks to its registers with the mean arrivals
+below, measured from the clock pins (run 008). Balance your tree to the clock
+pins with these as the block's insertion delay. The port registers of ``clk``
+lie at most 43.7 ps from the mean at the slow corner, against a limit of
+44.4 ps (5% of the period), and those of ``hclk`` within 20.3 ps.
+
+=======  =======  ========
+Corner   ``clk``  ``hclk``
+=======  =======  ========
+slow     649 ps   160 ps
+typical  457 ps   115 ps
+fast     348 ps   90 ps
+=======  =======  ========
+
+Port budgets
+============
+
+Every budget counts from the mean clock arrival at the block's registers, not
+from the clock pin. The constraints give each input and output delay against
+the register clock pin nearest that mean (``-reference_pin``), so an input
+delay of 355 ps means that the data may reach the pin up to 355 ps after the
+clock edge reaches the block's registers, and the block keeps the rest of the
+period. An output delay is the time your path takes from the pin to its
+register. Every ``-min`` delay is 0, so data must not change at a pin before
+that edge. Every input, the clocks included, is timed as driven by
+``BUFx4_ASAP7_75t_R``, and every output drives 4 fF.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 42 10 8 20 20
+
+   * - Ports
+     - Clock
+     - Edge
+     - Input delay (max, min)
+     - Output delay (max, min)
+   * - ``smp_``, ``tx_``, ``rst_n``, ``scan_en``, ``scan_in[46:0]``
+     - clk
+     - south
+     - 355 ps, 0
+     -
+   * - ``scan_out[46:0]``
+     - clk
+     - south
+     -
+     - 355 ps, 0
+   * - ``beam_valid``, ``beam_line``, ``beam_data``
+     - clk
+     - north
+     -
+     - 445 ps, 0
+   * - ``col_ready`` in, ``col_valid``, ``col_last``, ``col_data`` out
+     - clk
+     - north
+     - 400 ps, 0
+     - 400 ps, 0
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``,
+       ``hsize``, ``hwdata``, ``hready``, ``scan_in[47]``
+     - hclk
+     - south
+     - 1200 ps, 0
+     -
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - hclk
+     - south
+     -
+     - 1200 ps, 0
+   * - ``scan_out[47]``
+     - hclk
+     - south
+     -
+     - 355 ps, 0
+
+In shift mode every port has 3 ns of input or output delay, with a minimum of
+0, against ``clk`` for the core ports and ``hclk`` for the fabric ports and
+chain 47.
+
+Inside the block every partition port is registered on both sides of the
+boundary. The partition's own constraints give each of its ports half the
+period (444.4 ps) as input and output delay against its own mean register
+arrival, whichever placement it is in.
+
+Resets
+======
+
+Both resets are synchronous and active low, because ASAP7 scan flops have no
+asynchronous reset. They act only while their clock runs. Either domain can
+be reset alone, and the ports behind a reset accept no transfer while it is
+low. The Resets section of the Hylia-BF interface document gives the
+behaviour at the ports.
+
+Core reset
+----------
+
+``rst_n`` resets all core state, the tables and every writable register
+included. While it is low the core ignores ``smp_`` and ``tx_``, and
+``beam_valid`` and ``col_valid`` are low from the second cycle after it is
+sampled low. ``core_ready`` (STATUS[0]) rises 16 ``clk`` cycles after
+``rst_n`` first reads high. The partitions, the return stations and the beam
+adder leave reset 3 cycles later, descriptors are taken from 4 cycles after
+``core_ready``, and the image banks are then cleared in 2,048 cycles
+(STATUS[4]). A band whose column output the reset cuts is discarded. While
+``core_ready`` is low on the fabric side, every AHB-Lite access ends with
+ERROR, and after a core reset you must write the whole configuration again.
+
+Fabric reset
+------------
+
+``hresetn`` resets only the fabric side of the AHB-Lite bridge. While it is
+low the slave drives ``hreadyout`` high and ``hresp`` OKAY and registers no
+access. After it rises, the slave answers a new access with wait states for
+8 ``hclk`` cycles. The core keeps running and keeps its tables.
+
+Power-up
+--------
+
+1. Hold ``rst_n`` and ``hresetn`` low and ``scan_en`` low while the supply
+   comes up.
+2. Start ``clk`` and ``hclk``.
+3. Keep both resets low for at least 16 ``clk`` cycles, which is also more
+   than five ``hclk`` cycles. From an all-X start this is enough for
+   ``beam_valid``, ``col_valid``, ``col_last``, ``hreadyout`` and ``hresp``
+   to be known (four-state simulation of the RTL, run 008).
+4. Release ``hresetn``, then ``rst_n``. The testbench uses this order.
+5. Read STATUS until it returns 0x01 (``core_ready`` set, image clear done).
+   Reads that end with ERROR mean that the core is still in reset.
+6. Program the block as below.
+
+Programming a frame
+===================
+
+A frame is one image band of 32 columns by 512 rows, compounded from
+transmits over line groups and angles. The registers are listed in the
+Register map section of the Hylia-BF interface document, and the points at
+which the core copies them in its section When tables take effect.
+
+1. After a core reset, wait for STATUS = 0x01.
+2. Write the geometry: ELEM_PITCH, LINE_PITCH, START_DEPTH, DEPTH_COUNT,
+   AP_SLOPE, AP_MAX, APOD, ENV_SHIFT and LINE_RECIP.
+3. Write the angle row of each angle you use: ANG_SIN, ANG_OFFSET, ANG_TANP
+   and ANG_SEC at 0x080 + 16a.
+4. Write the band's grid: GRID_X0, GRID_Z0, GRID_DX and GRID_DZ. They are
+   copied when the band's first descriptor is taken.
+5. Clear ERRORS by writing 0x1FF.
+6. Send one descriptor per line group and angle on ``tx_``, the last of the
+   band with ``tx_last``, each followed by its ``tx_sync`` and the sample
+   stream. One descriptor can wait while the previous acquisition runs.
+   These are core-side pins, not registers, and the Transmit control section
+   of the interface document gives their rules.
+7. Follow the frame in STATUS (bit 1 acquiring, bit 2 descriptor pending,
+   bit 3 band output) and in CNT_ACQ. After the pass of the ``tx_last``
+   descriptor the block sends columns 0 to 31 on ``col_``.
+8. Read ERRORS and write back what you read to clear it.
+
+Write START_DEPTH, DEPTH_COUNT, ENV_SHIFT and LINE_RECIP only while no
+acquisition or pass runs, because different units copy them at different
+points. A grid written during a band applies from the next band on. Every
+access passes the clock-domain bridge, so it takes about 3 ``hclk`` and
+3 ``clk`` cycles plus the synchroniser stages, with ``hreadyout`` low
+meanwhile. With a start depth of at least 2,917 q the preparation of each
+transmit hides behind its round trip, as the Least start depth section of the
+Hylia-BF specification shows.
+
+Scan
+====
+
+The block has 48 chains, stitched during layout. Chains 0 to 46 run on
+``clk`` and chain 47 on ``hclk``, no chain mixes the two, and none ends on the
+first stage of a synchroniser. Top chain 8p + c runs through chain c of
+partition p, with p = 0 to 3 for ``u_part_sw``, ``u_part_nw``, ``u_part_se``
+and ``u_part_ne``. The lengths below come from the layouts of run 008 and the
+partition's recorded chains, and the own scan check shifted 64 pseudo-random
+bits through every chain at 100 MHz and saw each arrive after exactly that
+many cycles.
+
+=======================  =====  ===========================================  =====
+Chains                   Clock  Content                                      Flops
+=======================  =====  ===========================================  =====
+8p and 8p + 4            clk    partition chain of 946 flops, 3 spine flops  949
+other chains of 0 to 31  clk    partition chain of 947 flops, 3 spine flops  950
+32 to 45                 clk    spine                                        673
+46                       clk    spine                                        663
+47                       hclk   fabric side of the AHB-Lite bridge           90
+=======================  =====  ===========================================  =====
+
+The longest chain holds 950 flops, so a full load takes 950 shift cycles,
+9.5 us at 100 MHz. Each scan flop passes its inverted output (QN) to the
+next one, so a chain with an odd number of flops delivers its pattern
+inverted at ``scan_out``. These are the 949-flop chains and chains 32 to 46.
+
+``scan_en`` selects the scan input of every flop and opens every clock gate,
+whose test enable it drives. Hold it low in normal operation. The functional
+constraints fix it at 0 and time it as a south-edge core input, and the shift
+constraints fix it at 1. Both clocks shift at 100 MHz in shift mode, and they
+stay asynchronous to each other. Sign-off reads +509.4 ps of setup slack at
+the slow corner and +4.3 ps of hold at the fast corner in shift mode
+(run 008).
+
+Power
+=====
+
+Supply mesh and bumps
+---------------------
+
+The top carries its supply on an M8 and M9 mesh with a 1.6 um strap of each
+rail every 12.5 um on both layers. The 37 M9 straps of each rail run over the
+whole height of the die and are the block's supply pins. VSS straps start at
+x = 2.864 um and each VDD strap stands 6.25 um east of a VSS strap. M7 straps
+take the partitions' M6 pins, and M5 and M6 straps serve the spine.
+
+The IR result of run 008 assumes a bump array for each rail over the whole
+die, with one bump every 50 um on that rail's M9 straps. Each bump is modelled
+as a 16 um pad, that is three feed points 8 um apart along its strap, and the
+feed points are ideal supplies. ``signoff/bumps.py`` prints the lists that
+``signoff/hylia_bf.toml`` holds.
+
+====  ===============  ========================  ================
+Rail  First bump (um)  Columns                   Rows
+====  ===============  ========================  ================
+VDD   (34.114, 42.0)   9, x = 34.114 to 434.114  7, y = 42 to 342
+VSS   (15.364, 17.0)   9, x = 15.364 to 415.364  7, y = 17 to 317
+====  ===============  ========================  ================
+
+Your bump plan must feed each rail at these points, or more densely, for the
+IR result to hold. The two worst spots of the drop sit beside piles of clock
+buffers, and the arrays were placed against them. A VSS bump stands 4.5 um from the pile under the beam
+row's south edge at (210.9, 67.0), and a VDD row 8 um below the north strip's
+clock buffers at (256.9, 349.7). Any drop in the package and in your own grid
+above the bumps comes on top of the figures below.
+
+IR drop
+-------
+
+Static drop is limited to 3% of the supply per rail. Because the drops of the
+two levels add, the partition gets 0.5% and the top 2.5%.
+
+======================================  =====  ==========================================  ========
+Level and rail                          Share  Drop                                        Run
+======================================  =====  ==========================================  ========
+partition, ideal supply on its M6 pins  0.5%   0.12% (0.84 mV)                             006
+top, VDD                                2.5%   2.30% (16.1 mV) at ``clkbuf_leaf_498_clk``  008
+top, VSS                                2.5%   2.40% (16.8 mV) at ``clkbuf_leaf_70_clk``   008
+worst rail, both levels                 3%     2.52%                                       006, 008
+======================================  =====  ==========================================  ========
+
+Power figures
+-------------
+
+For the power and IR analyses a fixed power is added to each memory instance
+on top of its Liberty power, and in the top each partition counts with the
+workload power of its own sign-off.
+
+======================  =========  =========  ======================================
+Macro                   Level      Count      Power of each
+======================  =========  =========  ======================================
+``fakeram7_2048x39``    top        8          4.0 mW added to its Liberty power
+``fakeram_256x128``     top        8          2.5 mW added to its Liberty power
+``fakeregfile_128x64``  partition  8 in each  1.2 mW added to its Liberty power
+``fakeregfile_32x46``   partition  8 in each  0.4 mW added to its Liberty power
+``bf_part``             top        4          28.05 mW, its workload power (run 006)
+======================  =========  =========  ======================================
+
+The workload power of the whole block is 236.28 mW (run 008), at the typical
+corner in functional mode, over the 163.6 us workload run of the testbench
+(all 128 channels at 25 MS/s, back-to-back transmits and column output).
+
+=============================================  =========
+Part (run 008)                                 Power
+=============================================  =========
+four partitions at 28.05 mW                    112.20 mW
+16 SRAMs, Liberty power and the added figures  102.55 mW
+the top's own cells, clock tree included       21.53 mW
+whole block                                    236.28 mW
+=============================================  =========
+
+Views
+=====
+
+Build the layouts and their results first with ``make signoff``, which takes
+both levels to GDS from the committed files and runs the whole sign-off of
+each and the own checks. ``make handoff`` then copies and writes the views of
+both levels into ``build/handoff/``, checks that the copies are the files
+that sign-off judged, and reads every view back. The content below is
+described from the layouts of runs 006 and 008, and ``MANIFEST.txt`` gives
+the read-back result of each view once the target has run.
+
+============================================================  ===========================================================================
+File in ``build/handoff/``                                    Content
+============================================================  ===========================================================================
+``bf_part/bf_part.gds``                                       routed partition, register files as empty cells
+``bf_part/bf_part.lef``                                       abstract with outline, 211 pins on M4, M6 supply pins, obstructions
+``bf_part/bf_part_slow.lib``, ``_fast``, ``_typical``         timing views written from the routed database
+``bf_part/bf_part.v``                                         routed netlist with the scan chains stitched
+``bf_part/bf_part_slow.spef``, ``_fast``, ``_typical``        extraction of the routed partition
+``bf_part/bf_part.func.sdc``, ``.shift.sdc``                  the partition's constraints, standing alone
+``bf_part/port_budgets.txt``                                  port budgets by mode, with the flat slack of each placement
+``hylia_bf/hylia_bf.gds``                                     routed top merged with the four partitions, 80 memories as empty cells
+``hylia_bf/hylia_bf.lef``                                     block abstract with outline, pins, M9 supply pins, obstructions
+``hylia_bf/hylia_bf_slow.lib``, ``_fast``, ``_typical``       timing model of the whole block, shift arcs included
+``hylia_bf/hylia_bf.v``                                       routed netlist, the partitions as ``bf_part`` instances
+``hylia_bf/hylia_bf_slow.spef``, ``_fast``, ``_typical``      extraction of the top's own wires
+``hylia_bf/hylia_bf.func.sdc``, ``.shift.sdc``                the top's constraints, standing alone
+``flat/hylia_bf_flat.v``                                      the partition's and the top's netlists in one file
+``flat/hylia_bf_flat.func.sdc``, ``.shift.sdc``               the top's constraints for the flat netlist
+``flat/timing/``                                              setup paths at the slow corner and hold paths at the fast corner, each mode
+``workload/figures.txt``                                      beam rate and pixel rate of each level's workload run
+``workload/bf_part_activity.tcl``, ``hylia_bf_activity.tcl``  switching activity that each level's power analysis read
+``MANIFEST.txt``                                              every view with the result of reading it back
+============================================================  ===========================================================================
+
+The hand-off constraints are the committed ones written out resolved. Each
+port budget names its reference register outright, the one whose clock
+arrival stays nearest the mean at all three corners, so the files source no
+other script. The top's timing model is written without the input driver
+and with ``scan_en`` free, so your own driver counts once and the shift arcs
+are in the model. Because ASAP7 has one set of extraction rules, the SPEF
+files of the three corners carry the same parasitics.
+
+Flat timing across both levels reads +37.7 ps of setup slack at the slow
+corner and +4.0 ps of hold at the fast corner (run 008). The beam rate is
+200.74 M/s and the pixel rate 0.90 per busy cycle (run 008). The tools that
+run each step, and their versions, are listed in the Steps and Versions
+sections of the repository's Tools notes.
+
+What rests on estimates
+=======================
+
+* The four memory types (``fakeram7_2048x39``, ``fakeram_256x128``,
+  ``fakeregfile_128x64`` and ``fakeregfile_32x46``) have one timing view
+  only, at the typical corner. Sign-off times them with it at every corner,
+  with a derate of 10% early and late, twice the 5% of the cells.
+* None of the four has a layout in the platform. The GDS of both levels keeps
+  them as empty cells under these names, 16 SRAMs in the spine and 16
+  register files in each partition. You must merge their layouts into these
+  cells before your own DRC and LVS, which then cover them for the first
+  time.
+* Their power is only what their Liberty states plus the fixed figures above,
+  so the power and IR figures are estimates.
+* The top's sign-off (run 008) sees each partition through its abstract: the
+  LEF, the Liberty views written from its routed database without the layout
+  tool's extra margin, and the 28.05 mW of its own run as its power.
+  The partition's own drop is judged in its own sign-off. The flat timing
+  check on both routed levels agrees with the abstract and leaves more setup
+  slack (+37.7 ps against +4.0 ps).
+* The partition's power comes from the activity of ``u_part_sw`` in the
+  workload run, and the other three partitions count with the same figure.
+* The activity comes from a simulation without cell delays, so glitch power
+  is left out.
+
+Not checked
+-----------
+
+The DRC deck ran on a sample of the windows, 44 of 216 on the partition
+(run 006) and 348 of 1,739 on the top (run 008), and did not judge the
+markers of the rules that the stock cells also break. ASAP7 has no antenna
+rules, so no antenna check ran.
+
+Known weaknesses
+================
+
+* The top's margins are small: setup +4.0 ps, hold +4.3 ps, port skew 0.7 ps
+  under its limit, and IR 0.1 to 0.2 points under its share (run 008). The IR
+  margin rests on where the bump arrays stand against the two piles of clock
+  buffers, under the beam row and in the north strip, and a new clock tree
+  moves them.
+* The flow's own final report at the top keeps the layout tool's margin and
+  reads setup -124.4 ps and hold -6.1 ps, where sign-off reads +4.0 ps and
+  +4.3 ps (run 008). Take sign-off's figures.
+* A clamped start entry keeps stepping, so in a long acquisition its range
+  passes 65,535 and the lane's simulation check fires although the pair is
+  inactive. No test runs that long.
+* Mutants that survive: on the partition the not-yet-written check at its
+  exact boundary, which the step rule makes unreachable, bit 22 of the
+  back-step sum and a write-slot register that loads every cycle (run 006),
+  and on the top the same boundary and a lane FIFO entry that only a 12-deep
+  burst reaches (run 008).
+* The partition has 43,482 cells at synthesis against a plan of about 26,000,
+  and the spine 38,819 against about 15,000, over its ceiling of 30,000
+  (run 001).
+* Under load the eleven testbench runs take about 61 s, over the 40 s that
+  keeps gate-level simulation and mutant runs quick. In the top's sign-off of
+  run 008 they took 29.3 s.
