@@ -7,6 +7,7 @@ include flow/flow.mk
 include model/model.mk
 include tb/tb.mk
 include tests/own/own.mk
+include flow/hold.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
