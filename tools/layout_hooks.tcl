@@ -18,7 +18,7 @@ proc aim_at_signoff {} {
 proc repair_after_route {{pricing selective}} {
     set extraction [list -ext_model_file $::extraction_rules]
     if {$pricing eq "exact"} { lappend extraction -exact }
-    set options [list -setup_margin 2 -hold_margin 3 -extract_args $extraction \
+    set options [list -setup_margin $::setup_margin -hold_margin $::hold_margin -extract_args $extraction \
         -route_args [list -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer]]
     foreach scan_mode {0 1} {
         set_case_analysis $scan_mode [get_ports scan_en]
