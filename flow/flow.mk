@@ -160,3 +160,4 @@ ci-flow: bf_part-place bf_part-equiv check-floorplan check-floorplan-bad check-f
 
 include flow/backend.mk
 include flow/top_backend.mk
+include flow/timing.mk

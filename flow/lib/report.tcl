@@ -29,7 +29,7 @@ proc report_units {file} {
 }
 
 # Report the stage's main figures
-proc report_figures {file} {
+proc report_figures {file {content all}} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -51,11 +51,13 @@ proc report_figures {file} {
         cells $cells flops $flops \
         cell_area_um2 [format %.1f $cell_area] macro_area_um2 [format %.1f $macro_area] \
         core_area_um2 [format %.1f $core_area] \
-        utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]] \
-        setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
-        setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
-        hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
-        hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]]
+        utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]]
+    if {$content eq "all"} {
+        lappend figures setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+            setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+            hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+            hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    }
     set handle [open $file w]
     foreach {name value} $figures {
         puts $handle "$name $value"

@@ -9,7 +9,7 @@ file mkdir $out_dir
 # Read the routed partition
 load_stage $::env(FLOW_DB) $::env(FLOW_SDC)
 read_constraints_after_tree $::env(FLOW_SDC)
-aim_at_signoff
+time_plainly
 
 # Fill the rows
 filler_placement $fill_cells
@@ -30,10 +30,10 @@ puts "figure: router_violations $markers"
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 puts "figure: antenna_violations $antennas"
 
-# Extract and time both corners
+# Extract the wires and report the tree
+# The timing of record comes from sessions of one corner and one mode each (stage_timing.tcl), as sign-off reads.
 extract_and_time $out_dir/$top.spef
 report_clock_arrivals $out_dir/clock.txt
-report_corner_paths $out_dir
 count_hold_buffers
 report_units $out_dir/cells_by_unit.txt
-report_stage_figures $out_dir/figures.txt
+report_figures $out_dir/figures.txt layout
