@@ -16,15 +16,18 @@ estimate_parasitics -placement
 
 # Time the ports from the built tree
 read_constraints_after_tree $::env(FLOW_SDC)
-aim_at_signoff
+time_plainly
 
-# Join the files to the register tree
-hang_macro_clocks $file_gates 20
+# Join the files to the register tree, ahead of the registers
+# Every file input asks for 50 ps of hold. With the files' clocks up to 20 ps after the register mean, 15 of the 32
+# file clock pins came at or after the flops that feed them, and their inputs took most of the hold buffers.
+# Clocked at least 10 ps before the mean, the files' inputs have 140 ps of setup to spare, and their read paths gain.
+hang_macro_clocks $file_gates -10
 read_constraints_after_tree $::env(FLOW_SDC)
 
 # Repair setup with scan held off
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
 if {$slvt_rule eq "recover"} {
     # Swap SLVT back to LVT, leaving 20 ps for the routes to come
     recover_lvt 20
@@ -35,7 +38,7 @@ unset_case_analysis [get_ports scan_en]
 # Repair hold at both corners, shift paths included
 # Every register file input needs 50 ps of hold, which takes several buffers an input.
 if {$slvt_rule eq "recover"} { set_dont_use $slvt_cells }
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 if {$slvt_rule eq "recover"} { unset_dont_use $slvt_cells }
 detailed_placement
 estimate_parasitics -placement

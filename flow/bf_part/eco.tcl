@@ -9,7 +9,7 @@ file mkdir $out_dir
 # Load the routed partition with exact parasitics
 load_stage $::env(FLOW_DB) $::env(FLOW_SDC)
 read_constraints_after_tree $::env(FLOW_SDC)
-aim_at_signoff
+time_plainly
 extract_and_time $out_dir/$top.spef
 
 # Read the worst setup and hold in both scan modes
@@ -36,7 +36,9 @@ if {$slvt_rule eq "recover"} {
 report_slvt_share
 set before [worst_slacks]
 
-if {[tcl::mathfunc::min {*}[dict values $before]] < 0} {
+# Repair where a slack has fallen under half its margin
+set worst_hold [tcl::mathfunc::min [dict get $before hold_0] [dict get $before hold_1]]
+if {[dict get $before setup] < $setup_margin / 2.0 || $worst_hold < $hold_margin / 2.0} {
     # Repair on exact parasitics and route the changed nets
     repair_after_route exact
     extract_and_time $out_dir/$top.spef

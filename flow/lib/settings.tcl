@@ -35,3 +35,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFL* DFFASRHQN* DHL
 # Layers
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+
+# Repair margins
+# From the clock tree on, repairs read timing plainly, as sign-off does, and keep these margins in ps. The flow's
+# sessions hold both corners, and there the port budgets can take another reference register than in sign-off's
+# sessions of one corner, which moved the top's worst port path by up to 7 ps.
+set setup_margin 10
+set hold_margin 5

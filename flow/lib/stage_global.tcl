@@ -9,7 +9,7 @@ file mkdir $out_dir
 # Read the clock tree stage
 load_stage $::env(FLOW_DB) $::env(FLOW_SDC)
 read_constraints_after_tree $::env(FLOW_SDC)
-aim_at_signoff
+time_plainly
 
 # Route globally
 # The route stops on any overflow that remains, and its congestion report is kept for the reader.
@@ -20,9 +20,9 @@ report_corner_paths $out_dir
 # Repair timing on the global routes
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 3
+repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing

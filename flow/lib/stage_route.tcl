@@ -9,7 +9,7 @@ file mkdir $out_dir
 # Read the global routes
 load_stage $::env(FLOW_DB) $::env(FLOW_SDC)
 read_constraints_after_tree $::env(FLOW_SDC)
-aim_at_signoff
+time_plainly
 
 # Route in detail
 detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer \
