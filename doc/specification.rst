@@ -286,10 +286,15 @@ partition's registers come no more than 15 ps from the spine's register mean
 (run 008: 4.0 to 12.6 ps after it). A register on either side of a partition port then sees
 the same clock. Each SRAM clock pin has a buffer of its own on the net that
 feeds its nearest leaf, moved up the tree until the SRAM clock comes no more
-than 20 ps after the register mean. The tree buffers between the top of the
-beam row and the top of the image row are spread out with free sites on both
-sides, because a pile of them there drew too much static drop (run 008).
-``hclk`` has a small tree of its own in the south band.
+than 20 ps after the register mean. The spine's units are held in guide
+regions (south band, centre band, north strip and the port columns), and the
+placer keeps a cell out of a region unless it belongs to the region's group.
+The tree builder's buffers belong to none, so they stood at the regions' edges
+and piled up there, 190 under the beam row's south edge alone, which drew too
+much static drop (run 008). Every leaf buffer, and every buffer behind a clock
+gate, is therefore placed at the centre of its loads and joins the region it
+stands in. The main tree above the leaves stays as the tree builder balanced
+it. ``hclk`` has a small tree of its own in the south band.
 
 Clock gates are the wrapper ``clock_gate`` around ``ICGx1_ASAP7_75t_R``. They
 gate the write and read clocks of each lane window and the wide enabled
@@ -297,7 +302,10 @@ registers (the tables among them). Their test enable is ``scan_en``. In the
 partition the gates that drive register file clocks are swapped to
 ``ICGx5_ASAP7_75t_SL``, because the 25 fF clock pin of a file left
 ``ICGx1_ASAP7_75t_R`` with a 460 ps edge, and each is hung on the register
-tree where its file's clock comes no more than 20 ps after the register mean.
+tree where its file's clock comes at least 10 ps before the register mean.
+Every file input asks for 50 ps of hold, so a file clocked ahead of the flops
+that feed it needs fewer hold buffers, and its inputs keep over 100 ps of
+setup to spare.
 
 Every flop is on a scan chain. Chains do not mix the two clock domains, do not
 end on the first stage of a synchroniser, and hold at most 1,000 flops. Each

@@ -27,33 +27,36 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx12_ASAP7_75t_R 
     {*}$tree_skew_args
 set_propagated_clock [all_clocks]
 
-# Spread the tree's buffers over the bank rows
-# The centre band between the beam and image rows is full, so the tree builder's buffers crowd the nearest free
-# rows. Forty of them on one row end beside the image row drew 20 mV of static drop there. Each buffer from the
-# beam row's top edge to the image row's top edge gets free sites on both sides while it is placed. Spread in the
-# south band too, they pushed the port buffers there 70 um from their ports.
-set beam_top 0
-set image_top 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq $beam_master} { set beam_top [expr {max($beam_top, [[$inst getBBox] yMax])}] }
-    if {$master eq $image_master} { set image_top [expr {max($image_top, [[$inst getBBox] yMax])}] }
-}
-set band_bottom [expr {$beam_top - 2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set tree_buffers {}
+# Place the leaf buffers and the gated branches among their loads
+# The legalizer keeps cells out of a guide unless they belong to its group, and the tree's buffers join none. The
+# tree builder therefore left them at the guides' edges, and 190 piled up under the beam row's south edge, 15 to
+# 70 um from their registers. Each leaf buffer, and each buffer behind a clock gate, goes to the centre of its
+# loads and joins the guide there, the leaves first. The main tree above the leaves stays as it was balanced.
+set moves {}
 foreach cell [get_cells clkbuf_*] {
-    set y [lindex [[$block findInst [get_full_name $cell]] getLocation] 1]
-    if {$y >= $band_bottom && $y <= $image_top} { lappend tree_buffers $cell }
+    set name [get_full_name $cell]
+    if {[string match clkbuf_leaf_* $name]} {
+        lappend moves [list 99 $name]
+    } elseif {[regexp {^clkbuf_(\d+)_u_} $name -> level]} {
+        lappend moves [list $level $name]
+    }
 }
-set_placement_padding -instances $tree_buffers -left 12 -right 12
+foreach move [lsort -integer -decreasing -index 0 $moves] {
+    set inst [$block findInst [lindex $move 1]]
+    set centre [load_centre $inst]
+    if {![llength $centre]} continue
+    $inst setLocation {*}$centre
+    join_guide $inst
+}
 detailed_placement
-set_placement_padding -instances $tree_buffers -left 0 -right 0
-puts "clock: [llength $tree_buffers] tree buffers spread over the bank rows"
+estimate_parasitics -placement
+puts "clock: [llength $moves] leaf and gated branch buffers placed among their loads"
+repair_clock_tree
 estimate_parasitics -placement
 
 # Time the ports from the built tree
 read_constraints_after_tree $::env(FLOW_SDC)
-aim_at_signoff
+time_plainly
 
 # Find the nets of the core tree and the leaves, where buffers drive registers
 set clock_root [[$block findBTerm clk] getNet]
@@ -225,11 +228,11 @@ read_constraints_after_tree $::env(FLOW_SDC)
 
 # Repair setup with scan held off
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 
 # Repair hold at both corners, shift paths included
 # Every SRAM input needs 50 ps of hold, which takes several buffers an input.
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement

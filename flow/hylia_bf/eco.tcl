@@ -9,7 +9,7 @@ file mkdir $out_dir
 # Load the routed top with exact parasitics
 load_stage $::env(FLOW_DB) $::env(FLOW_SDC)
 read_constraints_after_tree $::env(FLOW_SDC)
-aim_at_signoff
+time_plainly
 extract_and_time $out_dir/$top.spef
 
 # Split the clock nets whose registers see a slow edge
@@ -74,6 +74,7 @@ proc split_clock_net {net} {
     }
     $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
     $copy setPlacementStatus PLACED
+    join_guide $copy
     destroy_wire $net
     destroy_wire $input
     return [llength $moved]
@@ -102,15 +103,10 @@ if {$split} {
 }
 puts "eco: $split clock nets split"
 
-# Repair as sign-off reads
-# The aim reads the input ports' paths about 57 ps worse than sign-off. Repairs for that missed setup on the real
-# worst paths and gave them hold buffers, so the rest of this stage reads plainly. Hold buffers that setup cannot
-# afford are taken back first, and the repair then adds only those that plain timing asks for.
-time_plainly
-
 # Take back hold buffers that setup cannot afford
-# The earlier stages' aim reads early edges at the ports so pessimistically that input paths got up to seven hold
-# buffers with 67 to 177 ps of hold slack left when read plainly, and they then missed setup by up to 82 ps. On the
+# Hold repair on estimated wires can leave input paths with more hold buffers than the extracted routes need, and
+# they then miss setup. Under the layout tool's aim, which read early edges at the ports pessimistically, such paths
+# carried up to seven hold buffers with 67 to 177 ps of hold slack left (run 008). On the
 # paths within a setup margin at the slow corner, each hold buffer goes while the hold slack through it, over both
 # corners and both scan modes, stays above a floor. Timing is read again after each, and the touched nets are
 # routed again at the end.
@@ -173,7 +169,9 @@ proc worst_slacks {} {
 }
 set before [worst_slacks]
 
-if {[tcl::mathfunc::min {*}[dict values $before]] < 0} {
+# Repair where a slack has fallen under half its margin
+set worst_hold [tcl::mathfunc::min [dict get $before hold_0] [dict get $before hold_1]]
+if {[dict get $before setup] < $setup_margin / 2.0 || $worst_hold < $hold_margin / 2.0} {
     # Repair on exact parasitics and route the changed nets
     repair_after_route exact
     extract_and_time $out_dir/$top.spef

@@ -214,3 +214,36 @@ proc report_stage_figures {file} {
     report_figures $file
     unset_case_analysis [get_ports scan_en]
 }
+
+# Put a new cell into the guide whose box holds its location
+# The legalizer keeps cells outside a guide unless they belong to its group, so the tree's buffers, which join no
+# group, were pushed to the guides' edges and piled up there.
+proc join_guide {inst} {
+    if {[$inst getGroup] ne "NULL"} return
+    lassign [$inst getLocation] x y
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                [[ord::get_db_block] findGroup [$region getName]] addInst $inst
+                return
+            }
+        }
+    }
+}
+
+# Centre of the pins that a cell's output drives, in database units
+proc load_centre {inst} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} { return {} }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
