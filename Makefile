@@ -36,6 +36,30 @@ check-flow-faults: bf_part-place
 ci: ci-bench ci-flow check-flow-faults
 	@echo "ci: all checks passed"
 
+# Static drop with the bump arrays as committed and moved by half their pitch east and north
+# Each run reads the final layout as it stands. The moved arrays' configurations are written under build/ by
+# signoff/bumps.py.
+IR_SHIFTS := east:25:0 north:0:25
+IR_JOBS ?= 2
+.PHONY: hylia_bf-ir-shifts
+hylia_bf-ir-shifts:
+	@mkdir -p $(FLOW_BUILD)/signoff/bumps
+	@for shift in $(IR_SHIFTS); do \
+	    IFS=: read name x y <<< "$$shift"; \
+	    $(PYTHON) signoff/bumps.py --config signoff/hylia_bf.toml --shift $$x $$y \
+	        > $(FLOW_BUILD)/signoff/bumps/hylia_bf_$$name.toml || exit 1; \
+	done
+	@pids=""; \
+	for config in signoff/hylia_bf.toml $(foreach shift,$(IR_SHIFTS),$(FLOW_BUILD)/signoff/bumps/hylia_bf_$(word 1,$(subst :, ,$(shift))).toml); do \
+	    name=$$(basename $$config .toml); \
+	    echo "ir: $$config, log in $(FLOW_BUILD)/signoff/ir_$$name.log"; \
+	    $(SIGNOFF) run $$config --only ir -j $(IR_JOBS) --out $(FLOW_BUILD)/signoff/ir_$$name \
+	        > $(FLOW_BUILD)/signoff/ir_$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h "drop/\|SIGNOFF" $(FLOW_BUILD)/signoff/ir_*.log; \
+	exit $$failed
+
 # Every result from the committed files
 # Both levels are built to GDS, each is signed off whole, the partition first because the top counts its run, and
 # the own checks then read the layouts and the sign-off reports.
