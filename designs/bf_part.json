@@ -63,7 +63,8 @@
       "+test=rst_core",
       "+test=rst_fabric",
       "+test=descriptor",
-      "+test=band"
+      "+test=band",
+      "+test=clamped"
     ],
     "instance": "dut.u_part_sw"
   },

@@ -75,7 +75,8 @@
       "+test=rst_core",
       "+test=rst_fabric",
       "+test=descriptor",
-      "+test=band"
+      "+test=band",
+      "+test=clamped"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1221,6 +1221,10 @@ preparation done.
    * - band
      - Two bands with different grid origins, one written during the closing
        pass of the previous band, which applies to the next band only.
+   * - clamped
+     - Entries clamped at preparation (ERRORS[8]) from a start depth at which
+       a stepping clamped entry would pass 65,535 in its first step, with
+       exact beam sums and no delay range check in any lane.
 
 References
 ==========

@@ -444,9 +444,31 @@ def band():
     return case
 
 
+def clamped():
+    angles = [row(20, 300, -7600, 49152)]
+
+    # Pitch the elements 100 q apart and put the lines over the west end, so that at 20 degrees the
+    # steering terms of the far elements pass 4,095 q and their entries are clamped (ERRORS[8]). From a
+    # start depth of 4,092 q the error term of a clamped entry grows past its root in the first step,
+    # so eight output samples are enough. T0 brings the reads down to about sample 80.
+    theta = math.radians(20)
+    deep = 4100
+    settings = settings_for(ELEM_PITCH=100, START_DEPTH=deep, DEPTH_COUNT=8, AP_SLOPE=64,
+                            GRID_X0=300 + int(round(deep * math.sin(theta))),
+                            GRID_Z0=int(round(deep * math.cos(theta))))
+    scatterers = [(500, deep + 60, 3000), (800, deep + 120, 3000)]
+    case = Case('clamped', 808, settings, angles, scatterers)
+    acquisition = case.acquire(0, 0)
+    clamped_count = int(acquisition.start.clamped.sum())
+    if clamped_count == 0 or not acquisition.errors >> hm.ERR_START_RANGE & 1:
+        raise ValueError('clamped: no entry was clamped')
+    print('  clamped: %d entries clamped' % clamped_count, flush=True)
+    return case
+
+
 CASES = {'workload': workload, 'latency': latency, 'extremes': extremes, 'straddle': straddle,
          'syncpos': syncpos, 'compound': compound, 'rst_core': rst_core, 'descriptor': descriptor,
-         'band': band}
+         'band': band, 'clamped': clamped}
 
 
 def main():

@@ -1981,6 +1981,7 @@ module hylia_bf_tb;
         col_steady_beats = 4096;
         run_case("band", 20, 1'b1);
       end
+      "clamped":    run_case("clamped", 10, 1'b1);
       "descriptor": test_descriptor();
       "ahb":        test_ahb();
       "rst_core":   test_rst_core();
