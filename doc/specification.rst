@@ -404,7 +404,12 @@ at most 8 q per step, so the new floor root lies between R - 9 and R + 9.
 Step 2 moves below that range when the path shrinks, step 3 climbs to the
 floor root with a 4-bit search, and step 4 rounds to the nearest integer.
 Intermediate values fit 24 signed bits. All entries are updated once per output
-sample, whether the pair is active or not.
+sample, whether the pair is active or not, with one exception. An entry equal
+to {R = 65,535, e = 0, s = 0}, the value of a clamped entry (see
+Preparation), is written back unchanged. With s = 0 the squared path never
+shrinks, so an unclamped entry that reaches these values could only keep
+R = 65,535 or leave the range, and the hold changes no R within range. The
+test case clamped covers the hold.
 
 The widths follow from the ranges. R must stay below 65,536 q (about 252 mm
 of path) over the whole acquisition, so the start depth, the depth count and
@@ -975,11 +980,17 @@ values as loaded.
 
 When x_e does not fit, the entries (d, s, R0) still use the true position
 e * ELEM_PITCH, while each lane judges its aperture and weight from the
-positions that its partition derives from the saturated channels 0 and 1. A
-clamped entry describes no pair and must stay outside the aperture, and its
-beam sums are undefined. It still steps: its error term grows by 16(r + 4)
-each output sample, so in a long acquisition R passes 65,535 and the lane's
-simulation check on the delay range fires although the pair is inactive.
+positions that its partition derives from the saturated channels 0 and 1.
+
+A clamped entry describes no pair, so the lane holds it still. It is
+written back unchanged at every step, keeps R = 65,535 and never raises the
+lane's range check. Stepped like the others, its error term would grow by
+16(r + 4) each output sample and take R past 65,535 (in the first step from
+a start depth of 4,092 q, as the test case clamped shows). You must keep a
+clamped pair outside the aperture at every step (|d| > a_K). The lane judges
+the aperture from the positions alone, and the step lead would include the
+pair's R of 65,535, so the beam sums of a transmit with a clamped pair inside
+the aperture are undefined. ERRORS[8] marks every such transmit.
 
 The settings (t_l, x_l, x_e and the weights) are interleaved with the delay
 entries at fixed slots, and the entries are loaded in table order. The loads

@@ -285,6 +285,8 @@ class DelayTrack:
             # A clamped entry no longer describes its pair, so the model keeps such pairs out of the aperture.
             if np.any(self.active[k] & start.clamped):
                 raise ValueError('a pair with a clamped entry is active at k = %d' % k)
+            # Clamped entries hold still, as in the lanes. An unclamped entry that steps onto the same
+            # values keeps the same R while it is in range, so it is stepped on here.
             if k + 1 < count:
                 R_next, e_next = recurrence_step(R, e, start.s, r, start.d, followed)
                 R = np.where(followed, R_next, R)

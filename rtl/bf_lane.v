@@ -612,6 +612,10 @@ module bf_lane #(
   wire [23:0] error_back = error_wide + range_wide + steer_wide + {root_wide[19:0], 4'd0}
                            + {root_wide[22:0], 1'b0} - 24'd17;
 
+  // Write a clamped entry {65535, 0, 0} back unchanged, since it describes no pair and its range would
+  // pass 65,535. Its advanced error is never negative, so only the forward branch needs the hold.
+  wire entry_clamped = entry_root == 16'hFFFF && entry_error == 17'd0 && entry_steer == 13'd0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       advance_valid <= 1'b0;
@@ -626,7 +630,7 @@ module bf_lane #(
       advance_error <= error_back;
     end else begin
       advance_root <= {1'b0, entry_root};
-      advance_error <= error_ahead;
+      advance_error <= entry_clamped ? error_wide : error_ahead;
     end
   end
 
