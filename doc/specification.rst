@@ -893,9 +893,20 @@ Straddle bursts and FIFO depths
 A pair's delay grows by 8 to 16 q per output sample while r_k + s >= 0. A
 pair straddles when tau[5:4] = 3, a band of 16 q, so it straddles on at most
 two consecutive samples and then on none of the next three. The worst burst a
-lane can see is therefore all 32 pairs straddling on two consecutive samples
+lane can see there is all 32 pairs straddling on two consecutive samples
 (64 cycles each) while the other lanes straddle none (32 cycles). The lane
 falls 2 x (64 - 45) = 38 cycles behind and recovers at 13 cycles per sample.
+
+While r_k + s < 0 the path shrinks, and the delay grows by as little as
+8 (1 - sin θ) q per sample, 5.3 q at 20 degrees. A pair then straddles on up
+to three consecutive samples, and so can a whole lane whose four elements lie
+within a few q of each other at a distance from the lines where r_k + s < 0.
+This three-sample burst is the worst that the step rule allows. A four-sample
+burst of a whole lane needs the delay to grow by about 4.3 q per sample,
+which the model first finds at 30 degrees, beyond the 24 degrees that the
+steering term is sized for. The test case straddle drives a three-sample
+burst in lane 0 of ``u_part_sw`` and fills the other seven lane FIFOs of that
+partition to 12 entries.
 
 The buffers are sized with a cycle model of the step issue and the lane
 schedule, in which one lane, or one whole partition, straddles all its pairs
@@ -912,9 +923,9 @@ on a run of samples:
      - 12
      - The throttle lets the other lanes run up to two samples ahead of a
        straddling lane, and their partials wait for its partials. The peak is
-       9 entries for a two-sample burst and 12 for a three-sample burst, one
-       sample more than a lane can see while r_k + s >= 0. The throttle caps
-       longer bursts at 16 entries, which overflow.
+       9 entries for a two-sample burst and 12 for a three-sample burst,
+       which a lane can see only while r_k + s < 0. The throttle caps longer
+       bursts at 16 entries, which overflow.
    * - alignment FIFO
      - 12
      - the same bursts with a whole partition in place of one lane (9 and 12
@@ -1202,7 +1213,10 @@ preparation done.
      - Steering, depth and aperture extremes with the expected beam sums and
        the expected window and FIFO error bits.
    * - straddle
-     - All pairs straddling on some samples, with exact beam sums.
+     - All pairs straddling on some samples, with exact beam sums, and one
+       lane straddling all its pairs on three consecutive samples, which
+       fills the lane FIFOs of its partition to 12 entries. The run prints
+       the peak of every lane FIFO.
    * - syncpos
      - ``tx_sync`` at several positions among the beats of a sample time,
        with exact beam sums.

@@ -30,6 +30,7 @@ NOISE = 6.0
 SAMPLE_MAX = 8191
 
 ELEM_PITCH = 78
+BURST_OFFSET = 633
 LINE_PITCH = 78
 APOD = 255 | (208 << 8) | (144 << 16) | (80 << 24)
 
@@ -357,14 +358,16 @@ def extremes():
 
 def straddle():
     angles = [row(-6, 288, 0, 49152),
-              row(0, 60 * ELEM_PITCH, 0, 49152)]
+              row(0, 60 * ELEM_PITCH, 0, 49152),
+              row(20, -BURST_OFFSET, 0, 49152)]
 
     # Crowd the elements to 6 q and put all lines at 288 q, over the middle of the array. The pairs of
     # the two middle partitions then share one delay and straddle together, while the outer partitions
     # have few active pairs and run ahead, so that their alignment FIFOs fill to 8 entries.
     settings = settings_for(ELEM_PITCH=6, LINE_PITCH=0, START_DEPTH=600, DEPTH_COUNT=32, AP_SLOPE=0xFFFF,
                             AP_MAX=300, GRID_X0=60 * ELEM_PITCH, GRID_Z0=1000)
-    scatterers = [(300, 700, 3000), (62 * ELEM_PITCH, 1040, 3000), (65 * ELEM_PITCH, 1150, 3000)]
+    scatterers = [(300, 700, 3000), (62 * ELEM_PITCH, 1040, 3000), (65 * ELEM_PITCH, 1150, 3000),
+                  (51 - BURST_OFFSET, 141, 3000)]
     case = Case('straddle', 404, settings, angles, scatterers)
     acquisition = case.acquire(0, 0)
     if acquisition.align_peak < 8:
@@ -381,6 +384,20 @@ def straddle():
     if together == 0:
         raise ValueError('straddle: no sample where every active pair straddles')
     print('  straddle: every active pair straddles on %d samples' % together, flush=True)
+
+    # Put the elements 1 q apart and all lines 633 q west of element 0, steered 20 degrees east, and open
+    # the aperture to the four elements of lane 0 of partition sw. While r + s < 0 its delays grow by
+    # about 5.3 q a sample, so all 32 pairs straddle on three consecutive samples, while the other lanes
+    # have no active pair. The other lanes of the partition then fill their FIFOs to 12 entries.
+    acquisition = case.acquire(2, 0, writes=[('ELEM_PITCH', 1), ('LINE_PITCH', 0), ('START_DEPTH', 0),
+                                             ('AP_MAX', BURST_OFFSET + 3)],
+                               gap=case.pass_cycles)
+    lane0 = acquisition.track.straddle[:, 0].reshape(acquisition.track.need.shape[0], -1).sum(axis=1)
+    longest = max(len(run) for run in ''.join('x' if count == 32 else ' ' for count in lane0).split())
+    if longest < 3 or acquisition.lane_peak != hm.LANE_FIFO_DEPTH:
+        raise ValueError('straddle: burst of %d samples, lane FIFO peak %d' % (longest, acquisition.lane_peak))
+    print('  straddle: lane 0 straddles all pairs on %d consecutive samples, lane FIFO peak %d'
+          % (longest, acquisition.lane_peak), flush=True)
     return case
 
 

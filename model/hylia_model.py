@@ -396,8 +396,12 @@ def _peak(push, pop):
 
 
 def fifo_error(peak, depth, label):
-    """Return True for a certain overflow, False for none, and refuse the margin between."""
-    if peak <= depth - 1:
+    """Return True for a certain overflow, False for none, and refuse the margin between.
+
+    The schedule gives every partial's cycle exactly, so a FIFO that fills to its depth is predicted
+    as no overflow.
+    """
+    if peak <= depth:
         return False
     if peak >= depth + 2:
         return True

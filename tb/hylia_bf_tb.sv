@@ -39,6 +39,8 @@ module hylia_bf_tb;
   // Preparation runs one 16-cycle root for each of the 1,024 pairs, so it lasts at least this long.
   localparam int PREP_MIN_CYCLES = 16384;
 
+  localparam int LANE_FIFO_DEPTH = 12;
+
   // Clocks. The bench drives inputs and reads outputs on falling edges, because Verilator can
   // resume a waiting process after the design's rising-edge updates of the same step.
   // The half periods are constants: a delay held in a variable makes Verilator schedule for zero
@@ -1629,12 +1631,12 @@ module hylia_bf_tb;
             return;
           end
 
-          // spine decision: write front, throttle on line 7 of sample k-2, one step a cycle
+          // spine decision: write front, throttle on line 7 of sample k-3, one step a cycle
           if (lane == 0) begin
             need_cycle = last_beat_cycle(acq, int'(case_sched[base + 3])) + 24;
-            if (k >= 2) begin
+            if (k >= 3) begin
               longint throttle;
-              throttle = beam_seen_cycle[beam_base + (k - 2) * 8 + 7] + 24;
+              throttle = beam_seen_cycle[beam_base + (k - 3) * 8 + 7] + 24;
               need_cycle = (throttle > need_cycle) ? throttle : need_cycle;
             end
             if (k > 0 && spine_start + 1 > need_cycle) begin
@@ -1684,6 +1686,83 @@ module hylia_bf_tb;
     note($sformatf("%0d beam latencies checked against the step rule; last read in partition sw %0d, nw %0d, se %0d, ne %0d",
                    checked, last_partition_count[0], last_partition_count[1], last_partition_count[2],
                    last_partition_count[3]));
+  endtask
+
+  // Last issue cycle of a line in a lane, from the schedule
+  function automatic longint schedule_issue(input int acq, input int k, input int lane, input int line);
+    int base;
+    base = (acq_field(acq, ACQ_SCHED_BASE) + k * 32 + lane) * SCHEDULE_TOKENS;
+    return longint'(case_sched[base + 4]) + longint'(case_sched[base + 6 + line]) + acq_beam_shift[acq];
+  endfunction
+
+  // Lane FIFO fill from the schedule, whose lane starts check_schedule has checked against the beam outputs
+  // A partial waits in its lane FIFO until the slowest lane of its partition brings the same line.
+  task automatic report_lane_fifo_peaks(input int expected);
+    int     items;
+    longint arrival [];
+    longint fire [];
+    int     peak [32];
+    int     deepest;
+    items = acq_count * depth_count * 8;
+    arrival = new[items];
+    fire = new[items];
+    deepest = 0;
+    for (int lane = 0; lane < 32; lane++) begin
+      int first_lane;
+      int fired;
+      first_lane = lane - lane % 8;
+
+      // arrival of each partial of the lane and the cycle its partition adds the line
+      for (int acq = 0; acq < acq_count; acq++) begin
+        for (int k = 0; k < depth_count; k++) begin
+          for (int line = 0; line < 8; line++) begin
+            int item;
+            item = (acq * depth_count + k) * 8 + line;
+            fire[item] = 0;
+            for (int other = first_lane; other < first_lane + 8; other++) begin
+              longint issue;
+              issue = schedule_issue(acq, k, other, line);
+              if (other == lane) begin
+                arrival[item] = issue;
+              end
+              if (issue > fire[item]) begin
+                fire[item] = issue;
+              end
+            end
+          end
+        end
+      end
+
+      // entries held as each partial arrives, itself included
+      fired = 0;
+      peak[lane] = 0;
+      for (int item = 0; item < items; item++) begin
+        while (fired <= item && fire[fired] <= arrival[item]) begin
+          fired++;
+        end
+        if (item + 1 - fired > peak[lane]) begin
+          peak[lane] = item + 1 - fired;
+        end
+      end
+      if (peak[lane] > deepest) begin
+        deepest = peak[lane];
+      end
+    end
+
+    for (int part = 0; part < 4; part++) begin
+      string text;
+      text = "";
+      for (int lane = 0; lane < 8; lane++) begin
+        text = {text, $sformatf(" %0d", peak[8 * part + lane])};
+      end
+      note($sformatf("lane FIFO peaks of partition %0d:%s", part, text));
+    end
+    note($sformatf("deepest lane FIFO fill %0d of %0d entries", deepest, LANE_FIFO_DEPTH));
+    if (deepest > LANE_FIFO_DEPTH) begin
+      fail($sformatf("lane FIFO fill %0d exceeds its %0d entries", deepest, LANE_FIFO_DEPTH));
+    end else if (deepest != expected) begin
+      fail($sformatf("lane FIFO fill %0d, expected %0d", deepest, expected));
+    end
   endtask
 
   // Descriptor and sync rules
@@ -1973,6 +2052,8 @@ module hylia_bf_tb;
       "extremes":   run_case("extremes", 10, 1'b1);
       "straddle": begin
         run_case("straddle", 10, 1'b1);
+        check_schedule();
+        report_lane_fifo_peaks(LANE_FIFO_DEPTH);
         check_overflow_and_range();
       end
       "syncpos":    run_case("syncpos", 10, 1'b1);
