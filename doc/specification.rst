@@ -403,7 +403,11 @@ Step 1 is exact because S(r + 8) - S(r) = 16(r + s + 4). The path changes by
 at most 8 q per step, so the new floor root lies between R - 9 and R + 9.
 Step 2 moves below that range when the path shrinks, step 3 climbs to the
 floor root with a 4-bit search, and step 4 rounds to the nearest integer.
-Intermediate values fit 24 signed bits. All entries are updated once per output
+Intermediate values fit 24 signed bits. The lane forms both sums of step 2
+from the entry at once and takes the second only when e1 < 0. That sum is
+S(r + 8) - (R - 9)^2, which is not negative because the path shrinks by at
+most 8 q, and is below 18 R - 81 < 2^21, so its bits 21 to 23 are 0 whenever
+it is taken. The model checks this bound in every step it makes. All entries are updated once per output
 sample, whether the pair is active or not, with one exception. An entry equal
 to {R = 65,535, e = 0, s = 0}, the value of a clamped entry (see
 Preparation), is written back unchanged. With s = 0 the squared path never
@@ -466,6 +470,12 @@ each of its four channels. Word {ch[1:0], t[6:2]} holds samples t to t + 3
 The lane keeps ``wcount``, the number of complete beats written, which rises in
 the cycle after the fourth write is issued.
 
+The write address, data and slot mask are registers that load with each
+write issue and reach the window one cycle later, together with its write
+enable. The window reads them only while that enable is high, so what they
+hold in other cycles never matters. A version that loads them every cycle
+behaves the same at every port.
+
 The lane processes its 32 pairs once per output sample, line-major
 (j = 4l + ch). A pair takes one cycle, or two when it is active and straddles
 (i[1:0] = 3, so samples i and i + 1 lie in different words). An inactive pair
@@ -497,6 +507,20 @@ it stands in the cycle of the pair's first read, and the partition pulses
 ``ps_error[0]`` 2 cycles after that read. The pair still contributes the
 value it read, and an overwritten sample j reads as sample j + 128, which the
 window then holds. Inactive pairs never raise it.
+
+Under the step rule no active pair meets the not-yet-written check, not even
+at its boundary i + 1 = wcount. Every active pair of step k needs samples up
+to need_k at most, because the lead covers every pair inside the last
+aperture (the model stops on a case that breaks this). Step k starts at
+least 24 cycles after the last beat of sample need_k enters the block, and
+the lane counts that beat at most 21 cycles after it enters (5 cycles to the
+lane and at most 16 to write it behind one buffered beat), so i + 1 < wcount
+at every read. An active pair beyond need_k needs an element position that
+does not fit 16 bits (ERRORS[8]), whose pair the lane can judge active while
+the lead leaves it out. The cycle in which such a pair meets the boundary
+depends on write timing that this specification leaves free. The testbench
+checks in every run that no beam sum of sample k, line l, leaves earlier
+than 39 + 4l cycles after the last beat of sample need_k.
 
 Beam sum and envelope
 ---------------------

@@ -227,11 +227,18 @@ def recurrence_step(R, e, s, r, d=None, followed=None):
 
     Only the entries in followed (all by default) are checked against the exact root.
     """
+    if followed is None:
+        followed = np.ones(np.shape(R), dtype=bool)
     e1 = e + 16 * (r + s + 4)
     negative = e1 < 0
     R1 = np.where(negative, R - 9, R)
     e2 = np.where(negative, e1 + 18 * R - 81, e1)
     widest = [e1, e2, 18 * R]
+
+    # The step-back sum, where it is taken, is S(r + 8) - (R - 9)^2 and stays below 18 R, so its top
+    # three bits in the lane are 0.
+    if np.any(negative & followed & ((e2 < 0) | (e2 >= 1 << 21))):
+        raise AssertionError('step-back sum outside 0 to 2^21 at range %d' % (r + 8))
     for delta in (8, 4, 2, 1):
         t = 2 * R1 * delta + delta * delta
         up = e2 >= t
@@ -243,8 +250,6 @@ def recurrence_step(R, e, s, r, d=None, followed=None):
     R1 = R1 + up
 
     # check the result against the exact root
-    if followed is None:
-        followed = np.ones(np.shape(R1), dtype=bool)
     square = e1 + R * R
     if d is not None:
         exact = (r + 8) * (r + 8) + 2 * s * (r + 8) + d * d

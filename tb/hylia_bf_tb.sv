@@ -1273,6 +1273,27 @@ module hylia_bf_tb;
     fail(message);
   endfunction
 
+  // Step k waits for the last beat of sample need_k, so line l of sample k leaves at least 24 + 4l + 3 + 12
+  // cycles after that beat enters. A lane counts the beat at most 21 cycles after it enters, so no active pair,
+  // whose newest sample is need_k at most, is judged against a sample still being written.
+  int     front_checks = 0;
+  longint front_margin = -1;
+
+  function automatic void check_write_front(input int acq, input int k, input int line);
+    int     need;
+    longint earliest;
+    need = int'(case_sched[(acq_field(acq, ACQ_SCHED_BASE) + k * 32) * SCHEDULE_TOKENS + 3]);
+    earliest = last_beat_cycle(acq, need) + 39 + 4 * line;
+    if (rel_cycle() < earliest) begin
+      beam_mismatch($sformatf("acquisition %0d sample %0d line %0d: beam_valid at %0d, before the last beat of sample %0d + %0d",
+                              acq, k, line, rel_cycle(), need, 39 + 4 * line));
+    end
+    if (front_margin < 0 || rel_cycle() - earliest < front_margin) begin
+      front_margin = rel_cycle() - earliest;
+    end
+    front_checks++;
+  endfunction
+
   // The design starts in any state, so nothing is judged before the first core reset has acted.
   bit rst_n_sampled = 1'b1;
   bit rst_n_sampled_before = 1'b1;
@@ -1325,6 +1346,7 @@ module hylia_bf_tb;
                                   acq, case_beams[base + 1], case_beams[base + 2], rel_cycle(),
                                   expected_cycle));
         end
+        check_write_front(acq, int'(case_beams[base + 1]), int'(case_beams[base + 2]));
         beam_seen_cycle[beam_next] = rel_cycle();
         if (acq_beams_seen[acq] == 0) begin
           acq_first_beam[acq] = rel_cycle();
@@ -1483,6 +1505,8 @@ module hylia_bf_tb;
     clk_cycles(500);
     note($sformatf("case %s: %0d beam sums and %0d column beats checked, %0d beats sent", case_name,
                    beam_next, column_next, beats_sent));
+    note($sformatf("%0d beam sums checked against the write front of their step, least margin %0d cycles",
+                   front_checks, front_margin));
   endtask
 
   // Wait until no pass is active, seen as CNT_ENGINE_BUSY standing still
