@@ -20,7 +20,10 @@ help:
 	@echo "make ci                 what every landing runs"
 	@echo "make bf_part-place      partition through placement (hylia_bf-place for the top)"
 	@echo "make bf_part-final      partition through routing and GDS"
+	@echo "make bf_part-timing     the partition's timing of record (hylia_bf-timing for the top)"
 	@echo "make signoff            both levels to GDS, their whole sign-off and the own checks"
+	@echo "make hold-classes       the hold buffers of each final layout by class"
+	@echo "make hylia_bf-ir-shifts the top's static drop with the bump arrays moved by half their pitch"
 
 # Sign-off's design, bench, coverage and mutant checks of the sources
 ci-bench:
@@ -62,10 +65,13 @@ hylia_bf-ir-shifts:
 
 # Every result from the committed files
 # Both levels are built to GDS, each is signed off whole, the partition first because the top counts its run, and
-# the own checks then read the layouts and the sign-off reports.
+# the own checks then read the layouts and the sign-off reports. Each level's timing of record is read before its
+# sign-off run.
 signoff:
+	$(MAKE) --no-print-directory bf_part-timing
 	$(MAKE) --no-print-directory bf_part-signoff
 	$(MAKE) --no-print-directory hylia_bf-place
+	$(MAKE) --no-print-directory hylia_bf-timing
 	$(MAKE) --no-print-directory hylia_bf-signoff
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-checks-bad

@@ -64,15 +64,20 @@ define stage
 endef
 
 # Stages of one level
+PORT_HOLD_MARGIN := 6
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-equiv
 
 FILES_$(1) ?= $$(call design_files,$(1))
 
+# Leave scan_en free in layout, so that the shift paths get their hold repair too. Give the ports 6 ps of hold in
+# hand: with both corners loaded, the port budgets refer to another register than in sign-off's sessions of one
+# corner, and the ports' hold read 3.8 ps (top) and 5.4 ps (partition) better in the flow than there.
 $(FLOW_BUILD)/$(1)/flow.sdc: constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@# Leave scan_en free in layout, so that the shift paths get their hold repair too
-	sed '/^set_case_analysis .*scan_en/d' $$< > $$@
+	sed -e '/^set_case_analysis .*scan_en/d' \
+	    -e 's/^\(set_input_delay .*\) -min 0 /\1 -min -$(PORT_HOLD_MARGIN) /' \
+	    -e 's/^\(set_output_delay .*\) -min 0 /\1 -min $(PORT_HOLD_MARGIN) /' $$< > $$@
 
 $(1)-synth: $$(SYNTH_NEEDS_$(1))
 	@mkdir -p $(FLOW_BUILD)/$(1)/synth
@@ -111,9 +116,9 @@ ABSTRACT_DIR := $(FLOW_BUILD)/bf_part/abstract
 ABSTRACT_INPUTS = $(FLOW_BUILD)/bf_part/place/bf_part.odb $(ABSTRACT_DIR)/model.sdc $(FLOW_LIB) \
     flow/lib/stage_abstract.tcl flow/bf_part/setup.tcl $(LAYOUT_HOOKS)
 
-$(ABSTRACT_DIR)/model.sdc: $(FLOW_BUILD)/bf_part/flow.sdc
+$(ABSTRACT_DIR)/model.sdc: constraints/bf_part.func.sdc
 	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+	sed -e '/^set_case_analysis .*scan_en/d' -e '/^set_driving_cell/d' $< > $@
 
 bf_part-abstract: bf_part-place $(ABSTRACT_DIR)/model.sdc
 	$(call stage,bf_part,abstract/slow,$(ABSTRACT_INPUTS),\

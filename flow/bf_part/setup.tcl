@@ -34,12 +34,6 @@ set min_routing_layer M2
 set max_routing_layer M6
 set supply_pin_layer M6
 
-# Hold margin of the repairs
-# The port budgets refer to a register near the mean clock arrival, and with both corners loaded the flow's
-# sessions pick another register than sign-off's sessions of one corner. The partition's input ports then read
-# 5.4 ps more hold slack in the flow, so they keep a larger margin.
-set hold_margin 8
-
 # Threshold voltages
 # Setup repair takes SLVT cells freely, also on paths that meet. With the rule recover, the default, the clock
 # tree and ECO stages swap every SLVT cell back to its LVT twin where the slack through it stays above a margin,
