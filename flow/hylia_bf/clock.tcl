@@ -37,7 +37,7 @@ foreach cell [get_cells clkbuf_*] {
     set name [get_full_name $cell]
     if {[string match clkbuf_leaf_* $name]} {
         lappend moves [list 99 $name]
-    } elseif {[regexp {^clkbuf_(\d+)_u_} $name -> level]} {
+    } elseif {[regexp {^clkbuf_(\d+)_(\S*_)?u_} $name -> level]} {
         lappend moves [list $level $name]
     }
 }
