@@ -15,10 +15,11 @@ foreach master [list $window_master $delay_master] {
 
 # Floorplan targets
 # The core is sized for the utilization of the routed partition. The clock tree and the repairs grow the cell
-# area after synthesis 1.20 times (run 005), so the synthesized area is scaled by cell_growth first.
+# area after synthesis 1.11 times (run 009, with repairs on the plain reading), so the synthesized area is scaled by
+# cell_growth first. Under the aim it was 1.20 (run 005).
 # FLOW_CELL_GROWTH replaces it for a trial run, and 1.0 sizes the core from the synthesized area alone.
 set utilization 0.54
-set cell_growth [expr {[info exists ::env(FLOW_CELL_GROWTH)] ? double($::env(FLOW_CELL_GROWTH)) : 1.20}]
+set cell_growth [expr {[info exists ::env(FLOW_CELL_GROWTH)] ? double($::env(FLOW_CELL_GROWTH)) : 1.11}]
 set height_over_width 1.5
 set halo 2.0
 set pin_half_span 35.0
