@@ -6,19 +6,18 @@ import argparse
 # Prints the [power] source lists that signoff/hylia_bf.toml holds. Each rail has a bump every 50 um on its own M9
 # straps, and a bump is a 16 um pad, so it feeds its strap at three points 8 um apart. The M9 straps stand every
 # 12.5 um from the core's lower left corner, VSS first at 2.864 um and VDD 6.25 um east of it. The two rails' arrays
-# are offset by 25 um north and south, so their pads never meet. The origins put a VSS bump 4.5 um from the pile of
-# clock buffers under the beam row's south edge (210.9, 67.0) and a VDD row 8 um below the north strip's clock
-# buffers (256.9, 349.7). These were the worst spots of the two rails when the VSS rows stood 27 um further north
-# and the VDD rows 23 um further south.
+# are offset by 25 um north and south, so their pads never meet. The VDD array's top row stands 18 um inside the die's
+# north edge, over the north strip, and the VSS rows lie between the VDD rows. In run 008 the origins had been set
+# beside two piles of clock buffers, which the clock stage no longer makes.
 
-DIE_WIDTH = 464.4
-DIE_HEIGHT = 362.88
+DIE_WIDTH = 459.216
+DIE_HEIGHT = 354.24
 PITCH = 50.0
 STRAP_PITCH = 12.5
 EDGE = 18.0
 
 # First bump of each rail, on one of its straps
-FIRST = {"VDD": (34.114, 42.0), "VSS": (15.364, 17.0)}
+FIRST = {"VDD": (34.114, 36.0), "VSS": (15.364, 11.0)}
 
 
 def feed_points(x0, y0):

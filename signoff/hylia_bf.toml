@@ -82,137 +82,138 @@ reason = "read data held by the core while the acknowledge is high"
 # strap, 8 um apart. The arrays cover the whole die. The lists are printed by signoff/bumps.py.
 [power]
 sources.VDD = [
-    ["M9", 34.114, 34.0], ["M9", 34.114, 42.0], ["M9", 34.114, 50.0],
-    ["M9", 34.114, 84.0], ["M9", 34.114, 92.0], ["M9", 34.114, 100.0],
-    ["M9", 34.114, 134.0], ["M9", 34.114, 142.0], ["M9", 34.114, 150.0],
-    ["M9", 34.114, 184.0], ["M9", 34.114, 192.0], ["M9", 34.114, 200.0],
-    ["M9", 34.114, 234.0], ["M9", 34.114, 242.0], ["M9", 34.114, 250.0],
-    ["M9", 34.114, 284.0], ["M9", 34.114, 292.0], ["M9", 34.114, 300.0],
-    ["M9", 34.114, 334.0], ["M9", 34.114, 342.0], ["M9", 34.114, 350.0],
-    ["M9", 84.114, 34.0], ["M9", 84.114, 42.0], ["M9", 84.114, 50.0],
-    ["M9", 84.114, 84.0], ["M9", 84.114, 92.0], ["M9", 84.114, 100.0],
-    ["M9", 84.114, 134.0], ["M9", 84.114, 142.0], ["M9", 84.114, 150.0],
-    ["M9", 84.114, 184.0], ["M9", 84.114, 192.0], ["M9", 84.114, 200.0],
-    ["M9", 84.114, 234.0], ["M9", 84.114, 242.0], ["M9", 84.114, 250.0],
-    ["M9", 84.114, 284.0], ["M9", 84.114, 292.0], ["M9", 84.114, 300.0],
-    ["M9", 84.114, 334.0], ["M9", 84.114, 342.0], ["M9", 84.114, 350.0],
-    ["M9", 134.114, 34.0], ["M9", 134.114, 42.0], ["M9", 134.114, 50.0],
-    ["M9", 134.114, 84.0], ["M9", 134.114, 92.0], ["M9", 134.114, 100.0],
-    ["M9", 134.114, 134.0], ["M9", 134.114, 142.0], ["M9", 134.114, 150.0],
-    ["M9", 134.114, 184.0], ["M9", 134.114, 192.0], ["M9", 134.114, 200.0],
-    ["M9", 134.114, 234.0], ["M9", 134.114, 242.0], ["M9", 134.114, 250.0],
-    ["M9", 134.114, 284.0], ["M9", 134.114, 292.0], ["M9", 134.114, 300.0],
-    ["M9", 134.114, 334.0], ["M9", 134.114, 342.0], ["M9", 134.114, 350.0],
-    ["M9", 184.114, 34.0], ["M9", 184.114, 42.0], ["M9", 184.114, 50.0],
-    ["M9", 184.114, 84.0], ["M9", 184.114, 92.0], ["M9", 184.114, 100.0],
-    ["M9", 184.114, 134.0], ["M9", 184.114, 142.0], ["M9", 184.114, 150.0],
-    ["M9", 184.114, 184.0], ["M9", 184.114, 192.0], ["M9", 184.114, 200.0],
-    ["M9", 184.114, 234.0], ["M9", 184.114, 242.0], ["M9", 184.114, 250.0],
-    ["M9", 184.114, 284.0], ["M9", 184.114, 292.0], ["M9", 184.114, 300.0],
-    ["M9", 184.114, 334.0], ["M9", 184.114, 342.0], ["M9", 184.114, 350.0],
-    ["M9", 234.114, 34.0], ["M9", 234.114, 42.0], ["M9", 234.114, 50.0],
-    ["M9", 234.114, 84.0], ["M9", 234.114, 92.0], ["M9", 234.114, 100.0],
-    ["M9", 234.114, 134.0], ["M9", 234.114, 142.0], ["M9", 234.114, 150.0],
-    ["M9", 234.114, 184.0], ["M9", 234.114, 192.0], ["M9", 234.114, 200.0],
-    ["M9", 234.114, 234.0], ["M9", 234.114, 242.0], ["M9", 234.114, 250.0],
-    ["M9", 234.114, 284.0], ["M9", 234.114, 292.0], ["M9", 234.114, 300.0],
-    ["M9", 234.114, 334.0], ["M9", 234.114, 342.0], ["M9", 234.114, 350.0],
-    ["M9", 284.114, 34.0], ["M9", 284.114, 42.0], ["M9", 284.114, 50.0],
-    ["M9", 284.114, 84.0], ["M9", 284.114, 92.0], ["M9", 284.114, 100.0],
-    ["M9", 284.114, 134.0], ["M9", 284.114, 142.0], ["M9", 284.114, 150.0],
-    ["M9", 284.114, 184.0], ["M9", 284.114, 192.0], ["M9", 284.114, 200.0],
-    ["M9", 284.114, 234.0], ["M9", 284.114, 242.0], ["M9", 284.114, 250.0],
-    ["M9", 284.114, 284.0], ["M9", 284.114, 292.0], ["M9", 284.114, 300.0],
-    ["M9", 284.114, 334.0], ["M9", 284.114, 342.0], ["M9", 284.114, 350.0],
-    ["M9", 334.114, 34.0], ["M9", 334.114, 42.0], ["M9", 334.114, 50.0],
-    ["M9", 334.114, 84.0], ["M9", 334.114, 92.0], ["M9", 334.114, 100.0],
-    ["M9", 334.114, 134.0], ["M9", 334.114, 142.0], ["M9", 334.114, 150.0],
-    ["M9", 334.114, 184.0], ["M9", 334.114, 192.0], ["M9", 334.114, 200.0],
-    ["M9", 334.114, 234.0], ["M9", 334.114, 242.0], ["M9", 334.114, 250.0],
-    ["M9", 334.114, 284.0], ["M9", 334.114, 292.0], ["M9", 334.114, 300.0],
-    ["M9", 334.114, 334.0], ["M9", 334.114, 342.0], ["M9", 334.114, 350.0],
-    ["M9", 384.114, 34.0], ["M9", 384.114, 42.0], ["M9", 384.114, 50.0],
-    ["M9", 384.114, 84.0], ["M9", 384.114, 92.0], ["M9", 384.114, 100.0],
-    ["M9", 384.114, 134.0], ["M9", 384.114, 142.0], ["M9", 384.114, 150.0],
-    ["M9", 384.114, 184.0], ["M9", 384.114, 192.0], ["M9", 384.114, 200.0],
-    ["M9", 384.114, 234.0], ["M9", 384.114, 242.0], ["M9", 384.114, 250.0],
-    ["M9", 384.114, 284.0], ["M9", 384.114, 292.0], ["M9", 384.114, 300.0],
-    ["M9", 384.114, 334.0], ["M9", 384.114, 342.0], ["M9", 384.114, 350.0],
-    ["M9", 434.114, 34.0], ["M9", 434.114, 42.0], ["M9", 434.114, 50.0],
-    ["M9", 434.114, 84.0], ["M9", 434.114, 92.0], ["M9", 434.114, 100.0],
-    ["M9", 434.114, 134.0], ["M9", 434.114, 142.0], ["M9", 434.114, 150.0],
-    ["M9", 434.114, 184.0], ["M9", 434.114, 192.0], ["M9", 434.114, 200.0],
-    ["M9", 434.114, 234.0], ["M9", 434.114, 242.0], ["M9", 434.114, 250.0],
-    ["M9", 434.114, 284.0], ["M9", 434.114, 292.0], ["M9", 434.114, 300.0],
-    ["M9", 434.114, 334.0], ["M9", 434.114, 342.0], ["M9", 434.114, 350.0],
+    ["M9", 34.114, 28.0], ["M9", 34.114, 36.0], ["M9", 34.114, 44.0],
+    ["M9", 34.114, 78.0], ["M9", 34.114, 86.0], ["M9", 34.114, 94.0],
+    ["M9", 34.114, 128.0], ["M9", 34.114, 136.0], ["M9", 34.114, 144.0],
+    ["M9", 34.114, 178.0], ["M9", 34.114, 186.0], ["M9", 34.114, 194.0],
+    ["M9", 34.114, 228.0], ["M9", 34.114, 236.0], ["M9", 34.114, 244.0],
+    ["M9", 34.114, 278.0], ["M9", 34.114, 286.0], ["M9", 34.114, 294.0],
+    ["M9", 34.114, 328.0], ["M9", 34.114, 336.0], ["M9", 34.114, 344.0],
+    ["M9", 84.114, 28.0], ["M9", 84.114, 36.0], ["M9", 84.114, 44.0],
+    ["M9", 84.114, 78.0], ["M9", 84.114, 86.0], ["M9", 84.114, 94.0],
+    ["M9", 84.114, 128.0], ["M9", 84.114, 136.0], ["M9", 84.114, 144.0],
+    ["M9", 84.114, 178.0], ["M9", 84.114, 186.0], ["M9", 84.114, 194.0],
+    ["M9", 84.114, 228.0], ["M9", 84.114, 236.0], ["M9", 84.114, 244.0],
+    ["M9", 84.114, 278.0], ["M9", 84.114, 286.0], ["M9", 84.114, 294.0],
+    ["M9", 84.114, 328.0], ["M9", 84.114, 336.0], ["M9", 84.114, 344.0],
+    ["M9", 134.114, 28.0], ["M9", 134.114, 36.0], ["M9", 134.114, 44.0],
+    ["M9", 134.114, 78.0], ["M9", 134.114, 86.0], ["M9", 134.114, 94.0],
+    ["M9", 134.114, 128.0], ["M9", 134.114, 136.0], ["M9", 134.114, 144.0],
+    ["M9", 134.114, 178.0], ["M9", 134.114, 186.0], ["M9", 134.114, 194.0],
+    ["M9", 134.114, 228.0], ["M9", 134.114, 236.0], ["M9", 134.114, 244.0],
+    ["M9", 134.114, 278.0], ["M9", 134.114, 286.0], ["M9", 134.114, 294.0],
+    ["M9", 134.114, 328.0], ["M9", 134.114, 336.0], ["M9", 134.114, 344.0],
+    ["M9", 184.114, 28.0], ["M9", 184.114, 36.0], ["M9", 184.114, 44.0],
+    ["M9", 184.114, 78.0], ["M9", 184.114, 86.0], ["M9", 184.114, 94.0],
+    ["M9", 184.114, 128.0], ["M9", 184.114, 136.0], ["M9", 184.114, 144.0],
+    ["M9", 184.114, 178.0], ["M9", 184.114, 186.0], ["M9", 184.114, 194.0],
+    ["M9", 184.114, 228.0], ["M9", 184.114, 236.0], ["M9", 184.114, 244.0],
+    ["M9", 184.114, 278.0], ["M9", 184.114, 286.0], ["M9", 184.114, 294.0],
+    ["M9", 184.114, 328.0], ["M9", 184.114, 336.0], ["M9", 184.114, 344.0],
+    ["M9", 234.114, 28.0], ["M9", 234.114, 36.0], ["M9", 234.114, 44.0],
+    ["M9", 234.114, 78.0], ["M9", 234.114, 86.0], ["M9", 234.114, 94.0],
+    ["M9", 234.114, 128.0], ["M9", 234.114, 136.0], ["M9", 234.114, 144.0],
+    ["M9", 234.114, 178.0], ["M9", 234.114, 186.0], ["M9", 234.114, 194.0],
+    ["M9", 234.114, 228.0], ["M9", 234.114, 236.0], ["M9", 234.114, 244.0],
+    ["M9", 234.114, 278.0], ["M9", 234.114, 286.0], ["M9", 234.114, 294.0],
+    ["M9", 234.114, 328.0], ["M9", 234.114, 336.0], ["M9", 234.114, 344.0],
+    ["M9", 284.114, 28.0], ["M9", 284.114, 36.0], ["M9", 284.114, 44.0],
+    ["M9", 284.114, 78.0], ["M9", 284.114, 86.0], ["M9", 284.114, 94.0],
+    ["M9", 284.114, 128.0], ["M9", 284.114, 136.0], ["M9", 284.114, 144.0],
+    ["M9", 284.114, 178.0], ["M9", 284.114, 186.0], ["M9", 284.114, 194.0],
+    ["M9", 284.114, 228.0], ["M9", 284.114, 236.0], ["M9", 284.114, 244.0],
+    ["M9", 284.114, 278.0], ["M9", 284.114, 286.0], ["M9", 284.114, 294.0],
+    ["M9", 284.114, 328.0], ["M9", 284.114, 336.0], ["M9", 284.114, 344.0],
+    ["M9", 334.114, 28.0], ["M9", 334.114, 36.0], ["M9", 334.114, 44.0],
+    ["M9", 334.114, 78.0], ["M9", 334.114, 86.0], ["M9", 334.114, 94.0],
+    ["M9", 334.114, 128.0], ["M9", 334.114, 136.0], ["M9", 334.114, 144.0],
+    ["M9", 334.114, 178.0], ["M9", 334.114, 186.0], ["M9", 334.114, 194.0],
+    ["M9", 334.114, 228.0], ["M9", 334.114, 236.0], ["M9", 334.114, 244.0],
+    ["M9", 334.114, 278.0], ["M9", 334.114, 286.0], ["M9", 334.114, 294.0],
+    ["M9", 334.114, 328.0], ["M9", 334.114, 336.0], ["M9", 334.114, 344.0],
+    ["M9", 384.114, 28.0], ["M9", 384.114, 36.0], ["M9", 384.114, 44.0],
+    ["M9", 384.114, 78.0], ["M9", 384.114, 86.0], ["M9", 384.114, 94.0],
+    ["M9", 384.114, 128.0], ["M9", 384.114, 136.0], ["M9", 384.114, 144.0],
+    ["M9", 384.114, 178.0], ["M9", 384.114, 186.0], ["M9", 384.114, 194.0],
+    ["M9", 384.114, 228.0], ["M9", 384.114, 236.0], ["M9", 384.114, 244.0],
+    ["M9", 384.114, 278.0], ["M9", 384.114, 286.0], ["M9", 384.114, 294.0],
+    ["M9", 384.114, 328.0], ["M9", 384.114, 336.0], ["M9", 384.114, 344.0],
+    ["M9", 434.114, 28.0], ["M9", 434.114, 36.0], ["M9", 434.114, 44.0],
+    ["M9", 434.114, 78.0], ["M9", 434.114, 86.0], ["M9", 434.114, 94.0],
+    ["M9", 434.114, 128.0], ["M9", 434.114, 136.0], ["M9", 434.114, 144.0],
+    ["M9", 434.114, 178.0], ["M9", 434.114, 186.0], ["M9", 434.114, 194.0],
+    ["M9", 434.114, 228.0], ["M9", 434.114, 236.0], ["M9", 434.114, 244.0],
+    ["M9", 434.114, 278.0], ["M9", 434.114, 286.0], ["M9", 434.114, 294.0],
+    ["M9", 434.114, 328.0], ["M9", 434.114, 336.0], ["M9", 434.114, 344.0],
 ]
 sources.VSS = [
-    ["M9", 15.364, 9.0], ["M9", 15.364, 17.0], ["M9", 15.364, 25.0],
-    ["M9", 15.364, 59.0], ["M9", 15.364, 67.0], ["M9", 15.364, 75.0],
-    ["M9", 15.364, 109.0], ["M9", 15.364, 117.0], ["M9", 15.364, 125.0],
-    ["M9", 15.364, 159.0], ["M9", 15.364, 167.0], ["M9", 15.364, 175.0],
-    ["M9", 15.364, 209.0], ["M9", 15.364, 217.0], ["M9", 15.364, 225.0],
-    ["M9", 15.364, 259.0], ["M9", 15.364, 267.0], ["M9", 15.364, 275.0],
-    ["M9", 15.364, 309.0], ["M9", 15.364, 317.0], ["M9", 15.364, 325.0],
-    ["M9", 65.364, 9.0], ["M9", 65.364, 17.0], ["M9", 65.364, 25.0],
-    ["M9", 65.364, 59.0], ["M9", 65.364, 67.0], ["M9", 65.364, 75.0],
-    ["M9", 65.364, 109.0], ["M9", 65.364, 117.0], ["M9", 65.364, 125.0],
-    ["M9", 65.364, 159.0], ["M9", 65.364, 167.0], ["M9", 65.364, 175.0],
-    ["M9", 65.364, 209.0], ["M9", 65.364, 217.0], ["M9", 65.364, 225.0],
-    ["M9", 65.364, 259.0], ["M9", 65.364, 267.0], ["M9", 65.364, 275.0],
-    ["M9", 65.364, 309.0], ["M9", 65.364, 317.0], ["M9", 65.364, 325.0],
-    ["M9", 115.364, 9.0], ["M9", 115.364, 17.0], ["M9", 115.364, 25.0],
-    ["M9", 115.364, 59.0], ["M9", 115.364, 67.0], ["M9", 115.364, 75.0],
-    ["M9", 115.364, 109.0], ["M9", 115.364, 117.0], ["M9", 115.364, 125.0],
-    ["M9", 115.364, 159.0], ["M9", 115.364, 167.0], ["M9", 115.364, 175.0],
-    ["M9", 115.364, 209.0], ["M9", 115.364, 217.0], ["M9", 115.364, 225.0],
-    ["M9", 115.364, 259.0], ["M9", 115.364, 267.0], ["M9", 115.364, 275.0],
-    ["M9", 115.364, 309.0], ["M9", 115.364, 317.0], ["M9", 115.364, 325.0],
-    ["M9", 165.364, 9.0], ["M9", 165.364, 17.0], ["M9", 165.364, 25.0],
-    ["M9", 165.364, 59.0], ["M9", 165.364, 67.0], ["M9", 165.364, 75.0],
-    ["M9", 165.364, 109.0], ["M9", 165.364, 117.0], ["M9", 165.364, 125.0],
-    ["M9", 165.364, 159.0], ["M9", 165.364, 167.0], ["M9", 165.364, 175.0],
-    ["M9", 165.364, 209.0], ["M9", 165.364, 217.0], ["M9", 165.364, 225.0],
-    ["M9", 165.364, 259.0], ["M9", 165.364, 267.0], ["M9", 165.364, 275.0],
-    ["M9", 165.364, 309.0], ["M9", 165.364, 317.0], ["M9", 165.364, 325.0],
-    ["M9", 215.364, 9.0], ["M9", 215.364, 17.0], ["M9", 215.364, 25.0],
-    ["M9", 215.364, 59.0], ["M9", 215.364, 67.0], ["M9", 215.364, 75.0],
-    ["M9", 215.364, 109.0], ["M9", 215.364, 117.0], ["M9", 215.364, 125.0],
-    ["M9", 215.364, 159.0], ["M9", 215.364, 167.0], ["M9", 215.364, 175.0],
-    ["M9", 215.364, 209.0], ["M9", 215.364, 217.0], ["M9", 215.364, 225.0],
-    ["M9", 215.364, 259.0], ["M9", 215.364, 267.0], ["M9", 215.364, 275.0],
-    ["M9", 215.364, 309.0], ["M9", 215.364, 317.0], ["M9", 215.364, 325.0],
-    ["M9", 265.364, 9.0], ["M9", 265.364, 17.0], ["M9", 265.364, 25.0],
-    ["M9", 265.364, 59.0], ["M9", 265.364, 67.0], ["M9", 265.364, 75.0],
-    ["M9", 265.364, 109.0], ["M9", 265.364, 117.0], ["M9", 265.364, 125.0],
-    ["M9", 265.364, 159.0], ["M9", 265.364, 167.0], ["M9", 265.364, 175.0],
-    ["M9", 265.364, 209.0], ["M9", 265.364, 217.0], ["M9", 265.364, 225.0],
-    ["M9", 265.364, 259.0], ["M9", 265.364, 267.0], ["M9", 265.364, 275.0],
-    ["M9", 265.364, 309.0], ["M9", 265.364, 317.0], ["M9", 265.364, 325.0],
-    ["M9", 315.364, 9.0], ["M9", 315.364, 17.0], ["M9", 315.364, 25.0],
-    ["M9", 315.364, 59.0], ["M9", 315.364, 67.0], ["M9", 315.364, 75.0],
-    ["M9", 315.364, 109.0], ["M9", 315.364, 117.0], ["M9", 315.364, 125.0],
-    ["M9", 315.364, 159.0], ["M9", 315.364, 167.0], ["M9", 315.364, 175.0],
-    ["M9", 315.364, 209.0], ["M9", 315.364, 217.0], ["M9", 315.364, 225.0],
-    ["M9", 315.364, 259.0], ["M9", 315.364, 267.0], ["M9", 315.364, 275.0],
-    ["M9", 315.364, 309.0], ["M9", 315.364, 317.0], ["M9", 315.364, 325.0],
-    ["M9", 365.364, 9.0], ["M9", 365.364, 17.0], ["M9", 365.364, 25.0],
-    ["M9", 365.364, 59.0], ["M9", 365.364, 67.0], ["M9", 365.364, 75.0],
-    ["M9", 365.364, 109.0], ["M9", 365.364, 117.0], ["M9", 365.364, 125.0],
-    ["M9", 365.364, 159.0], ["M9", 365.364, 167.0], ["M9", 365.364, 175.0],
-    ["M9", 365.364, 209.0], ["M9", 365.364, 217.0], ["M9", 365.364, 225.0],
-    ["M9", 365.364, 259.0], ["M9", 365.364, 267.0], ["M9", 365.364, 275.0],
-    ["M9", 365.364, 309.0], ["M9", 365.364, 317.0], ["M9", 365.364, 325.0],
-    ["M9", 415.364, 9.0], ["M9", 415.364, 17.0], ["M9", 415.364, 25.0],
-    ["M9", 415.364, 59.0], ["M9", 415.364, 67.0], ["M9", 415.364, 75.0],
-    ["M9", 415.364, 109.0], ["M9", 415.364, 117.0], ["M9", 415.364, 125.0],
-    ["M9", 415.364, 159.0], ["M9", 415.364, 167.0], ["M9", 415.364, 175.0],
-    ["M9", 415.364, 209.0], ["M9", 415.364, 217.0], ["M9", 415.364, 225.0],
-    ["M9", 415.364, 259.0], ["M9", 415.364, 267.0], ["M9", 415.364, 275.0],
-    ["M9", 415.364, 309.0], ["M9", 415.364, 317.0], ["M9", 415.364, 325.0],
+    ["M9", 15.364, 3.0], ["M9", 15.364, 11.0], ["M9", 15.364, 19.0],
+    ["M9", 15.364, 53.0], ["M9", 15.364, 61.0], ["M9", 15.364, 69.0],
+    ["M9", 15.364, 103.0], ["M9", 15.364, 111.0], ["M9", 15.364, 119.0],
+    ["M9", 15.364, 153.0], ["M9", 15.364, 161.0], ["M9", 15.364, 169.0],
+    ["M9", 15.364, 203.0], ["M9", 15.364, 211.0], ["M9", 15.364, 219.0],
+    ["M9", 15.364, 253.0], ["M9", 15.364, 261.0], ["M9", 15.364, 269.0],
+    ["M9", 15.364, 303.0], ["M9", 15.364, 311.0], ["M9", 15.364, 319.0],
+    ["M9", 65.364, 3.0], ["M9", 65.364, 11.0], ["M9", 65.364, 19.0],
+    ["M9", 65.364, 53.0], ["M9", 65.364, 61.0], ["M9", 65.364, 69.0],
+    ["M9", 65.364, 103.0], ["M9", 65.364, 111.0], ["M9", 65.364, 119.0],
+    ["M9", 65.364, 153.0], ["M9", 65.364, 161.0], ["M9", 65.364, 169.0],
+    ["M9", 65.364, 203.0], ["M9", 65.364, 211.0], ["M9", 65.364, 219.0],
+    ["M9", 65.364, 253.0], ["M9", 65.364, 261.0], ["M9", 65.364, 269.0],
+    ["M9", 65.364, 303.0], ["M9", 65.364, 311.0], ["M9", 65.364, 319.0],
+    ["M9", 115.364, 3.0], ["M9", 115.364, 11.0], ["M9", 115.364, 19.0],
+    ["M9", 115.364, 53.0], ["M9", 115.364, 61.0], ["M9", 115.364, 69.0],
+    ["M9", 115.364, 103.0], ["M9", 115.364, 111.0], ["M9", 115.364, 119.0],
+    ["M9", 115.364, 153.0], ["M9", 115.364, 161.0], ["M9", 115.364, 169.0],
+    ["M9", 115.364, 203.0], ["M9", 115.364, 211.0], ["M9", 115.364, 219.0],
+    ["M9", 115.364, 253.0], ["M9", 115.364, 261.0], ["M9", 115.364, 269.0],
+    ["M9", 115.364, 303.0], ["M9", 115.364, 311.0], ["M9", 115.364, 319.0],
+    ["M9", 165.364, 3.0], ["M9", 165.364, 11.0], ["M9", 165.364, 19.0],
+    ["M9", 165.364, 53.0], ["M9", 165.364, 61.0], ["M9", 165.364, 69.0],
+    ["M9", 165.364, 103.0], ["M9", 165.364, 111.0], ["M9", 165.364, 119.0],
+    ["M9", 165.364, 153.0], ["M9", 165.364, 161.0], ["M9", 165.364, 169.0],
+    ["M9", 165.364, 203.0], ["M9", 165.364, 211.0], ["M9", 165.364, 219.0],
+    ["M9", 165.364, 253.0], ["M9", 165.364, 261.0], ["M9", 165.364, 269.0],
+    ["M9", 165.364, 303.0], ["M9", 165.364, 311.0], ["M9", 165.364, 319.0],
+    ["M9", 215.364, 3.0], ["M9", 215.364, 11.0], ["M9", 215.364, 19.0],
+    ["M9", 215.364, 53.0], ["M9", 215.364, 61.0], ["M9", 215.364, 69.0],
+    ["M9", 215.364, 103.0], ["M9", 215.364, 111.0], ["M9", 215.364, 119.0],
+    ["M9", 215.364, 153.0], ["M9", 215.364, 161.0], ["M9", 215.364, 169.0],
+    ["M9", 215.364, 203.0], ["M9", 215.364, 211.0], ["M9", 215.364, 219.0],
+    ["M9", 215.364, 253.0], ["M9", 215.364, 261.0], ["M9", 215.364, 269.0],
+    ["M9", 215.364, 303.0], ["M9", 215.364, 311.0], ["M9", 215.364, 319.0],
+    ["M9", 265.364, 3.0], ["M9", 265.364, 11.0], ["M9", 265.364, 19.0],
+    ["M9", 265.364, 53.0], ["M9", 265.364, 61.0], ["M9", 265.364, 69.0],
+    ["M9", 265.364, 103.0], ["M9", 265.364, 111.0], ["M9", 265.364, 119.0],
+    ["M9", 265.364, 153.0], ["M9", 265.364, 161.0], ["M9", 265.364, 169.0],
+    ["M9", 265.364, 203.0], ["M9", 265.364, 211.0], ["M9", 265.364, 219.0],
+    ["M9", 265.364, 253.0], ["M9", 265.364, 261.0], ["M9", 265.364, 269.0],
+    ["M9", 265.364, 303.0], ["M9", 265.364, 311.0], ["M9", 265.364, 319.0],
+    ["M9", 315.364, 3.0], ["M9", 315.364, 11.0], ["M9", 315.364, 19.0],
+    ["M9", 315.364, 53.0], ["M9", 315.364, 61.0], ["M9", 315.364, 69.0],
+    ["M9", 315.364, 103.0], ["M9", 315.364, 111.0], ["M9", 315.364, 119.0],
+    ["M9", 315.364, 153.0], ["M9", 315.364, 161.0], ["M9", 315.364, 169.0],
+    ["M9", 315.364, 203.0], ["M9", 315.364, 211.0], ["M9", 315.364, 219.0],
+    ["M9", 315.364, 253.0], ["M9", 315.364, 261.0], ["M9", 315.364, 269.0],
+    ["M9", 315.364, 303.0], ["M9", 315.364, 311.0], ["M9", 315.364, 319.0],
+    ["M9", 365.364, 3.0], ["M9", 365.364, 11.0], ["M9", 365.364, 19.0],
+    ["M9", 365.364, 53.0], ["M9", 365.364, 61.0], ["M9", 365.364, 69.0],
+    ["M9", 365.364, 103.0], ["M9", 365.364, 111.0], ["M9", 365.364, 119.0],
+    ["M9", 365.364, 153.0], ["M9", 365.364, 161.0], ["M9", 365.364, 169.0],
+    ["M9", 365.364, 203.0], ["M9", 365.364, 211.0], ["M9", 365.364, 219.0],
+    ["M9", 365.364, 253.0], ["M9", 365.364, 261.0], ["M9", 365.364, 269.0],
+    ["M9", 365.364, 303.0], ["M9", 365.364, 311.0], ["M9", 365.364, 319.0],
+    ["M9", 415.364, 3.0], ["M9", 415.364, 11.0], ["M9", 415.364, 19.0],
+    ["M9", 415.364, 53.0], ["M9", 415.364, 61.0], ["M9", 415.364, 69.0],
+    ["M9", 415.364, 103.0], ["M9", 415.364, 111.0], ["M9", 415.364, 119.0],
+    ["M9", 415.364, 153.0], ["M9", 415.364, 161.0], ["M9", 415.364, 169.0],
+    ["M9", 415.364, 203.0], ["M9", 415.364, 211.0], ["M9", 415.364, 219.0],
+    ["M9", 415.364, 253.0], ["M9", 415.364, 261.0], ["M9", 415.364, 269.0],
+    ["M9", 415.364, 303.0], ["M9", 415.364, 311.0], ["M9", 415.364, 319.0],
 ]
 
 [[allow]]
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave serves NONSEQ and SEQ transfers alike, so of htrans it reads only bit 1 (transfer or idle)"
+
