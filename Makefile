@@ -7,6 +7,7 @@ include flow/flow.mk
 include model/model.mk
 include tb/tb.mk
 include tests/own/own.mk
+include flow/handoff.mk
 include flow/hold.mk
 
 SIGNOFF ?= signoff
@@ -22,6 +23,7 @@ help:
 	@echo "make bf_part-final      partition through routing and GDS"
 	@echo "make bf_part-timing     the partition's timing of record (hylia_bf-timing for the top)"
 	@echo "make signoff            both levels to GDS, their whole sign-off and the own checks"
+	@echo "make handoff            the hand-off views of both levels, read back, after make signoff"
 	@echo "make hold-classes       the hold buffers of each final layout by class"
 	@echo "make hylia_bf-ir-shifts the top's static drop with the bump arrays moved by half their pitch"
 
