@@ -41,9 +41,11 @@ proc split_clock_net {net} {
     set input [[$driver findITerm A] getNet]
 
     # Order the sinks along the longer side of their box
+    # An SRAM's own clock buffer, kept by dont_touch, stays on the net.
     set sinks {}
     foreach iterm [$net getITerms] {
-        if {[$iterm getInst] ne $driver && [$iterm isInputSignal]} { lappend sinks $iterm }
+        set inst [$iterm getInst]
+        if {$inst ne $driver && [$iterm isInputSignal] && ![$inst isDoNotTouch]} { lappend sinks $iterm }
     }
     set box [$net getTermBBox]
     set axis [expr {[$box getDX] >= [$box getDY] ? 0 : 1}]
@@ -169,9 +171,9 @@ proc worst_slacks {} {
 }
 set before [worst_slacks]
 
-# Repair where a slack has fallen under half its margin
+# Repair where a slack has fallen under its margin
 set worst_hold [tcl::mathfunc::min [dict get $before hold_0] [dict get $before hold_1]]
-if {[dict get $before setup] < $setup_margin / 2.0 || $worst_hold < $hold_margin / 2.0} {
+if {[dict get $before setup] < $setup_margin || $worst_hold < $hold_margin} {
     # Repair on exact parasitics and route the changed nets
     repair_after_route exact
     extract_and_time $out_dir/$top.spef

@@ -66,7 +66,9 @@ proc read_constraints_after_tree {sdc} {
 }
 
 # Buffer each input port that meets logic directly
-# Setup repair takes out the port buffers that placement left, so each new buffer is kept by dont_touch.
+# Setup repair takes out the port buffers that placement left, so each new buffer is kept by dont_touch. A buffer
+# at a port beside a guide joins the guide, because the legalizer would push it out of the guide's box: the south
+# band's port buffers had stood up to 60 um from their ports, behind chains of long-wire buffers.
 proc buffer_input_ports {buffer_cell} {
     set block [ord::get_db_block]
     set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
@@ -84,6 +86,7 @@ proc buffer_input_ports {buffer_cell} {
         set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
             -buffer_name port_buffer -net_name port_net]
         set_dont_touch $buffer
+        join_guide [$block findInst [get_full_name $buffer]] $::guide_reach
         puts "port: buffer [get_full_name $buffer] after $name"
         incr count
     }
@@ -215,18 +218,28 @@ proc report_stage_figures {file} {
     unset_case_analysis [get_ports scan_en]
 }
 
+# Reach of a guide for a port buffer, in um
+set guide_reach 5.0
+
 # Put a new cell into the guide whose box holds its location
 # The legalizer keeps cells outside a guide unless they belong to its group, so the tree's buffers, which join no
-# group, were pushed to the guides' edges and piled up there.
-proc join_guide {inst} {
+# group, were pushed to the guides' edges and piled up there. A cell within reach (um) of a guide's box is moved
+# onto its edge and joins it too.
+proc join_guide {inst {reach 0.0}} {
     if {[$inst getGroup] ne "NULL"} return
+    set block [ord::get_db_block]
+    set limit [expr {round($reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]
     lassign [$inst getLocation] x y
-    foreach region [[ord::get_db_block] getRegions] {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                [[ord::get_db_block] findGroup [$region getName]] addInst $inst
-                return
-            }
+            set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+            set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+            if {abs($inside_x - $x) + abs($inside_y - $y) > $limit} continue
+            $inst setLocation $inside_x $inside_y
+            [$block findGroup [$region getName]] addInst $inst
+            return
         }
     }
 }
