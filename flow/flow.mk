@@ -64,20 +64,24 @@ define stage
 endef
 
 # Stages of one level
-PORT_HOLD_MARGIN := 6
+PORT_HOLD_MARGIN_hylia_bf := 10
+PORT_SETUP_MARGIN_hylia_bf := 15
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-equiv
 
 FILES_$(1) ?= $$(call design_files,$(1))
 
-# Leave scan_en free in layout, so that the shift paths get their hold repair too. Give the ports 6 ps of hold in
-# hand: with both corners loaded, the port budgets refer to another register than in sign-off's sessions of one
-# corner, and the ports' hold read 3.8 ps (top) and 5.4 ps (partition) better in the flow than there.
-$(FLOW_BUILD)/$(1)/flow.sdc: constraints/$(1).func.sdc
+# Leave scan_en free in layout, so that the shift paths get their hold repair too. Give the top's ports margins of
+# their own: with both corners loaded, the port budgets refer to another register than in sign-off's sessions of one
+# corner, and the top's col_ready paths read setup 13 ps better in the flow than there, and its scan outputs hold
+# 9 ps better. The partition's ports differed by 5.4 ps of hold, within its hold margin.
+$(FLOW_BUILD)/$(1)/flow.sdc: constraints/$(1).func.sdc flow/flow.mk
 	@mkdir -p $$(@D)
 	sed -e '/^set_case_analysis .*scan_en/d' \
-	    -e 's/^\(set_input_delay .*\) -min 0 /\1 -min -$(PORT_HOLD_MARGIN) /' \
-	    -e 's/^\(set_output_delay .*\) -min 0 /\1 -min $(PORT_HOLD_MARGIN) /' $$< > $$@
+	    $(if $(PORT_HOLD_MARGIN_$(1)),-e 's/^\(set_input_delay .*\) -min 0 /\1 -min -$(PORT_HOLD_MARGIN_$(1)) /' \
+	        -e 's/^\(set_output_delay .*\) -min 0 /\1 -min $(PORT_HOLD_MARGIN_$(1)) /') \
+	    $(if $(PORT_SETUP_MARGIN_$(1)),-e 's/^\(set_[a-z]*put_delay .*\) -max \([0-9.]*\) /\1 -max [expr {\2 + $(PORT_SETUP_MARGIN_$(1))}] /') \
+	    $$< > $$@
 
 $(1)-synth: $$(SYNTH_NEEDS_$(1))
 	@mkdir -p $(FLOW_BUILD)/$(1)/synth

@@ -36,9 +36,9 @@ if {$slvt_rule eq "recover"} {
 report_slvt_share
 set before [worst_slacks]
 
-# Repair where a slack has fallen under half its margin
+# Repair where a slack has fallen under its margin
 set worst_hold [tcl::mathfunc::min [dict get $before hold_0] [dict get $before hold_1]]
-if {[dict get $before setup] < $setup_margin / 2.0 || $worst_hold < $hold_margin / 2.0} {
+if {[dict get $before setup] < $setup_margin || $worst_hold < $hold_margin} {
     # Repair on exact parasitics and route the changed nets
     repair_after_route exact
     extract_and_time $out_dir/$top.spef
