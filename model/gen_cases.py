@@ -366,8 +366,7 @@ def straddle():
     # have few active pairs and run ahead, so that their alignment FIFOs fill to 8 entries.
     settings = settings_for(ELEM_PITCH=6, LINE_PITCH=0, START_DEPTH=600, DEPTH_COUNT=32, AP_SLOPE=0xFFFF,
                             AP_MAX=300, GRID_X0=60 * ELEM_PITCH, GRID_Z0=1000)
-    scatterers = [(300, 700, 3000), (62 * ELEM_PITCH, 1040, 3000), (65 * ELEM_PITCH, 1150, 3000),
-                  (51 - BURST_OFFSET, 141, 3000)]
+    scatterers = [(300, 700, 3000), (62 * ELEM_PITCH, 1040, 3000), (65 * ELEM_PITCH, 1150, 3000)]
     case = Case('straddle', 404, settings, angles, scatterers)
     acquisition = case.acquire(0, 0)
     if acquisition.align_peak < 8:
@@ -389,6 +388,9 @@ def straddle():
     # the aperture to the four elements of lane 0 of partition sw. While r + s < 0 its delays grow by
     # about 5.3 q a sample, so all 32 pairs straddle on three consecutive samples, while the other lanes
     # have no active pair. The other lanes of the partition then fill their FIFOs to 12 entries.
+    # The burst's lines get an echo of their own, added here so that the first two acquisitions keep
+    # their data.
+    case.scatterers = case.scatterers + [(51 - BURST_OFFSET, 141, 3000)]
     acquisition = case.acquire(2, 0, writes=[('ELEM_PITCH', 1), ('LINE_PITCH', 0), ('START_DEPTH', 0),
                                              ('AP_MAX', BURST_OFFSET + 3)],
                                gap=case.pass_cycles)
