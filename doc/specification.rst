@@ -407,13 +407,14 @@ Intermediate values fit 24 signed bits. The lane forms both sums of step 2
 from the entry at once and takes the second only when e1 < 0. That sum is
 S(r + 8) - (R - 9)^2, which is not negative because the path shrinks by at
 most 8 q, and is below 18 R - 81 < 2^21, so its bits 21 to 23 are 0 whenever
-it is taken. The model checks this bound in every step it makes. All entries are updated once per output
-sample, whether the pair is active or not, with one exception. An entry equal
-to {R = 65,535, e = 0, s = 0}, the value of a clamped entry (see
-Preparation), is written back unchanged. With s = 0 the squared path never
-shrinks, so an unclamped entry that reaches these values could only keep
-R = 65,535 or leave the range, and the hold changes no R within range. The
-test case clamped covers the hold.
+it is taken. The model checks this bound in every step it makes.
+
+All entries are updated once per output sample, whether the pair is active
+or not, with one exception. An entry equal to {R = 65,535, e = 0, s = 0},
+the value of a clamped entry (see Preparation), is written back unchanged.
+With s = 0 the squared path never shrinks, so an unclamped entry that
+reaches these values could only keep R = 65,535 or leave the range, and the
+hold changes no R within range. The test case clamped covers the hold.
 
 The widths follow from the ranges. R must stay below 65,536 q (about 252 mm
 of path) over the whole acquisition, so the start depth, the depth count and
@@ -923,14 +924,14 @@ falls 2 x (64 - 45) = 38 cycles behind and recovers at 13 cycles per sample.
 
 While r_k + s < 0 the path shrinks, and the delay grows by as little as
 8 (1 - sin θ) q per sample, 5.3 q at 20 degrees. A pair then straddles on up
-to three consecutive samples, and so can a whole lane whose four elements lie
-within a few q of each other at a distance from the lines where r_k + s < 0.
-This three-sample burst is the worst that the step rule allows. A four-sample
-burst of a whole lane needs the delay to grow by about 4.3 q per sample,
-which the model first finds at 30 degrees, beyond the 24 degrees that the
-steering term is sized for. The test case straddle drives a three-sample
-burst in lane 0 of ``u_part_sw`` and fills the other seven lane FIFOs of that
-partition to 12 entries.
+to three consecutive samples, and so can a whole lane when its four elements
+lie within a few q of each other and far enough from the lines that
+r_k + s < 0 over several samples. This three-sample burst is the worst that
+the step rule allows. A four-sample burst of a whole lane needs the delay to
+grow by about 4.3 q per sample, which the model first finds at 30 degrees,
+beyond the 24 degrees that the steering term is sized for. The test case
+straddle drives a three-sample burst in lane 0 of ``u_part_sw`` and fills
+the other seven lane FIFOs of that partition to 12 entries.
 
 The buffers are sized with a cycle model of the step issue and the lane
 schedule, in which one lane, or one whole partition, straddles all its pairs
