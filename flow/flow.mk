@@ -65,6 +65,9 @@ endef
 
 # Stages of one level
 PORT_HOLD_MARGIN_hylia_bf := 10
+# The layout tool's slews read up to 13% under sign-off's on heavily loaded nets: one BUFx2 driving 26 inverters
+# read within 320 ps in the flow and 361 ps in sign-off.
+FLOW_MAX_SLEW := 270
 PORT_SETUP_MARGIN_hylia_bf := 15
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-equiv
@@ -82,6 +85,8 @@ $(FLOW_BUILD)/$(1)/flow.sdc: constraints/$(1).func.sdc flow/flow.mk
 	        -e 's/^\(set_output_delay .*\) -min 0 /\1 -min $(PORT_HOLD_MARGIN_$(1)) /') \
 	    $(if $(PORT_SETUP_MARGIN_$(1)),-e 's/^\(set_[a-z]*put_delay .*\) -max \([0-9.]*\) /\1 -max [expr {\2 + $(PORT_SETUP_MARGIN_$(1))}] /') \
 	    $$< > $$@
+	printf '%s\n' '' '# Keep slews under $(FLOW_MAX_SLEW) ps, against the cells'"'"' 320 ps' \
+	    'set_max_transition $(FLOW_MAX_SLEW) [current_design]' >> $$@
 
 $(1)-synth: $$(SYNTH_NEEDS_$(1))
 	@mkdir -p $(FLOW_BUILD)/$(1)/synth

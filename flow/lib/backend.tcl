@@ -94,6 +94,28 @@ proc buffer_input_ports {buffer_cell} {
     puts "port: $count input ports buffered"
 }
 
+# Buffer each output port that logic drives directly
+# Sign-off wants a buffer at every port that switches. With the repairs on the plain reading no hold buffer came
+# before two of the partition's scan outputs, which their last flops then drove themselves.
+proc buffer_output_ports {buffer_cell} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [regexp {^(BUF|HB|TIE)} [[$driver getMaster] getName]]} continue
+        set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
+            -buffer_name port_buffer -net_name port_net]
+        set_dont_touch $buffer
+        join_guide [$block findInst [get_full_name $buffer]] $::guide_reach
+        incr count
+    }
+    detailed_placement
+    puts "port: $count output ports buffered"
+}
+
 # Find the clock gate that drives each register file clock pin
 # Returns a flat list of gate and pin pairs.
 proc macro_clock_gates {pins} {

@@ -9,8 +9,9 @@ file mkdir $out_dir
 # Read the placement
 load_stage $::env(FLOW_DB) $::env(FLOW_SDC)
 
-# Buffer the inputs that meet logic directly
+# Buffer the ports that meet logic directly
 buffer_input_ports BUFx4_ASAP7_75t_R
+buffer_output_ports BUFx4_ASAP7_75t_R
 
 # Build the tree and repair timing
 source flow/$level/clock.tcl
