@@ -16,6 +16,13 @@ buffer_output_ports BUFx4_ASAP7_75t_R
 # Build the tree and repair timing
 source flow/$level/clock.tcl
 
+# Repair slews with scan_en free
+# Setup repair holds scan_en low, and then restructures its buffer tree without seeing its slews: one inverter came
+# to drive eleven others at 343 ps in the partition.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 # Check the placement and the supplies of the new cells
 global_connect
 check_placement
