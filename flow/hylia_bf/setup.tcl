@@ -45,6 +45,11 @@ set supply_pin_layer M9
 
 # Placement
 set place_density 0.60
+
+# No slew repair on the global routes
+# The global routes' estimates read the spine's long nets slow, and repair_design there put 4,016 buffers on 3,769
+# nets under the flow's 270 ps limit, which took the worst setup from -205 to -598 ps.
+set global_slew_repair 0
 set scan_chains 48
 set scan_chain_limit 1000
 set fabric_scan_chain 47

@@ -42,3 +42,8 @@ set pin_layer_vertical M5
 # sessions of one corner, which moved the top's worst port path by up to 7 ps.
 set setup_margin 10
 set hold_margin 5
+
+# Slew repair on the global routes
+# The clock tree stage repairs slews with scan_en free, after setup repair has rebuilt the enable's tree. A level
+# can repeat that on the global routes.
+set global_slew_repair 1
