@@ -42,8 +42,8 @@ ci: ci-bench ci-flow check-flow-faults
 	@echo "ci: all checks passed"
 
 # Static drop with the bump arrays as committed and moved by half their pitch east and north
-# Each run reads the final layout as it stands. The moved arrays' configurations are written under build/ by
-# signoff/bumps.py.
+# Each run reads the final layout as it stands and the partition's whole run, so it comes after both. The moved
+# arrays' configurations are written under build/ by signoff/bumps.py.
 IR_SHIFTS := east:25:0 north:0:25
 IR_JOBS ?= 2
 .PHONY: hylia_bf-ir-shifts
@@ -62,7 +62,7 @@ hylia_bf-ir-shifts:
 	        > $(FLOW_BUILD)/signoff/ir_$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	grep -h "drop/\|SIGNOFF" $(FLOW_BUILD)/signoff/ir_*.log; \
+	grep -h "drop/\|error\|SIGNOFF" $(FLOW_BUILD)/signoff/ir_*.log; \
 	exit $$failed
 
 # Every result from the committed files
