@@ -4,8 +4,9 @@
 # The tree builder otherwise spends skew on setup, and the port registers must stay within 30 ps of the mean arrival.
 set tree_skew_args {-max_skew 30}
 
-# Time as sign-off does
-# The aim adds the sign-off tables' pessimism to every later step and report, and is kept in the database.
+# Time with the layout tool's aim at sign-off
+# The aim adds its own pessimism to every later step and report, and is kept in the database. No stage uses it any
+# more, because most hold buffers were asked for by it alone. The hold classes read it for comparison.
 proc aim_at_signoff {} {
     set_signoff_aim
 }
@@ -28,8 +29,7 @@ proc repair_after_route {{pricing selective}} {
 }
 
 # Time as sign-off does, without the aim
-# The database keeps the aim of the repairs, whose pessimism read 75 ps of setup slack away inside the partition.
-# A timing view must model the partition as sign-off times it, so it is written without the aim.
+# Every stage, the timing views and the timing of record read timing this way.
 proc time_plainly {} {
     set_signoff_aim -off
 }
