@@ -1,30 +1,38 @@
 Runs
 ====
 
-One line per run that decided something. Slack is in ps at the slow corner for
-setup and at the fast corner for hold; ``-`` means not measured at that stage.
-Each record (``NNN_*.rst``) gives the reports, the cause and the fix.
+One line per run that decided something. Slack is in ps, setup at the slow
+corner and hold at the fast corner, and the column "Read by" says whose
+reading it is: sign-off's whole run of the level, or the flow's own report.
+From run 009 on, the flow's final report of each level is its timing of
+record, read one corner and one mode a session as sign-off reads, and the
+table gives sign-off's figures beside it. ``-`` means not measured at that
+stage. Each record (``NNN_*.rst``) gives the reports, the cause and the fix.
 
-=====  =========  ========  =======  =======  =======  =========  =====  ==========  ==========
-Run    Level      Stage     WNS      TNS      Hold     Overflow   DRC    Cell area   Commit
-=====  =========  ========  =======  =======  =======  =========  =====  ==========  ==========
-001    bf_part    synth     -        -        -        -          -      -           3ffe2d0
-001    spine      synth     -        -        -        -          -      -           dc09a4e
-002    bf_part    place     +12.0    0        -        -          -      6,791       642fb30
-002    hylia_bf   place     +43.6    0        -        -          -      8,534       642fb30
-003    bf_part    route     +85.1    0        +10.3    0          0      7,831       235afb9
-004    hylia_bf   route     +67.0    0        -7.0     0          0      9,615       bb8c689
-005    bf_part    route     +0.8     0        +5.2     0          0      -           bb8c689
-006    bf_part    route     +78.1    0        +10.2    0          0      7,714       9471c9c
-007    hylia_bf   route     +30.1    0        +9.7     0          0      10,127      9471c9c
-008    hylia_bf   route     +4.0     0        +4.3     0          0      9,842       84bd409
-=====  =========  ========  =======  =======  =======  =========  =====  ==========  ==========
+=====  =========  ========  ========  =======  =======  =======  =========  =====  ==========  ==========
+Run    Level      Stage     Read by   WNS      TNS      Hold     Overflow   DRC    Cell area   Commit
+=====  =========  ========  ========  =======  =======  =======  =========  =====  ==========  ==========
+001    bf_part    synth     -         -        -        -        -          -      -           3ffe2d0
+001    spine      synth     -         -        -        -        -          -      -           dc09a4e
+002    bf_part    place     flow      +12.0    0        -        -          -      6,791       642fb30
+002    hylia_bf   place     flow      +43.6    0        -        -          -      8,534       642fb30
+003    bf_part    route     sign-off  +85.1    0        +10.3    0          0      7,831       235afb9
+004    hylia_bf   route     flow      +67.0    0        -7.0     0          0      9,615       bb8c689
+005    bf_part    route     flow      +0.8     0        +5.2     0          0      -           bb8c689
+006    bf_part    route     sign-off  +78.1    0        +10.2    0          0      7,714       9471c9c
+007    hylia_bf   route     sign-off  +30.1    0        +9.7     0          0      -           9471c9c
+008    hylia_bf   route     sign-off  +4.0     0        +4.3     0          0      9,441       84bd409
+009    bf_part    route     sign-off  +11.8    0        +7.6     0          0      7,261       f2d94c2
+009    hylia_bf   route     sign-off  +26.5    0        +2.7     0          0      8,461       f2d94c2
+=====  =========  ========  ========  =======  =======  =======  =========  =====  ==========  ==========
 
-Cell area is in um2, without macros or fill. Run 005's slack is the flow's reading on its own
-extracted wires, with no sign-off run. Run 003's slack and hold are sign-off's, on the partition's whole run. Run
-004's are the flow's own reading on exact parasitics; sign-off read hold at
-the fast corner as +6.6 ps on that layout before the run was stopped.
-Runs 006, 007 and 008 give sign-off's slack and hold from the whole runs of
-each level, on the layouts that the flow files of the commit in the last
-column build; their cell areas are sign-off's for 006 and the flow's for 007
-and 008.
+Cell area is in um2, without macros or fill, from the same reading as the
+slack. Sign-off's cell area of run 007 was not kept (the flow read 10,127).
+Run 009's timing of record read +10.0 / +7.6 ps on the partition and
++20.3 / +5.0 ps on the top; its record compares them with sign-off.
+Run 004's slack is the flow's reading on exact parasitics, under the
+layout tool's aim; sign-off read hold at the fast corner as +6.6 ps on that
+layout before the run was stopped. Run 005's is the flow's reading on its own
+extracted wires, with no sign-off run. Runs 003 and 006 to 009 give sign-off's
+figures from the whole runs of each level, on the layouts that the flow files
+of the commit in the last column build.
