@@ -68,12 +68,17 @@ hylia_bf-ir-shifts:
 # Every result from the committed files
 # Both levels are built to GDS, each is signed off whole, the partition first because the top counts its run, and
 # the own checks then read the layouts and the sign-off reports. Each level's timing of record is read before its
-# sign-off run.
+# sign-off run. The partition's sign-off run reads only its final layout, so it runs beside the top's layout,
+# which reads that layout too and writes only under the top's folders; its log is in build/signoff.
 signoff:
 	$(MAKE) --no-print-directory bf_part-timing
-	$(MAKE) --no-print-directory bf_part-signoff
-	$(MAKE) --no-print-directory hylia_bf-place
-	$(MAKE) --no-print-directory hylia_bf-timing
+	@mkdir -p $(FLOW_BUILD)/signoff
+	@echo "signoff: bf_part's whole run beside the top's layout, log in $(FLOW_BUILD)/signoff/bf_part_full.log"
+	@$(MAKE) --no-print-directory bf_part-signoff > $(FLOW_BUILD)/signoff/bf_part_full.log 2>&1 & part=$$!; \
+	top=0; $(MAKE) --no-print-directory hylia_bf-place && $(MAKE) --no-print-directory hylia_bf-timing || top=1; \
+	wait $$part; part_status=$$?; tail -n 12 $(FLOW_BUILD)/signoff/bf_part_full.log; \
+	if [ $$part_status -ne 0 ]; then echo "signoff: bf_part's whole run FAILED"; exit 1; fi; \
+	if [ $$top -ne 0 ]; then echo "signoff: the top's layout FAILED"; exit 1; fi
 	$(MAKE) --no-print-directory hylia_bf-signoff
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-checks-bad
