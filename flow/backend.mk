@@ -41,6 +41,7 @@ bf_part-final: bf_part-eco
 	    klayout -zz -rd in_def=$(PART_BUILD)/final/bf_part.def -rd top=bf_part \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(PART_LEFS)" -rd "gds_files=$(PART_GDS)" \
 	    -rd "allow_empty=fakeregfile_.*" -rd out_file=$(PART_BUILD)/final/bf_part.gds -r flow/lib/gds_merge.py)
+	$(call extract,bf_part,$(PART_LEFS))
 
 # The register files have no layout in the platform, so they stay black boxes in the GDS.
 PART_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

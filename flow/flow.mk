@@ -63,6 +63,15 @@ define stage
 	fi
 endef
 
+# Extraction of record, after the final stage
+# On run 009's partition the layout tool's own extraction gave 8.6% more wire capacitance than the kit's rules
+# give in OpenROAD (46.6 against 42.9 pF), so the SPEF that timing, the abstract and the hand-off read is OpenROAD's.
+EXTRACT := FLOW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FLOW_RC_SETTINGS=$(PLATFORM_DIR)/setRC.tcl \
+    openroad -no_splash -exit flow/lib/stage_extract.tcl
+extract = $(call stage,$(1),final/extract,$(FLOW_BUILD)/$(1)/final/$(1).def flow/lib/stage_extract.tcl $(2),\
+    FLOW_TOP=$(1) FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def FLOW_LEFS="$(2)" \
+    FLOW_SPEF=$(FLOW_BUILD)/$(1)/final/extract/$(1).spef $(EXTRACT))
+
 # Stages of one level
 PORT_HOLD_MARGIN_hylia_bf := 10
 # The layout tool's slews read up to 13% under sign-off's on heavily loaded nets: one BUFx2 driving 26 inverters

@@ -20,11 +20,13 @@ TOP_SIGNOFF := $(FLOW_BUILD)/signoff/hylia_bf_full
 # A stage leaves its stamp only once it has finished, so a result without a stamp, or newer than it, is being
 # rebuilt and is not handed off.
 HANDOFF_SOURCES := \
-    $(foreach file,bf_part.odb bf_part.v bf_part.spef,$(PART_BUILD)/final/$(file):$(PART_BUILD)/final) \
+    $(foreach file,bf_part.odb bf_part.v,$(PART_BUILD)/final/$(file):$(PART_BUILD)/final) \
+    $(PART_BUILD)/final/extract/bf_part.spef:$(PART_BUILD)/final/extract \
     $(PART_BUILD)/final/bf_part.gds:$(PART_BUILD)/final/gds \
     $(ROUTED_ABSTRACT)/bf_part.lef:$(ROUTED_ABSTRACT)/slow \
     $(foreach corner,$(HANDOFF_CORNERS),$(ROUTED_ABSTRACT)/bf_part_$(corner).lib:$(ROUTED_ABSTRACT)/$(corner)) \
-    $(foreach file,hylia_bf.odb hylia_bf.def hylia_bf.v hylia_bf.spef,$(TOP_BUILD)/final/$(file):$(TOP_BUILD)/final) \
+    $(foreach file,hylia_bf.odb hylia_bf.def hylia_bf.v,$(TOP_BUILD)/final/$(file):$(TOP_BUILD)/final) \
+    $(TOP_BUILD)/final/extract/hylia_bf.spef:$(TOP_BUILD)/final/extract \
     $(TOP_BUILD)/final/hylia_bf.gds:$(TOP_BUILD)/final/gds
 HANDOFF_SIGNOFF_REPORTS := $(PART_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
 
@@ -81,8 +83,8 @@ handoff-inputs:
 	@cp $(TOP_BUILD)/final/hylia_bf.gds $(TOP_BUILD)/final/hylia_bf.v $(HANDOFF_TOP)/
 	@# ASAP7's extraction rules hold one RC corner, so each corner's SPEF is the same extraction.
 	@for corner in $(HANDOFF_CORNERS); do \
-	    cp $(PART_BUILD)/final/bf_part.spef $(HANDOFF_PART)/bf_part_$$corner.spef; \
-	    cp $(TOP_BUILD)/final/hylia_bf.spef $(HANDOFF_TOP)/hylia_bf_$$corner.spef; \
+	    cp $(PART_BUILD)/final/extract/bf_part.spef $(HANDOFF_PART)/bf_part_$$corner.spef; \
+	    cp $(TOP_BUILD)/final/extract/hylia_bf.spef $(HANDOFF_TOP)/hylia_bf_$$corner.spef; \
 	done
 	@for pair in $(HANDOFF_SOURCES); do \
 	    file=$${pair%%:*}; stamp=$${pair##*:}/inputs.sha256; \

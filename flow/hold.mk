@@ -21,7 +21,7 @@ hold-classes-$(1):
 	@mkdir -p $$(HOLD_OUT_$(1))
 	@echo "$(1) hold classes: log in $$(HOLD_OUT_$(1))/hold_classes.log"
 	@set -o pipefail; FLOW_LEVEL=$(1) FLOW_HOOKS=$$(HOLD_HOOKS_$(1)) FLOW_THREADS=$$(HOLD_THREADS) \
-	    FLOW_DB=$$(HOLD_BUILD)/$(1)/final/$(1).odb FLOW_SPEF=$$(HOLD_BUILD)/$(1)/final/$(1).spef \
+	    FLOW_DB=$$(HOLD_BUILD)/$(1)/final/$(1).odb FLOW_SPEF=$$(HOLD_BUILD)/$(1)/final/extract/$(1).spef \
 	    FLOW_SDC=$$(HOLD_BUILD)/$(1)/flow.sdc FLOW_BLOCK_DIR=$$(HOLD_BUILD)/bf_part/final/abstract \
 	    FLOW_STAGE_DIR=$$(HOLD_OUT_$(1)) $$(LAYOUT) flow/lib/hold_classes.tcl 2>&1 \
 	    | tee $$(HOLD_OUT_$(1))/hold_classes.log | grep --line-buffered -E '^(hold:|Error)' \

@@ -13,11 +13,11 @@ TIMING_INPUTS_hylia_bf := $(FLOW_LIB) $(TOP_LIB) $(TOP_VIEWS)
 define timing_session
 .PHONY: $(1)-timing-$(2)-$(3)
 $(1)-timing-$(2)-$(3):
-	$$(call stage,$(1),final/timing/$(2)_$(3),$(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_BUILD)/$(1)/final/$(1).spef \
+	$$(call stage,$(1),final/timing/$(2)_$(3),$(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_BUILD)/$(1)/final/extract/$(1).spef \
 	    constraints/$(1).$(2).sdc flow/lib/stage_timing.tcl $(TIMING_INPUTS_$(1)),\
 	    FLOW_LEVEL=$(1) $(TIMING_ENV_$(1)) FLOW_STAGE_DIR=$(FLOW_BUILD)/$(1)/final/timing/$(2)_$(3) \
 	    FLOW_CORNER=$(3) FLOW_MODE=$(2) FLOW_DB=$(FLOW_BUILD)/$(1)/final/$(1).odb \
-	    FLOW_SPEF=$(FLOW_BUILD)/$(1)/final/$(1).spef FLOW_MODE_SDC=constraints/$(1).$(2).sdc \
+	    FLOW_SPEF=$(FLOW_BUILD)/$(1)/final/extract/$(1).spef FLOW_MODE_SDC=constraints/$(1).$(2).sdc \
 	    $(LAYOUT) flow/lib/stage_timing.tcl)
 endef
 

@@ -15,11 +15,11 @@ TOP_VIEWS := $(addprefix $(ROUTED_ABSTRACT)/bf_part_,slow.lib fast.lib typical.l
 # The views are written again whenever the routed partition changes, one corner a session, with the built tree
 # and the extracted wires. The targets below start from the partition's saved result as it stands and never rerun
 # its stages.
-ROUTED_ABSTRACT_INPUTS = $(ROUTED_PART)/bf_part.odb $(ROUTED_PART)/bf_part.spef $(ABSTRACT_DIR)/model.sdc $(FLOW_LIB) \
+ROUTED_ABSTRACT_INPUTS = $(ROUTED_PART)/bf_part.odb $(ROUTED_PART)/extract/bf_part.spef $(ABSTRACT_DIR)/model.sdc $(FLOW_LIB) \
     flow/lib/stage_abstract.tcl flow/bf_part/setup.tcl $(LAYOUT_HOOKS)
 routed_abstract = $(call stage,bf_part,final/abstract/$(1),$(ROUTED_ABSTRACT_INPUTS),\
     FLOW_LEVEL=bf_part FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_STAGE_DIR=$(ROUTED_ABSTRACT) FLOW_CORNER=$(2) FLOW_DB=$(ROUTED_PART)/bf_part.odb \
-    FLOW_SPEF=$(ROUTED_PART)/bf_part.spef FLOW_SDC=$(ABSTRACT_DIR)/model.sdc $(LAYOUT) flow/lib/stage_abstract.tcl)
+    FLOW_SPEF=$(ROUTED_PART)/extract/bf_part.spef FLOW_SDC=$(ABSTRACT_DIR)/model.sdc $(LAYOUT) flow/lib/stage_abstract.tcl)
 
 bf_part-routed-abstract: $(ABSTRACT_DIR)/model.sdc
 	$(call routed_abstract,slow,SS)
@@ -72,6 +72,7 @@ hylia_bf-final: hylia_bf-eco
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(TOP_LEFS)" -rd "gds_files=$(PART_GDS)" \
 	    -rd block_gds=$(ROUTED_PART)/bf_part.gds -rd "allow_empty=fake(ram|regfile).*" \
 	    -rd out_file=$(TOP_BUILD)/final/hylia_bf.gds -r flow/lib/gds_merge.py)
+	$(call extract,hylia_bf,$(TOP_LEFS))
 
 TOP_PICTURE := runs/pictures/hylia_bf_route.png
 hylia_bf-route-picture: hylia_bf-final

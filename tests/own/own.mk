@@ -7,7 +7,7 @@ OWN_THREADS := 3
 OWN_PART_DIR ?= $(FLOW_BUILD)/bf_part/final
 OWN_PART_NETLIST ?= $(OWN_PART_DIR)/bf_part.v
 OWN_PART_DEF ?= $(OWN_PART_DIR)/bf_part.def
-OWN_PART_SPEF ?= $(OWN_PART_DIR)/bf_part.spef
+OWN_PART_SPEF ?= $(OWN_PART_DIR)/extract/bf_part.spef
 OWN_PART_LEF ?= $(FLOW_BUILD)/bf_part/abstract/bf_part.lef
 OWN_PART_CHAINS ?= $(FLOW_BUILD)/bf_part/abstract/scan_chains.txt
 OWN_PARTITIONS := u_part_sw u_part_nw u_part_se u_part_ne
@@ -18,7 +18,7 @@ OWN_TOP_FINAL := $(FLOW_BUILD)/hylia_bf/final
 OWN_TOP_PLACE := $(FLOW_BUILD)/hylia_bf/place
 OWN_TOP_NETLIST ?= $(firstword $(wildcard $(OWN_TOP_FINAL)/hylia_bf.v) $(OWN_TOP_PLACE)/hylia_bf.v)
 OWN_TOP_DEF ?= $(firstword $(wildcard $(OWN_TOP_FINAL)/hylia_bf.def) $(OWN_TOP_PLACE)/hylia_bf.def)
-OWN_TOP_SPEF ?= $(OWN_TOP_FINAL)/hylia_bf.spef
+OWN_TOP_SPEF ?= $(OWN_TOP_FINAL)/extract/hylia_bf.spef
 OWN_TOP_DB ?= $(OWN_TOP_PLACE)/hylia_bf.odb
 
 # Sign-off reports and the testbench's latency run
