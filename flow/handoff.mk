@@ -31,11 +31,12 @@ HANDOFF_SOURCES := \
 HANDOFF_SIGNOFF_REPORTS := $(PART_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
 
 # Views
+HANDOFF_SDC_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode).%.sdc))
 HANDOFF_PART_VIEWS := $(addprefix $(HANDOFF_PART)/,bf_part.gds bf_part.lef $(HANDOFF_CORNERS:%=bf_part_%.lib) bf_part.v \
-    $(HANDOFF_CORNERS:%=bf_part_%.spef) $(HANDOFF_MODES:%=bf_part.%.sdc) port_budgets.txt)
+    $(HANDOFF_CORNERS:%=bf_part_%.spef) $(HANDOFF_SDC_VIEWS:%=bf_part.%) port_budgets.txt)
 HANDOFF_TOP_VIEWS := $(addprefix $(HANDOFF_TOP)/,hylia_bf.gds hylia_bf.lef $(HANDOFF_CORNERS:%=hylia_bf_%.lib) \
-    hylia_bf.v $(HANDOFF_CORNERS:%=hylia_bf_%.spef) $(HANDOFF_MODES:%=hylia_bf.%.sdc))
-HANDOFF_FLAT_VIEWS := $(addprefix $(HANDOFF_FLAT)/,hylia_bf_flat.v $(HANDOFF_MODES:%=hylia_bf_flat.%.sdc) \
+    hylia_bf.v $(HANDOFF_CORNERS:%=hylia_bf_%.spef) $(HANDOFF_SDC_VIEWS:%=hylia_bf.%))
+HANDOFF_FLAT_VIEWS := $(addprefix $(HANDOFF_FLAT)/,hylia_bf_flat.v $(HANDOFF_SDC_VIEWS:%=hylia_bf_flat.%) \
     $(HANDOFF_MODES:%=timing/slow_%_setup.txt) $(HANDOFF_MODES:%=timing/fast_%_hold.txt))
 HANDOFF_WORKLOAD_VIEWS := $(addprefix $(HANDOFF_WORKLOAD)/,figures.txt hylia_bf_activity.tcl)
 HANDOFF_VIEWS := $(HANDOFF_PART_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_FLAT_VIEWS) $(HANDOFF_WORKLOAD_VIEWS)
@@ -104,24 +105,26 @@ handoff-inputs:
 	    if [ $$modules -ne 2 ]; then echo "handoff: the flat netlist holds $$modules modules, not bf_part and hylia_bf"; exit 1; fi
 	@echo "handoff: flat netlist $(HANDOFF_FLAT)/hylia_bf_flat.v"
 
-# Stand-alone SDC of each level and mode, and of the flat netlist
+# Stand-alone SDC of each level, mode and corner, and of the flat netlist
 handoff-sdc:
-	@for mode in $(HANDOFF_MODES); do \
-	    $(call handoff_session,bf_part_$$mode.sdc,HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_HOOKS=$(LAYOUT_HOOKS) \
-	        HANDOFF_TOP=bf_part HANDOFF_DB=$(HANDOFF_WORK)/bf_part.odb HANDOFF_MACRO_LIBERTY="$(MACRO_LIBERTY_bf_part)" \
-	        HANDOFF_SPEF=$(HANDOFF_PART)/bf_part_CORNER.spef HANDOFF_SDC=constraints/bf_part.$$mode.sdc \
-	        HANDOFF_OUT=$(HANDOFF_PART)/bf_part.$$mode.sdc $(LAYOUT) flow/lib/handoff_sdc.tcl) || exit 1; \
-	    $(call handoff_session,hylia_bf_$$mode.sdc,HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_HOOKS=$(TOP_HOOKS) \
-	        HANDOFF_TOP=hylia_bf HANDOFF_DB=$(HANDOFF_WORK)/hylia_bf.odb HANDOFF_MACRO_LIBERTY="$(HANDOFF_TOP_MACRO_LIBERTY)" \
-	        HANDOFF_BLOCK_LIBERTY=$(HANDOFF_PART)/bf_part_CORNER.lib HANDOFF_SPEF=$(HANDOFF_TOP)/hylia_bf_CORNER.spef \
-	        HANDOFF_SDC=constraints/hylia_bf.$$mode.sdc HANDOFF_OUT=$(HANDOFF_TOP)/hylia_bf.$$mode.sdc \
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_session,bf_part.$$mode.$$corner.sdc,HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	        HANDOFF_TOP=bf_part HANDOFF_CORNER=$$corner HANDOFF_DB=$(HANDOFF_WORK)/bf_part.odb \
+	        HANDOFF_MACRO_LIBERTY="$(MACRO_LIBERTY_bf_part)" HANDOFF_SPEF=$(HANDOFF_PART)/bf_part_CORNER.spef \
+	        HANDOFF_SDC=constraints/bf_part.$$mode.sdc HANDOFF_OUT=$(HANDOFF_PART)/bf_part.$$mode.$$corner.sdc \
 	        $(LAYOUT) flow/lib/handoff_sdc.tcl) || exit 1; \
-	    $(call handoff_session,hylia_bf_flat_$$mode.sdc,HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	        HANDOFF_TOP=hylia_bf HANDOFF_NETLIST=$(HANDOFF_FLAT)/hylia_bf_flat.v HANDOFF_MACRO_LIBERTY="$(OWN_MACRO_LIBERTY)" \
-	        HANDOFF_SPEF=$(HANDOFF_TOP)/hylia_bf_CORNER.spef HANDOFF_PARTITIONS="$(OWN_PARTITIONS)" \
-	        HANDOFF_PART_SPEF=$(HANDOFF_PART)/bf_part_CORNER.spef HANDOFF_SDC=constraints/hylia_bf.$$mode.sdc \
-	        HANDOFF_OUT=$(HANDOFF_FLAT)/hylia_bf_flat.$$mode.sdc $(LAYOUT) flow/lib/handoff_sdc.tcl) || exit 1; \
-	done
+	    $(call handoff_session,hylia_bf.$$mode.$$corner.sdc,HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_HOOKS=$(TOP_HOOKS) \
+	        HANDOFF_TOP=hylia_bf HANDOFF_CORNER=$$corner HANDOFF_DB=$(HANDOFF_WORK)/hylia_bf.odb \
+	        HANDOFF_MACRO_LIBERTY="$(HANDOFF_TOP_MACRO_LIBERTY)" HANDOFF_BLOCK_LIBERTY=$(HANDOFF_PART)/bf_part_CORNER.lib \
+	        HANDOFF_SPEF=$(HANDOFF_TOP)/hylia_bf_CORNER.spef HANDOFF_SDC=constraints/hylia_bf.$$mode.sdc \
+	        HANDOFF_OUT=$(HANDOFF_TOP)/hylia_bf.$$mode.$$corner.sdc $(LAYOUT) flow/lib/handoff_sdc.tcl) || exit 1; \
+	    $(call handoff_session,hylia_bf_flat.$$mode.$$corner.sdc,HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	        HANDOFF_TOP=hylia_bf HANDOFF_CORNER=$$corner HANDOFF_NETLIST=$(HANDOFF_FLAT)/hylia_bf_flat.v \
+	        HANDOFF_MACRO_LIBERTY="$(OWN_MACRO_LIBERTY)" HANDOFF_SPEF=$(HANDOFF_TOP)/hylia_bf_CORNER.spef \
+	        HANDOFF_PARTITIONS="$(OWN_PARTITIONS)" HANDOFF_PART_SPEF=$(HANDOFF_PART)/bf_part_CORNER.spef \
+	        HANDOFF_SDC=constraints/hylia_bf.$$mode.sdc HANDOFF_OUT=$(HANDOFF_FLAT)/hylia_bf_flat.$$mode.$$corner.sdc \
+	        $(LAYOUT) flow/lib/handoff_sdc.tcl) || exit 1; \
+	done; done
 
 # Block views of the top for the SoC's own timing, one corner a session
 # The constraints lose the input driver, which the model would count into every arc from a port, and leave
@@ -137,23 +140,28 @@ handoff-top-views:
 	        HANDOFF_OUT_DIR=$(HANDOFF_TOP) $(LAYOUT) flow/lib/handoff_views.tcl) || exit 1; \
 	done
 
-# Flat timing of the flat netlist with its own SDC, as the own check times it
+# Flat timing of the flat netlist with each corner's own SDC, as the own check times it
 handoff-flat-timing: OWN_THREADS := $(HANDOFF_THREADS)
 handoff-flat-timing:
 	@mkdir -p $(HANDOFF_FLAT)/timing
 	@echo "handoff: flat timing, logs in $(HANDOFF_FLAT)/timing"
 	@set +e; failed=""; \
 	$(foreach corner,slow:SS fast:FF,$(foreach mode,$(HANDOFF_MODES),\
-	    $(call own_flat,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(mode),\
-	    $(HANDOFF_FLAT)/hylia_bf_flat.$(mode).sdc,hylia_bf,$(HANDOFF_FLAT)/hylia_bf_flat.v,\
-	    $(HANDOFF_TOP)/hylia_bf_$(word 1,$(subst :, ,$(corner))).spef,\
-	    $(HANDOFF_PART)/bf_part_$(word 1,$(subst :, ,$(corner))).spef,$(OWN_PARTITIONS),0,$(HANDOFF_FLAT)/timing);)) \
+	    $(call handoff_flat,$(subst :, ,$(corner)),$(mode)))) \
 	if [ -n "$$failed" ]; then echo "handoff: flat timing FAILED:$$failed"; exit 1; fi
+
+# handoff_flat,CORNER LIBERTY_CORNER,MODE
+handoff_flat = $(call own_flat,$(word 1,$(1)),$(word 2,$(1)),$(2),\
+    $(HANDOFF_FLAT)/hylia_bf_flat.$(2).$(word 1,$(1)).sdc,hylia_bf,$(HANDOFF_FLAT)/hylia_bf_flat.v,\
+    $(HANDOFF_TOP)/hylia_bf_$(word 1,$(1)).spef,$(HANDOFF_PART)/bf_part_$(word 1,$(1)).spef,$(OWN_PARTITIONS),0,\
+    $(HANDOFF_FLAT)/timing);
 
 # Port budgets, workload figures and the timing reports' results
 handoff-tables:
 	@rm -f $(HANDOFF_RESULTS)/tables.txt
-	@$(HANDOFF_REPORT) budgets --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_PART)/bf_part.$(mode).sdc) \
+	@$(HANDOFF_REPORT) budgets \
+	    --sdc $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(mode)/$(corner)=$(HANDOFF_PART)/bf_part.$(mode).$(corner).sdc)) \
 	    --flat-log slow=$(HANDOFF_FLAT)/timing/slow_func.log fast=$(HANDOFF_FLAT)/timing/fast_func.log \
 	    --layout-def $(HANDOFF_WORK)/hylia_bf.def --master bf_part --partitions "$(OWN_PARTITIONS)" \
 	    --out $(HANDOFF_PART)/port_budgets.txt --results $(HANDOFF_RESULTS)/tables.txt
@@ -164,7 +172,9 @@ handoff-tables:
 	    $(HANDOFF_FLAT)/timing/fast_$(mode)_hold.txt=$(HANDOFF_FLAT)/timing/fast_$(mode).log)
 
 # Read every view back as an integrator would, then write the manifest
-# A session that fails goes on to the next one, so that the manifest lists every view's result.
+# Each session reads one corner with that corner's SDC, as sign-off times it. A session that fails goes on to the
+# next one, so that the manifest lists every view's result. The flat sessions of a mode run beside its level
+# sessions, because OpenSTA takes about seven minutes to read the flat netlist and its parasitics.
 # openroad reads each level with its LEF. OpenSTA reads the flat netlist, because openroad links a hierarchy only
 # in a flow that it calls experimental (ORD-0011).
 READBACK_ENV = HANDOFF_THREADS=$(HANDOFF_THREADS) READBACK_RESULTS=$(HANDOFF_RESULTS)/$(1).txt READBACK_NAME=$(1)
@@ -175,23 +185,30 @@ READBACK_GDS = klayout -zz -rd results=$(HANDOFF_RESULTS)/$(1).txt -r flow/lib/h
 handoff-readback:
 	@rm -f $(filter-out $(HANDOFF_RESULTS)/tables.txt,$(wildcard $(HANDOFF_RESULTS)/*.txt))
 	@for mode in $(HANDOFF_MODES); do \
-	    $(call handoff_session,readback_bf_part_$$mode,READBACK_CORNERS="$(HANDOFF_CORNERS)" \
-	        READBACK_KIT_LEFS="$(PART_LEFS)" READBACK_MACRO_LIBERTY="$(MACRO_LIBERTY_bf_part)" \
-	        READBACK_NETLIST=$(HANDOFF_PART)/bf_part.v READBACK_TOP=bf_part \
-	        READBACK_SDC=$(HANDOFF_PART)/bf_part.$$mode.sdc READBACK_SPEF=$(HANDOFF_PART)/bf_part_CORNER.spef \
-	        $(call READBACK,readback_bf_part_$$mode)); \
-	    $(call handoff_session,readback_hylia_bf_$$mode,READBACK_CORNERS="$(HANDOFF_CORNERS)" \
-	        READBACK_KIT_LEFS="$(HANDOFF_TOP_LEFS)" READBACK_MACRO_LIBERTY="$(HANDOFF_TOP_MACRO_LIBERTY)" \
-	        READBACK_LEF=$(HANDOFF_PART)/bf_part.lef READBACK_LEF_MACRO=bf_part READBACK_PIN_EDGE=east \
-	        READBACK_LIBERTY=$(HANDOFF_PART)/bf_part_CORNER.lib \
-	        READBACK_NETLIST=$(HANDOFF_TOP)/hylia_bf.v READBACK_TOP=hylia_bf \
-	        READBACK_SDC=$(HANDOFF_TOP)/hylia_bf.$$mode.sdc READBACK_SPEF=$(HANDOFF_TOP)/hylia_bf_CORNER.spef \
-	        $(call READBACK,readback_hylia_bf_$$mode)); \
-	    $(call handoff_session,readback_flat_$$mode,READBACK_CORNERS=slow READBACK_MACRO_LIBERTY="$(OWN_MACRO_LIBERTY)" \
-	        READBACK_NETLIST=$(HANDOFF_FLAT)/hylia_bf_flat.v READBACK_TOP=hylia_bf \
-	        READBACK_SDC=$(HANDOFF_FLAT)/hylia_bf_flat.$$mode.sdc READBACK_SPEF=$(HANDOFF_TOP)/hylia_bf_CORNER.spef \
-	        READBACK_PARTITIONS="$(OWN_PARTITIONS)" READBACK_PART_SPEF=$(HANDOFF_PART)/bf_part_CORNER.spef \
-	        $(call READBACK_STA,readback_flat_$$mode)); \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        ( $(call handoff_session,readback_flat_$${mode}_$$corner,READBACK_CORNERS=$$corner \
+	            READBACK_MACRO_LIBERTY="$(OWN_MACRO_LIBERTY)" READBACK_NETLIST=$(HANDOFF_FLAT)/hylia_bf_flat.v \
+	            READBACK_TOP=hylia_bf READBACK_SDC=$(HANDOFF_FLAT)/hylia_bf_flat.$$mode.$$corner.sdc \
+	            READBACK_SPEF=$(HANDOFF_TOP)/hylia_bf_CORNER.spef READBACK_PARTITIONS="$(OWN_PARTITIONS)" \
+	            READBACK_PART_SPEF=$(HANDOFF_PART)/bf_part_CORNER.spef \
+	            $(call READBACK_STA,readback_flat_$${mode}_$$corner)) ) \
+	            > $(HANDOFF_LOGS)/readback_flat_$${mode}_$$corner.summary 2>&1 & \
+	    done; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        $(call handoff_session,readback_bf_part_$${mode}_$$corner,READBACK_CORNERS=$$corner \
+	            READBACK_KIT_LEFS="$(PART_LEFS)" READBACK_MACRO_LIBERTY="$(MACRO_LIBERTY_bf_part)" \
+	            READBACK_NETLIST=$(HANDOFF_PART)/bf_part.v READBACK_TOP=bf_part \
+	            READBACK_SDC=$(HANDOFF_PART)/bf_part.$$mode.$$corner.sdc READBACK_SPEF=$(HANDOFF_PART)/bf_part_CORNER.spef \
+	            $(call READBACK,readback_bf_part_$${mode}_$$corner)); \
+	        $(call handoff_session,readback_hylia_bf_$${mode}_$$corner,READBACK_CORNERS=$$corner \
+	            READBACK_KIT_LEFS="$(HANDOFF_TOP_LEFS)" READBACK_MACRO_LIBERTY="$(HANDOFF_TOP_MACRO_LIBERTY)" \
+	            READBACK_LEF=$(HANDOFF_PART)/bf_part.lef READBACK_LEF_MACRO=bf_part READBACK_PIN_EDGE=east \
+	            READBACK_LIBERTY=$(HANDOFF_PART)/bf_part_CORNER.lib \
+	            READBACK_NETLIST=$(HANDOFF_TOP)/hylia_bf.v READBACK_TOP=hylia_bf \
+	            READBACK_SDC=$(HANDOFF_TOP)/hylia_bf.$$mode.$$corner.sdc READBACK_SPEF=$(HANDOFF_TOP)/hylia_bf_CORNER.spef \
+	            $(call READBACK,readback_hylia_bf_$${mode}_$$corner)); \
+	    done; \
+	    wait; cat $(HANDOFF_LOGS)/readback_flat_$${mode}_*.summary; \
 	done; true
 	@$(call handoff_session,readback_hylia_bf_block,READBACK_CORNERS="$(HANDOFF_CORNERS)" \
 	    READBACK_KIT_LEFS=$(firstword $(PART_LEFS)) READBACK_LEF=$(HANDOFF_TOP)/hylia_bf.lef \
@@ -212,13 +229,15 @@ handoff-check: handoff-readback
 # The check must fail on a bad hand-off
 # The planted faults are a false path to a port that the partition lacks, and a missing Liberty view.
 HANDOFF_BAD := $(HANDOFF)/bad
+HANDOFF_BAD_READBACK = READBACK_CORNERS=slow READBACK_KIT_LEFS="$(PART_LEFS)" \
+    READBACK_MACRO_LIBERTY="$(MACRO_LIBERTY_bf_part)" READBACK_NETLIST=$(HANDOFF_PART)/bf_part.v READBACK_TOP=bf_part
 handoff-check-bad: HANDOFF_RESULTS := $(HANDOFF_BAD)
 handoff-check-bad:
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
-	@sed '$$a set_false_path -to [get_ports no_such_port]' $(HANDOFF_PART)/bf_part.func.sdc > $(HANDOFF_BAD)/bf_part.func.sdc
-	@if $(call handoff_session,readback_bad_sdc,READBACK_CORNERS=slow READBACK_KIT_LEFS="$(PART_LEFS)" \
-	        READBACK_MACRO_LIBERTY="$(MACRO_LIBERTY_bf_part)" READBACK_NETLIST=$(HANDOFF_PART)/bf_part.v \
-	        READBACK_TOP=bf_part READBACK_SDC=$(HANDOFF_BAD)/bf_part.func.sdc $(call READBACK,readback_bad_sdc)); then \
+	@sed '$$a set_false_path -to [get_ports no_such_port]' $(HANDOFF_PART)/bf_part.func.slow.sdc \
+	    > $(HANDOFF_BAD)/bf_part.func.slow.sdc
+	@if $(call handoff_session,readback_bad_sdc,$(HANDOFF_BAD_READBACK) \
+	        READBACK_SDC=$(HANDOFF_BAD)/bf_part.func.slow.sdc $(call READBACK,readback_bad_sdc)); then \
 	    echo "handoff-check-bad: the read-back passed an SDC that names a missing port"; exit 1; \
 	fi
 	@grep -q 'FAIL.*no_such_port' $(HANDOFF_BAD)/readback_bad_sdc.txt || \

@@ -190,7 +190,9 @@ def budgets(arguments):
     rows = []
     references = {}
     ports = 0
-    for mode, sdc in pairs(arguments.sdc):
+    faults = []
+    for key, sdc in pairs(arguments.sdc):
+        mode, corner = key.split("/")
         delays = {}
         for line in open(sdc):
             found = DELAY.match(line)
@@ -198,13 +200,18 @@ def budgets(arguments):
                 direction, value, clock, side, pin, port = found.groups()
                 entry = delays.setdefault((direction, port), {"clock": clock})
                 entry[side] = value
-                references.setdefault((mode, clock), set()).add(pin or "none")
+                references.setdefault((mode, corner, clock), set()).add(pin or "none")
         groups = {}
         for (direction, port), entry in delays.items():
-            key = (direction, entry["clock"], entry.get("max", "none"), entry.get("min", "none"))
-            groups[key] = groups.get(key, 0) + 1
-        for (direction, clock, late, early), count in sorted(groups.items()):
-            rows.append([mode, direction, count, late, early, clock])
+            group = (direction, entry["clock"], entry.get("max", "none"), entry.get("min", "none"))
+            groups[group] = groups.get(group, 0) + 1
+        mode_rows = [[mode, direction, count, late, early, clock]
+                     for (direction, clock, late, early), count in sorted(groups.items())]
+        earlier = [row for row in rows if row[0] == mode]
+        if not earlier:
+            rows += mode_rows
+        elif earlier != mode_rows:
+            faults.append(f"the {corner} SDC of {mode} sets other budgets than the first corner's")
         ports = max(ports, len(delays))
 
     placements = def_placements(arguments.layout_def, arguments.master)
@@ -223,13 +230,13 @@ def budgets(arguments):
 
     lines = [f"{arguments.master} port budgets", "",
              "Every port is registered on both sides of the partition's edge, so the spine",
-             "takes half the period in each direction. The delays count from the clock",
-             "arrival at the reference register of each mode's SDC, the register nearest the",
-             "partition's mean arrival at all three corners.", ""]
+             "takes half the period in each direction. Each mode has one SDC a corner, and",
+             "its delays count from the clock arrival at the register nearest the",
+             "partition's mean arrival at that corner.", ""]
     lines += table(["Mode", "Direction", "Port bits", "Max (ps)", "Min (ps)", "Clock"], rows)
     lines += [""]
-    for (mode, clock), pins in sorted(references.items()):
-        lines.append(f"Reference in {mode}: {', '.join(sorted(pins))} ({clock})")
+    for (mode, corner, clock), pins in sorted(references.items()):
+        lines.append(f"Reference in {mode} at {corner}: {', '.join(sorted(pins))} ({clock})")
     lines += ["", "The flat timing of each placement gives the worst slack through the partition's",
               "pins, setup at the slow corner and hold at the fast corner, in the functional mode.", ""]
     lines += table(["Placement", "Orientation", "Setup (ps)", "Hold (ps)"], placement_rows)
@@ -237,8 +244,12 @@ def budgets(arguments):
     print("\n".join(lines))
     negative = [row[0] for row in placement_rows if float(row[2]) < 0 or float(row[3]) < 0]
     missing = [pins for pins in references.values() if "none" in pins] + [row for row in rows if "none" in row]
-    if negative or missing or not rows:
-        record(arguments.results, arguments.out, "FAIL", f"negative slack at {negative} or a budget without reference")
+    if negative:
+        faults.append(f"negative slack at {', '.join(negative)}")
+    if missing or not rows:
+        faults.append("a budget without reference")
+    if faults:
+        record(arguments.results, arguments.out, "FAIL", "; ".join(faults))
         return 1
     record(arguments.results, arguments.out, "pass",
            f"{ports} ports in {len(rows)} groups, held in all {len(placement_rows)} placements")
