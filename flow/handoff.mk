@@ -227,7 +227,8 @@ handoff-check: handoff-readback
 	@cat $(HANDOFF)/MANIFEST.txt
 
 # The check must fail on a bad hand-off
-# The planted faults are a false path to a port that the partition lacks, and a missing Liberty view.
+# The planted faults are a false path to a port that the partition lacks, the fast corner's SDC read at the slow
+# corner, and a missing Liberty view.
 HANDOFF_BAD := $(HANDOFF)/bad
 HANDOFF_BAD_READBACK = READBACK_CORNERS=slow READBACK_KIT_LEFS="$(PART_LEFS)" \
     READBACK_MACRO_LIBERTY="$(MACRO_LIBERTY_bf_part)" READBACK_NETLIST=$(HANDOFF_PART)/bf_part.v READBACK_TOP=bf_part
@@ -242,6 +243,12 @@ handoff-check-bad:
 	fi
 	@grep -q 'FAIL.*no_such_port' $(HANDOFF_BAD)/readback_bad_sdc.txt || \
 	    { echo "handoff-check-bad: the read-back failed without naming no_such_port"; exit 1; }
+	@if $(call handoff_session,readback_bad_corner,$(HANDOFF_BAD_READBACK) \
+	        READBACK_SDC=$(HANDOFF_PART)/bf_part.func.fast.sdc $(call READBACK,readback_bad_corner)); then \
+	    echo "handoff-check-bad: the read-back passed the fast corner's SDC at the slow corner"; exit 1; \
+	fi
+	@grep -q 'FAIL.*written for the fast corner' $(HANDOFF_BAD)/readback_bad_corner.txt || \
+	    { echo "handoff-check-bad: the read-back failed without naming the fast corner"; exit 1; }
 	@if $(HANDOFF_REPORT) manifest --root $(HANDOFF) --out $(HANDOFF_BAD)/MANIFEST.txt \
 	        --source $(PART_BUILD)/final $(TOP_BUILD)/final --results $(HANDOFF)/readback \
 	        --view $(filter-out $(HANDOFF_TOP)/hylia_bf_typical.lib,$(HANDOFF_VIEWS)) $(HANDOFF_BAD)/hylia_bf_typical.lib \
@@ -250,4 +257,4 @@ handoff-check-bad:
 	fi
 	@grep 'hylia_bf_typical.lib .*FAIL: missing' $(HANDOFF_BAD)/MANIFEST.txt || \
 	    { echo "handoff-check-bad: the manifest failed without naming the missing view"; exit 1; }
-	@echo "handoff-check-bad: the check failed on both planted faults"
+	@echo "handoff-check-bad: the check failed on all three planted faults"
