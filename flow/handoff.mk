@@ -29,6 +29,7 @@ HANDOFF_SOURCES := \
     $(TOP_BUILD)/final/extract/hylia_bf.spef:$(TOP_BUILD)/final/extract \
     $(TOP_BUILD)/final/hylia_bf.gds:$(TOP_BUILD)/final/gds
 HANDOFF_SIGNOFF_REPORTS := $(PART_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+HANDOFF_OWN_FIGURES := $(foreach corner,slow fast,$(HANDOFF_MODES:%=$(OWN_TIMING)/$(corner)_%.txt))
 
 # Views
 HANDOFF_SDC_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode).%.sdc))
@@ -67,8 +68,13 @@ handoff:
 # Copy the final results and check them against the sign-off runs
 # The checks that need no copy come first, so that a refused hand-off leaves the last one in place.
 handoff-inputs:
-	@for file in $(HANDOFF_SIGNOFF_REPORTS) $(foreach pair,$(HANDOFF_SOURCES),$(firstword $(subst :, ,$(pair)))); do \
+	@for file in $(HANDOFF_SIGNOFF_REPORTS) $(HANDOFF_OWN_FIGURES) \
+	        $(foreach pair,$(HANDOFF_SOURCES),$(firstword $(subst :, ,$(pair)))); do \
 	    if [ ! -s $$file ]; then echo "handoff: $$file is missing; run 'make signoff' first"; exit 1; fi; \
+	done
+	@for file in $(HANDOFF_OWN_FIGURES); do \
+	    if [ $$file -ot $(PART_BUILD)/final/bf_part.spef ] || [ $$file -ot $(TOP_BUILD)/final/hylia_bf.spef ]; then \
+	        echo "handoff: $$file is older than the final layouts; run 'make own-flat-timing' first"; exit 1; fi; \
 	done
 	@for pair in $(HANDOFF_SOURCES); do \
 	    file=$${pair%%:*}; stamp=$${pair##*:}/inputs.sha256; \
@@ -167,7 +173,7 @@ handoff-tables:
 	    --out $(HANDOFF_PART)/port_budgets.txt --results $(HANDOFF_RESULTS)/tables.txt
 	@$(HANDOFF_REPORT) workload --run hylia_bf=$(HANDOFF_WORK)/hylia_bf_signoff \
 	    --out-dir $(HANDOFF_WORKLOAD) --results $(HANDOFF_RESULTS)/tables.txt
-	@$(HANDOFF_REPORT) timing --results $(HANDOFF_RESULTS)/tables.txt --report \
+	@$(HANDOFF_REPORT) timing --own $(OWN_TIMING) --results $(HANDOFF_RESULTS)/tables.txt --report \
 	    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_FLAT)/timing/slow_$(mode)_setup.txt=$(HANDOFF_FLAT)/timing/slow_$(mode).log \
 	    $(HANDOFF_FLAT)/timing/fast_$(mode)_hold.txt=$(HANDOFF_FLAT)/timing/fast_$(mode).log)
 

@@ -256,19 +256,34 @@ def budgets(arguments):
     return 0
 
 
-# Results of the flat timing runs, for their reports
+FLAT_FIGURE = re.compile(r"^(?:flat_timing \S+ \S+: )?(\S+)\s+(\S+)\s+(setup|hold)\s+WNS\s+(\S+) ps\s+TNS\s+(\S+) ps",
+                         re.M)
+
+
+# Results of the flat timing runs, for their reports, against the own check's figures
 def timing(arguments):
     failed = 0
     for report, log in pairs(arguments.report):
         text = open(log).read() if os.path.isfile(log) else ""
-        figures = re.findall(r"^flat_timing \S+ \S+: (\S+\s+\S+\s+\S+\s+WNS\s+\S+ ps\s+TNS\s+\S+ ps)", text, re.M)
-        check = "setup" if report.endswith("_setup.txt") else "hold"
-        figure = " ".join(next((line.split() for line in figures if line.split()[2] == check), []))
-        if re.search(r"^flat_timing \S+ \S+: pass$", text, re.M) and os.path.isfile(report) and figure:
-            record(arguments.results, report, "pass", f"flat_timing.tcl: {figure}")
-        else:
+        corner, mode, check = re.match(r"(\w+)_(\w+)_(setup|hold)\.txt$", os.path.basename(report)).groups()
+        figure = next((found for found in FLAT_FIGURE.findall(text) if found[:3] == (corner, mode, check)), None)
+        own_path = os.path.join(arguments.own, f"{corner}_{mode}.txt")
+        own_text = open(own_path).read() if os.path.isfile(own_path) else ""
+        own = next((found for found in FLAT_FIGURE.findall(own_text) if found[:3] == (corner, mode, check)), None)
+        if not (re.search(r"^flat_timing \S+ \S+: pass$", text, re.M) and os.path.isfile(report) and figure):
             record(arguments.results, report, "FAIL", f"flat_timing.tcl did not pass, see {log}")
             failed = 1
+        elif own is None:
+            record(arguments.results, report, "FAIL",
+                   f"no {corner} {mode} {check} figure of the own check in {own_path}")
+            failed = 1
+        elif abs(float(figure[3]) - float(own[3])) > arguments.tolerance:
+            record(arguments.results, report, "FAIL", f"{corner} {mode} {check} WNS {figure[3]} ps, "
+                   f"but the own check with the committed SDC reads {own[3]} ps")
+            failed = 1
+        else:
+            record(arguments.results, report, "pass", f"flat_timing.tcl: {corner} {mode} {check} WNS {figure[3]} ps "
+                   f"TNS {figure[4]} ps, as the own check with the committed SDC reads")
     return failed
 
 
@@ -344,6 +359,8 @@ def main():
     command.add_argument("--results", required=True)
     command = commands.add_parser("timing")
     command.add_argument("--report", nargs="+", required=True, help="REPORT=LOG")
+    command.add_argument("--own", required=True, help="folder of the own flat timing results")
+    command.add_argument("--tolerance", type=float, default=0.1, help="ps")
     command.add_argument("--results", required=True)
     command = commands.add_parser("manifest")
     command.add_argument("--view", nargs="+", required=True)
