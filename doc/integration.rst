@@ -365,29 +365,38 @@ File in ``build/handoff/``                                    Content
 ``bf_part/bf_part_slow.lib``, ``_fast``, ``_typical``         timing views written from the routed database
 ``bf_part/bf_part.v``                                         routed netlist with the scan chains stitched
 ``bf_part/bf_part_slow.spef``, ``_fast``, ``_typical``        extraction of the routed partition
-``bf_part/bf_part.func.sdc``, ``.shift.sdc``                  the partition's constraints, standing alone
+``bf_part/bf_part.MODE.CORNER.sdc``                           the partition's constraints of one mode and corner, standing alone
 ``bf_part/port_budgets.txt``                                  port budgets by mode, with the flat slack of each placement
 ``hylia_bf/hylia_bf.gds``                                     routed top merged with the four partitions, 80 memories as empty cells
 ``hylia_bf/hylia_bf.lef``                                     block abstract with outline, pins, M9 supply pins, obstructions
 ``hylia_bf/hylia_bf_slow.lib``, ``_fast``, ``_typical``       timing model of the whole block, shift arcs included
 ``hylia_bf/hylia_bf.v``                                       routed netlist, the partitions as ``bf_part`` instances
 ``hylia_bf/hylia_bf_slow.spef``, ``_fast``, ``_typical``      extraction of the top's own wires
-``hylia_bf/hylia_bf.func.sdc``, ``.shift.sdc``                the top's constraints, standing alone
+``hylia_bf/hylia_bf.MODE.CORNER.sdc``                         the top's constraints of one mode and corner, standing alone
 ``flat/hylia_bf_flat.v``                                      the partition's and the top's netlists in one file
-``flat/hylia_bf_flat.func.sdc``, ``.shift.sdc``               the top's constraints for the flat netlist
+``flat/hylia_bf_flat.MODE.CORNER.sdc``                        the top's constraints for the flat netlist, one mode and corner
 ``flat/timing/``                                              setup paths at the slow corner and hold paths at the fast corner, each mode
 ``workload/figures.txt``                                      beam rate and pixel rate of each level's workload run
 ``workload/bf_part_activity.tcl``, ``hylia_bf_activity.tcl``  switching activity that each level's power analysis read
 ``MANIFEST.txt``                                              every view with the result of reading it back
 ============================================================  ===========================================================================
 
-The hand-off constraints are the committed ones written out resolved. Each
-port budget names its reference register outright, the one whose clock
-arrival stays nearest the mean at all three corners, so the files source no
-other script. The top's timing model is written without the input driver
-and with ``scan_en`` free, so your own driver counts once and the shift arcs
-are in the model. Because ASAP7 has one set of extraction rules, the SPEF
-files of the three corners carry the same parasitics.
+The hand-off constraints are the committed ones written out resolved, one
+file for each mode (``func``, ``shift``) and corner (``slow``, ``fast``,
+``typical``). Each file is written with only its own corner loaded, as
+sign-off times it, so every port budget names the register whose clock
+arrival lies nearest the mean at that corner, and no file sources another
+script. The header of each file names the committed SDC and the corner it
+was written for. You must time each corner with its own file, because the
+reference register of one corner can arrive well off the mean at another and
+would shift every port budget by that much. The arrivals are those of the
+hand-off SPEF. Sign-off extracts the wires again with its own via
+resistances, so the register that it takes as nearest the mean can arrive a
+few picoseconds from the one named here. The top's timing model is written
+without the input driver and with ``scan_en`` free, so your own driver
+counts once and the shift arcs are in the model. Because ASAP7 has one set
+of extraction rules, the SPEF files of the three corners carry the same
+parasitics.
 
 Flat timing across both levels reads +37.7 ps of setup slack at the slow
 corner and +4.0 ps of hold at the fast corner (run 008). The beam rate is
