@@ -73,7 +73,7 @@ handoff-inputs:
 	    if [ ! -s $$file ]; then echo "handoff: $$file is missing; run 'make signoff' first"; exit 1; fi; \
 	done
 	@for file in $(HANDOFF_OWN_FIGURES); do \
-	    if [ $$file -ot $(PART_BUILD)/final/bf_part.spef ] || [ $$file -ot $(TOP_BUILD)/final/hylia_bf.spef ]; then \
+	    if [ $$file -ot $(PART_BUILD)/final/extract/bf_part.spef ] || [ $$file -ot $(TOP_BUILD)/final/extract/hylia_bf.spef ]; then \
 	        echo "handoff: $$file is older than the final layouts; run 'make own-flat-timing' first"; exit 1; fi; \
 	done
 	@for pair in $(HANDOFF_SOURCES); do \
