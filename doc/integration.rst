@@ -5,54 +5,57 @@ Hylia-BF integration
 Hylia-BF comes to the SoC as one hard block, ``hylia_bf``, built in ASAP7 at
 1.125 GHz. Inside it four placements of one hardened partition, ``bf_part``,
 stand around a spine that holds the 16 SRAMs of the beam and image banks, the
-AHB-Lite slave and the transmit sequencer. Both levels are signed off, the
-partition in run 006 (rebuilt in run 008 with the same figures) and the top
-around four copies of it in run 008. Every figure below names the run that
-made it. The ports and registers are described in the
+AHB-Lite slave and the transmit sequencer. Both levels are signed off in
+run 009, the partition on its own and the top around four copies of it, and
+both whole sign-off runs say SIGNOFF PASS. Every figure below names the run
+that made it. The ports and registers are described in the
 Hylia-BF interface document, and the reasons behind the floorplan and clocking
 in the Hylia-BF specification.
 
 Outline
 =======
 
-The die is 464.4 x 362.88 um (168,521 um2, run 008). The spine runs south to
-north through the middle, and the partitions stand in pairs against its west
-and east sides, 4.32 um apart. The east pair is the west pair mirrored about
-the north-south axis.
+The die is 459.216 x 354.24 um (162,673 um2, run 009). The spine runs south
+to north through the middle, and the partitions stand in pairs against its
+west and east sides, 4.32 um apart (runs 008 and 009). The east pair is the
+west pair mirrored about the north-south axis.
 
 =============  ==========  ====================  ===========
-Instance       Channels    Origin (um, run 008)  Orientation
+Instance       Channels    Origin (um, run 009)  Orientation
 =============  ==========  ====================  ===========
 ``u_part_sw``  0 to 31     (0.864, 2.160)        N
-``u_part_nw``  32 to 63    (0.864, 183.600)      N
-``u_part_se``  64 to 95    (345.600, 2.160)      FN
-``u_part_ne``  96 to 127   (345.600, 183.600)    FN
+``u_part_nw``  32 to 63    (0.864, 179.280)      N
+``u_part_se``  64 to 95    (343.008, 2.160)      FN
+``u_part_ne``  96 to 127   (343.008, 179.280)    FN
 =============  ==========  ====================  ===========
 
-The partition outline is 117.936 x 177.12 um (run 006). Its 211 signal pins
-(171 inputs, 40 outputs) lie on M4 on its east edge, from y = 53.6 to
-123.5 um, so after mirroring they face the spine in all four placements. Its
+The partition outline is 115.344 x 172.8 um (run 009). Its 211 signal pins
+(171 inputs, 40 outputs) lie on M4 on its east edge, from y = 51.4 to
+121.3 um (run 009), so after mirroring they face the spine in all four
+placements. Its
 supply pins are M6 straps over the whole partition, which the top's M7 straps
 take.
 
 The top's signal pins are all on M5, within the spine's share of the north
-and south edges (x = 120.8 to 343.6 um). The east and west edges carry no
-pins and can abut neighbouring blocks.
+and south edges (x = 118.2 to 341.0 um, run 009). The east and west edges
+carry no pins and can abut neighbouring blocks.
 
-==============================================  =========  =====  ==============  ========================
-Group                                           Edge       Layer  Count           x in um (run 008)
-==============================================  =========  =====  ==============  ========================
-samples (``smp_``)                              south      M5     70              147.6 to 261.6
-transmit control (``tx_``)                      south      M5     12              197.0 to 201.6
-core clock and reset (``clk``, ``rst_n``)       south      M5     2               228.2 and 202.8
-AHB-Lite with ``hclk`` and ``hresetn``          south      M5     88              122.4 to 206.7
-scan (``scan_en``, ``scan_in``, ``scan_out``)   south      M5     97              120.8 to 343.5
-beam sums (``beam_``)                           north      M5     28              193.0 to 298.9
-image columns (``col_``)                        north      M5     67              235.0 to 273.4
-supply (``VDD``, ``VSS``)                       whole die  M9     37 straps each  every 12.5 um
-==============================================  =========  =====  ==============  ========================
+==============================================  =========  =====  =====================  ========================
+Group                                           Edge       Layer  Count                  x in um (run 009)
+==============================================  =========  =====  =====================  ========================
+samples (``smp_``)                              south      M5     70                     134.4 to 257.3
+transmit control (``tx_``)                      south      M5     12                     159.8 to 188.3
+core clock and reset (``clk``, ``rst_n``)       south      M5     2                      223.5 and 189.9
+AHB-Lite with ``hclk`` and ``hresetn``          south      M5     88                     119.8 to 192.8
+scan (``scan_en``, ``scan_in``, ``scan_out``)   south      M5     97                     118.2 to 341.0
+beam sums (``beam_``)                           north      M5     28                     195.5 to 295.7
+image columns (``col_``)                        north      M5     67                     227.8 to 266.4
+supply (``VDD``, ``VSS``)                       whole die  M9     36 VDD, 37 VSS straps  every 12.5 um
+==============================================  =========  =====  =====================  ========================
 
-The south edge carries 269 signal pins and the north edge 95.
+The south edge carries 269 signal pins and the north edge 95. Inside the block
+every data input pin meets only buffers, and every output pin is driven by a
+buffer (run 009).
 
 Clocks
 ======
@@ -72,17 +75,18 @@ still, and the constraints bound each such path to one core period
 exceptions when you time the block in the SoC.
 
 The block's tree delivers the clocks to its registers with the mean arrivals
-below, measured from the clock pins (run 008). Balance your tree to the clock
+below, measured from the clock pins (run 009). Balance your tree to the clock
 pins with these as the block's insertion delay. The port registers of ``clk``
-lie at most 43.7 ps from the mean at the slow corner, against a limit of
-44.4 ps (5% of the period), and those of ``hclk`` within 20.3 ps.
+lie at most 29.8 ps from the mean at the slow corner, against a limit of
+44.4 ps (5% of the period), and those of ``hclk`` within 1.9 ps. The clock
+slew at the register pins is at most 23.7 ps at the typical corner (run 009).
 
 =======  =======  ========
 Corner   ``clk``  ``hclk``
 =======  =======  ========
-slow     649 ps   160 ps
-typical  457 ps   115 ps
-fast     348 ps   90 ps
+slow     592 ps   114 ps
+typical  420 ps   80 ps
+fast     320 ps   62 ps
 =======  =======  ========
 
 Port budgets
@@ -241,10 +245,11 @@ The block has 48 chains, stitched during layout. Chains 0 to 46 run on
 ``clk`` and chain 47 on ``hclk``, no chain mixes the two, and none ends on the
 first stage of a synchroniser. Top chain 8p + c runs through chain c of
 partition p, with p = 0 to 3 for ``u_part_sw``, ``u_part_nw``, ``u_part_se``
-and ``u_part_ne``. The lengths below come from the layouts of run 008 and the
-partition's recorded chains, and the own scan check shifted 64 pseudo-random
-bits through every chain at 100 MHz and saw each arrive after exactly that
-many cycles.
+and ``u_part_ne``. The lengths below come from the layouts of runs 008 and
+009 and the partition's recorded chains. On the layouts of run 008 the own
+scan check shifted 64 pseudo-random bits through every chain at 100 MHz and
+saw each arrive after exactly that many cycles. It has not been run on the
+layouts of run 009.
 
 =======================  =====  ===========================================  =====
 Chains                   Clock  Content                                      Flops
@@ -265,9 +270,9 @@ inverted at ``scan_out``. These are the 949-flop chains and chains 32 to 46.
 whose test enable it drives. Hold it low in normal operation. The functional
 constraints fix it at 0 and time it as a south-edge core input, and the shift
 constraints fix it at 1. Both clocks shift at 100 MHz in shift mode, and they
-stay asynchronous to each other. Sign-off reads +509.4 ps of setup slack at
-the slow corner and +4.3 ps of hold at the fast corner in shift mode
-(run 008).
+stay asynchronous to each other. Sign-off reads +621.6 ps of setup slack at
+the slow corner and +2.7 ps of hold at the fast corner in shift mode
+(run 009).
 
 Power
 =====
@@ -276,12 +281,13 @@ Supply mesh and bumps
 ---------------------
 
 The top carries its supply on an M8 and M9 mesh with a 1.6 um strap of each
-rail every 12.5 um on both layers. The 37 M9 straps of each rail run over the
-whole height of the die and are the block's supply pins. VSS straps start at
-x = 2.864 um and each VDD strap stands 6.25 um east of a VSS strap. M7 straps
-take the partitions' M6 pins, and M5 and M6 straps serve the spine.
+rail every 12.5 um on both layers. The M9 straps, 37 of VSS and 36 of VDD (run
+009), run over the whole height of the die and are the block's supply pins.
+VSS straps start at x = 2.864 um and each VDD strap stands 6.25 um east of a
+VSS strap. M7 straps take the partitions' M6 pins, and M5 and M6 straps serve
+the spine.
 
-The IR result of run 008 assumes a bump array for each rail over the whole
+The IR result of run 009 assumes a bump array for each rail over the whole
 die, with one bump every 50 um on that rail's M9 straps. Each bump is modelled
 as a 16 um pad, that is three feed points 8 um apart along its strap, and the
 feed points are ideal supplies. ``signoff/bumps.py`` prints the lists that
@@ -290,16 +296,20 @@ feed points are ideal supplies. ``signoff/bumps.py`` prints the lists that
 ====  ===============  ========================  ================
 Rail  First bump (um)  Columns                   Rows
 ====  ===============  ========================  ================
-VDD   (34.114, 42.0)   9, x = 34.114 to 434.114  7, y = 42 to 342
-VSS   (15.364, 17.0)   9, x = 15.364 to 415.364  7, y = 17 to 317
+VDD   (34.114, 36.0)   9, x = 34.114 to 434.114  7, y = 36 to 336
+VSS   (15.364, 11.0)   9, x = 15.364 to 415.364  7, y = 11 to 311
 ====  ===============  ========================  ================
 
 Your bump plan must feed each rail at these points, or more densely, for the
-IR result to hold. The two worst spots of the drop sit beside piles of clock
-buffers, and the arrays were placed against them. A VSS bump stands 4.5 um from the pile under the beam
-row's south edge at (210.9, 67.0), and a VDD row 8 um below the north strip's
-clock buffers at (256.9, 349.7). Any drop in the package and in your own grid
-above the bumps comes on top of the figures below.
+IR result to hold. The top row of the VDD array stands 18 um inside the north
+edge, over the north strip. The worst spot of both rails is a buffer of the
+main clock tree under the beam row's south edge, at (202.2, 57.0), about
+14 um from the nearest VSS feed point and 22 um from the nearest VDD one
+(run 009). The result does not rest on the arrays' exact place. With both
+arrays moved by half their pitch, 25 um east, the drop was 1.30% on VDD and
+1.29% on VSS, and moved 25 um north it was 1.51% and 1.29% (run 009, IR
+check alone). Any drop in the package and in your own grid above the bumps
+comes on top of the figures below.
 
 IR drop
 -------
@@ -307,14 +317,15 @@ IR drop
 Static drop is limited to 3% of the supply per rail. Because the drops of the
 two levels add, the partition gets 0.5% and the top 2.5%.
 
-======================================  =====  ==========================================  ========
-Level and rail                          Share  Drop                                        Run
-======================================  =====  ==========================================  ========
-partition, ideal supply on its M6 pins  0.5%   0.12% (0.84 mV)                             006
-top, VDD                                2.5%   2.30% (16.1 mV) at ``clkbuf_leaf_498_clk``  008
-top, VSS                                2.5%   2.40% (16.8 mV) at ``clkbuf_leaf_70_clk``   008
-worst rail, both levels                 3%     2.52%                                       006, 008
-======================================  =====  ==========================================  ========
+==================================  =====  ===============================================  ===
+Level and rail                      Share  Drop                                             Run
+==================================  =====  ===============================================  ===
+partition, VDD, ideal supply on M6  0.5%   0.12% (0.84 mV) at ``g_lane[6].u_lane.u_delay``  009
+partition, VSS, ideal supply on M6  0.5%   0.14% (1.01 mV) at ``clkbuf_leaf_2_clk``         009
+top, VDD                            2.5%   1.38% (9.69 mV) at ``clkbuf_6_2__f_clk``         009
+top, VSS                            2.5%   1.24% (8.65 mV) at ``clkbuf_6_2__f_clk``         009
+worst rail, both levels             3%     1.50% (VDD)                                      009
+==================================  =====  ===============================================  ===
 
 Power figures
 -------------
@@ -330,20 +341,20 @@ Macro                   Level      Count      Power of each
 ``fakeram_256x128``     top        8          2.5 mW added to its Liberty power
 ``fakeregfile_128x64``  partition  8 in each  1.2 mW added to its Liberty power
 ``fakeregfile_32x46``   partition  8 in each  0.4 mW added to its Liberty power
-``bf_part``             top        4          28.05 mW, its workload power (run 006)
+``bf_part``             top        4          27.42 mW, its workload power (run 009)
 ======================  =========  =========  ======================================
 
-The workload power of the whole block is 236.28 mW (run 008), at the typical
+The workload power of the whole block is 232.91 mW (run 009), at the typical
 corner in functional mode, over the 163.6 us workload run of the testbench
 (all 128 channels at 25 MS/s, back-to-back transmits and column output).
 
 =============================================  =========
-Part (run 008)                                 Power
+Part (run 009)                                 Power
 =============================================  =========
-four partitions at 28.05 mW                    112.20 mW
+four partitions at 27.42 mW                    109.67 mW
 16 SRAMs, Liberty power and the added figures  102.55 mW
-the top's own cells, clock tree included       21.53 mW
-whole block                                    236.28 mW
+the top's own cells, clock tree included       20.69 mW
+whole block                                    232.91 mW
 =============================================  =========
 
 Views
@@ -354,32 +365,34 @@ both levels to GDS from the committed files and runs the whole sign-off of
 each and the own checks. ``make handoff`` then copies and writes the views of
 both levels into ``build/handoff/``, checks that the copies are the files
 that sign-off judged, and reads every view back. The content below is
-described from the layouts of runs 006 and 008, and ``MANIFEST.txt`` gives
-the read-back result of each view once the target has run.
+described from the layouts of run 009, and ``MANIFEST.txt`` gives the
+read-back result of each view once the target has run. The hand-off has not
+yet been written from the layouts of run 009, only from those of run 008.
 
-============================================================  ===========================================================================
-File in ``build/handoff/``                                    Content
-============================================================  ===========================================================================
-``bf_part/bf_part.gds``                                       routed partition, register files as empty cells
-``bf_part/bf_part.lef``                                       abstract with outline, 211 pins on M4, M6 supply pins, obstructions
-``bf_part/bf_part_slow.lib``, ``_fast``, ``_typical``         timing views written from the routed database
-``bf_part/bf_part.v``                                         routed netlist with the scan chains stitched
-``bf_part/bf_part_slow.spef``, ``_fast``, ``_typical``        extraction of the routed partition
-``bf_part/bf_part.MODE.CORNER.sdc``                           the partition's constraints of one mode and corner, standing alone
-``bf_part/port_budgets.txt``                                  port budgets by mode, with the flat slack of each placement
-``hylia_bf/hylia_bf.gds``                                     routed top merged with the four partitions, 80 memories as empty cells
-``hylia_bf/hylia_bf.lef``                                     block abstract with outline, pins, M9 supply pins, obstructions
-``hylia_bf/hylia_bf_slow.lib``, ``_fast``, ``_typical``       timing model of the whole block, shift arcs included
-``hylia_bf/hylia_bf.v``                                       routed netlist, the partitions as ``bf_part`` instances
-``hylia_bf/hylia_bf_slow.spef``, ``_fast``, ``_typical``      extraction of the top's own wires
-``hylia_bf/hylia_bf.MODE.CORNER.sdc``                         the top's constraints of one mode and corner, standing alone
-``flat/hylia_bf_flat.v``                                      the partition's and the top's netlists in one file
-``flat/hylia_bf_flat.MODE.CORNER.sdc``                        the top's constraints for the flat netlist, one mode and corner
-``flat/timing/``                                              setup paths at the slow corner and hold paths at the fast corner, each mode
-``workload/figures.txt``                                      beam rate and pixel rate of each level's workload run
-``workload/bf_part_activity.tcl``, ``hylia_bf_activity.tcl``  switching activity that each level's power analysis read
-``MANIFEST.txt``                                              every view with the result of reading it back
-============================================================  ===========================================================================
+=============================================================  ======================================================================
+File in ``build/handoff/``                                     Content
+=============================================================  ======================================================================
+``bf_part/bf_part.gds``                                        routed partition, register files as empty cells
+``bf_part/bf_part.lef``                                        abstract with outline, 211 pins on M4, M6 supply pins, obstructions
+``bf_part/bf_part_slow.lib``, ``_fast``, ``_typical``          timing views written from the routed database
+``bf_part/bf_part.v``                                          routed netlist with the scan chains stitched
+``bf_part/bf_part_slow.spef``, ``_fast``, ``_typical``         extraction of the routed partition
+``bf_part/bf_part.MODE.CORNER.sdc``                            the partition's constraints of one mode and corner, standing alone
+``bf_part/port_budgets.txt``                                   port budgets by mode, with the flat slack of each placement
+``hylia_bf/hylia_bf.gds``                                      routed top merged with the four partitions, 80 memories as empty cells
+``hylia_bf/hylia_bf.lef``                                      block abstract with outline, pins, M9 supply pins, obstructions
+``hylia_bf/hylia_bf_slow.lib``, ``_fast``, ``_typical``        timing model of the whole block, shift arcs included
+``hylia_bf/hylia_bf.v``                                        routed netlist, the partitions as ``bf_part`` instances
+``hylia_bf/hylia_bf_slow.spef``, ``_fast``, ``_typical``       extraction of the top's own wires
+``hylia_bf/hylia_bf.MODE.CORNER.sdc``                          the top's constraints of one mode and corner, standing alone
+``flat/hylia_bf_flat.v``                                       the partition's and the top's netlists in one file
+``flat/hylia_bf_flat.MODE.CORNER.sdc``                         the top's constraints for the flat netlist, one mode and corner
+``flat/timing/slow_func_setup.txt``, ``slow_shift_setup.txt``  setup paths of the flat netlist at the slow corner, each mode
+``flat/timing/fast_func_hold.txt``, ``fast_shift_hold.txt``    hold paths of the flat netlist at the fast corner, each mode
+``workload/figures.txt``                                       beam rate and pixel rate of the top's workload run in its sign-off
+``workload/hylia_bf_activity.tcl``                             switching activity that the top's power analysis read
+``MANIFEST.txt``                                               every view with the result of reading it back
+=============================================================  ======================================================================
 
 The hand-off constraints are the committed ones written out resolved, one
 file for each mode (``func``, ``shift``) and corner (``slow``, ``fast``,
@@ -390,13 +403,20 @@ script. The header of each file names the committed SDC and the corner it
 was written for. You must time each corner with its own file, because the
 reference register of one corner can arrive well off the mean at another and
 would shift every port budget by that much. The arrivals are those of the
-hand-off SPEF. Sign-off extracts the wires again with its own via
-resistances, so the register that it takes as nearest the mean can arrive a
-few picoseconds from the one named here. The top's timing model is written
+hand-off SPEF, which is the extraction that sign-off reads. The top's timing model is written
 without the input driver and with ``scan_en`` free, so your own driver
 counts once and the shift arcs are in the model. Because ASAP7 has one set
 of extraction rules, the SPEF files of the three corners carry the same
 parasitics.
+
+.. warning::
+
+   To time the flat netlist, read the top's SPEF and then the partition's SPEF
+   once for each placement with ``read_spef -path u_part_sw`` and so on, at one
+   corner and without ``-corner``. With ``-path`` and ``-corner`` together,
+   OpenSTA and OpenROAD kept the annotation of only one partition copy here and
+   left the wires of the others unannotated. The loss shows only in
+   ``report_parasitic_annotation``, as unannotated drivers.
 
 Flat timing across both levels reads +37.7 ps of setup slack at the slow
 corner and +4.0 ps of hold at the fast corner (run 008). The beam rate is
@@ -418,12 +438,12 @@ What rests on estimates
   time.
 * Their power is only what their Liberty states plus the fixed figures above,
   so the power and IR figures are estimates.
-* The top's sign-off (run 008) sees each partition through its abstract: the
+* The top's sign-off (run 009) sees each partition through its abstract: the
   LEF, the Liberty views written from its routed database without the layout
-  tool's extra margin, and the 28.05 mW of its own run as its power.
-  The partition's own drop is judged in its own sign-off. The flat timing
-  check on both routed levels agrees with the abstract and leaves more setup
-  slack (+37.7 ps against +4.0 ps).
+  tool's extra margin, and the 27.42 mW of its own run as its power.
+  The partition's own drop is judged in its own sign-off. On the layouts of
+  run 008 the flat timing check on both routed levels agreed with the
+  abstract and left more setup slack (+37.7 ps against +4.0 ps).
 * The partition's power comes from the activity of ``u_part_sw`` in the
   workload run, and the other three partitions count with the same figure.
 * The activity comes from a simulation without cell delays, so glitch power
@@ -432,9 +452,9 @@ What rests on estimates
 Not checked
 -----------
 
-The DRC deck ran on a sample of the windows, 44 of 216 on the partition
-(run 006) and 348 of 1,739 on the top (run 008), and did not judge the
-markers of the rules that the stock cells also break. ASAP7 has no antenna
+The DRC deck ran on a sample of the windows, 44 of 216 on the partition and
+332 of 1,656 on the top (run 009), and did not judge the markers of the rules
+that the stock cells also break. ASAP7 has no antenna
 rules, so no antenna check ran.
 
 Known weaknesses

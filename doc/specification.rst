@@ -105,18 +105,18 @@ sample time of a transmit.
 Floorplan
 =========
 
-The block is a rectangle 464.4 um wide and 362.9 um tall. The spine runs
-south to north through the middle. The four partitions sit
+The block is a rectangle 459.2 um wide and 354.2 um tall (run 009). The
+spine runs south to north through the middle. The four partitions sit
 in pairs against its west and east sides, ``u_part_sw`` and ``u_part_nw`` on
 the west, ``u_part_se`` and ``u_part_ne`` on the east. The east pair is the
 mirror image of the west pair about the north-south axis. The channel between
-two partitions is at most 10 um, and the layout uses 4.3 um (run 008), so two
-partitions take 2 x 177.1 + 4.3 = 358.6 um of the 362.9 um height. The spine
-is 226.8 um wide, set by the image row and the port columns beside it (Spine
-bands), and the width is 2 x 117.9 + 226.8 + 1.7 um of margins = 464.4 um.
-The plan's estimates gave 390 um by 300 um. The outline follows the synthesis
-counts of the Size section and the routed cell area of the partition
-(run 006).
+two partitions is at most 10 um, and the layout uses 4.3 um (runs 008 and
+009), so two partitions take 2 x 172.8 + 4.3 = 349.9 um of the 354.2 um
+height. The spine is 226.8 um wide (runs 008 and 009), set by the image row
+and the port columns beside it (Spine bands), and the width is
+2 x 115.3 + 226.8 + 1.7 um of margins = 459.2 um. The plan's estimates gave
+390 um by 300 um. The outline follows the synthesis counts of the Size
+section and the growth of the partition's cells up to routing (run 009).
 
 .. code-block:: text
 
@@ -136,22 +136,24 @@ counts of the Size section and the routed cell area of the partition
 Partition
 ---------
 
-A partition is a 1.5:1 rectangle of 117.9 um by 177.1 um, long side against
-the spine. Its area follows from the macros, the routed cells and the 54%
-target. The clock tree, the hold buffers and the repairs grow the synthesized
-cell area by about 1.20 times, so the core is sized for that:
+A partition is a 1.5:1 rectangle of 115.3 um by 172.8 um (run 009), long
+side against the spine. Its area follows from the macros, the routed cells
+and the 54% target. The clock tree, the hold buffers and the repairs grow the
+synthesized cell area 1.11 times now that the repairs read timing plainly
+(run 009), where they grew it 1.20 times under the layout tool's sign-off
+margin (run 005). The core is sized for 1.11 times:
 
 .. code-block:: text
 
     8 x fakeregfile_128x64   8 x 8.36 x 33.6 um       2,247 um2
     8 x fakeregfile_32x46    8 x 6.08 x 16.8 um         817 um2
-    cells at synthesis (43,482)                      6,567 um2
-    cells when routed (1.20 x, taps included)        7,881 um2
-    core, (3,064 + 7,881) / 0.54 on the grids       20,332 um2  (116.2 x 175.0 um)
+    cells at synthesis (44,340)                      6,632 um2
+    cells when routed (1.11 x, taps included)        7,362 um2
+    core, (3,064 + 7,362) / 0.54 on the grids       19,387 um2  (113.6 x 170.6 um)
 
 Margins of 0.864 um east and west and 1.08 um north and south make the
-outline 117.9 x 177.1 um. Routed, the cells take 7,789 um2, 53.4% of the
-core (run 006).
+outline 115.3 x 172.8 um. Routed, the cells take 7,333 um2, and with the
+macros they fill 53.6% of the core (run 009).
 
 The plan counted 4,400 um2 of cells with the hold buffers, which gave
 (3,064 + 4,400) / 0.54 = 13,822 um2 and 96 um by 144 um.
@@ -159,7 +161,7 @@ The plan counted 4,400 um2 of cells with the hold buffers, which gave
 The macros stand in columns along the edge away from the spine with their
 pins facing the lanes. The 128x64 macros form two columns of four, each
 4 x 33.6 = 134.4 um tall, so with a 2 um halo round each column they take
-138.4 um of the 177.1 um height. The macros of a column abut, so each 33.6 um
+138.4 um of the 172.8 um height. The macros of a column abut, so each 33.6 um
 band of the height holds the windows of two lanes, the even lane in the outer
 column and the odd lane in the inner one. The two columns stand 4 um apart,
 which leaves the outer column's pins room to climb over the inner one. The
@@ -228,7 +230,8 @@ between the bank rows goes to the south band.
 From north to south the spine holds a strip of 12.7 um for ``col_out`` and
 the output registers of the north edge, the image row, a band of 26.5 um
 between the rows' halos for ``beam_adder``, ``env_detect`` and
-``pix_engine``, the beam row, and the south band of 62.8 um (run 008).
+``pix_engine`` (runs 008 and 009), the beam row, and the south band of
+54.2 um (run 009).
 
 The sample and load buses climb the spine from the south band to the northern
 partitions on M5 to M7. All four partitions get the same number of stations, so
@@ -241,8 +244,9 @@ Top pins
 ``clk`` and ``hclk`` are placed on the south edge (269 pins). ``beam_`` and
 ``col_`` are placed on the north edge (95 pins). The east and west edges face
 neighbouring blocks and carry no pins. The signal pins are on M5, within the
-spine's share of each edge (x = 120.8 to 343.6 um, run 008). The supply pins
-are the M9 straps of the mesh.
+spine's share of each edge (x = 118.2 to 341.0 um, run 009). The supply pins
+are the M9 straps of the mesh, 37 of VSS and 36 of VDD (run 009). Every output
+pin is driven by a buffer, and every data input pin meets only buffers.
 
 Layers
 ------
@@ -279,22 +283,23 @@ Clocks, scan and clock gating
 port by a buffer chain of its own, which runs along the south band and up the
 port column beside the partition with a strong buffer every 80 um. The four
 chains share one buffer at the port. Behind its clock pin a partition reaches
-its registers in 188 to 296 ps at the slow corner (run 008), and the chains
-to the northern partitions are 367 and 374 um long. The spine's register tree
-is therefore delayed at its root and each chain is padded until the
-partition's registers come no more than 15 ps from the spine's register mean
-(run 008: 4.0 to 12.6 ps after it). A register on either side of a partition port then sees
-the same clock. Each SRAM clock pin has a buffer of its own on the net that
-feeds its nearest leaf, moved up the tree until the SRAM clock comes no more
-than 20 ps after the register mean. The spine's units are held in guide
-regions (south band, centre band, north strip and the port columns), and the
-placer keeps a cell out of a region unless it belongs to the region's group.
-The tree builder's buffers belong to none, so they stood at the regions' edges
-and piled up there, 190 under the beam row's south edge alone, which drew too
-much static drop (run 008). Every leaf buffer, and every buffer behind a clock
-gate, is therefore placed at the centre of its loads and joins the region it
-stands in. The main tree above the leaves stays as the tree builder balanced
-it. ``hclk`` has a small tree of its own in the south band.
+its registers in 154 to 330 ps at the slow corner (run 009), and the chains to
+the northern partitions are 352 and 363 um long (run 009). The spine's
+register tree is therefore delayed at its root and each chain is padded until
+the partition's registers come no more than 15 ps from the spine's register
+mean (run 009: from 10.9 ps before it to 11.1 ps after it). A register on
+either side of a partition port then sees the same clock. Each SRAM clock pin
+has a buffer of its own on the net that feeds its nearest leaf, moved up the
+tree until the SRAM clock comes no more than 20 ps after the register mean.
+The spine's units are held in guide regions (south band, centre band, north
+strip and the port columns), and the placer keeps a cell out of a region
+unless it belongs to the region's group. The tree builder's buffers belong to
+none, so they stood at the regions' edges and piled up there, 190 under the
+beam row's south edge alone, which drew too much static drop (run 008). Every
+leaf buffer, and every buffer behind a clock gate, is therefore placed at the
+centre of its loads and joins the region it stands in (698 buffers in run
+009). The main tree above the leaves stays as the tree builder balanced it.
+``hclk`` has a small tree of its own in the south band.
 
 Clock gates are the wrapper ``clock_gate`` around ``ICGx1_ASAP7_75t_R``. They
 gate the write and read clocks of each lane window and the wide enabled
@@ -303,20 +308,21 @@ partition the gates that drive register file clocks are swapped to
 ``ICGx5_ASAP7_75t_SL``, because the 25 fF clock pin of a file left
 ``ICGx1_ASAP7_75t_R`` with a 460 ps edge, and each is hung on the register
 tree where its file's clock comes at least 10 ps before the register mean.
-Every file input asks for 50 ps of hold, so a file clocked ahead of the flops
-that feed it needs fewer hold buffers, and its inputs keep over 100 ps of
-setup to spare.
+In run 009 the files are clocked 12 to 80 ps before the mean. Every file
+input asks for 50 ps of hold, so a file clocked ahead of the flops that feed
+it needs fewer hold buffers, and its inputs keep over 100 ps of setup to
+spare.
 
 Every flop is on a scan chain. Chains do not mix the two clock domains, do not
 end on the first stage of a synchroniser, and hold at most 1,000 flops. Each
 partition has 8 chains, and partition p takes top chains 8p to 8p + 7, so the
-partitions use chains 0 to 31. With 7,574 registers in a partition, its
-chains hold 946 or 947 flops. The top adds three spine flops to each partition
-chain, a head and a tail among the southernmost flops next to the scan pins
-and one next to the partition's ``scan_in`` pin, so chains 0 to 31 hold 949 or
-950 flops. Chains 32 to 46 share out the rest of the spine's ``clk`` flops,
-673 on each and 663 on chain 46, and chain 47 holds the 90 flops of the
-``hclk`` domain (10,271 spine registers in all, run 008). ``scan_out`` is tied
+partitions use chains 0 to 31. With 7,574 registers in a partition, its chains
+hold 946 or 947 flops. The top adds three spine flops to each partition chain,
+a head and a tail among the southernmost flops next to the scan pins and one
+next to the partition's ``scan_in`` pin, so chains 0 to 31 hold 949 or 950
+flops. Chains 32 to 46 share out the rest of the spine's ``clk`` flops, 673 on
+each and 663 on chain 46, and chain 47 holds the 90 flops of the ``hclk``
+domain (10,271 spine registers in all, runs 008 and 009). ``scan_out`` is tied
 to 0 in the RTL and the chains are stitched during layout, after the first
 placement.
 
@@ -1146,8 +1152,8 @@ straps. For IR analysis the macros draw:
      - 32
      - 12.8 mW
 
-The macros alone draw 103.2 mW, about 0.70 W/mm2 over the block of about
-0.147 mm2, before the registers, the clock tree and leakage.
+The macros alone draw 103.2 mW, about 0.63 W/mm2 over the block of
+0.163 mm2 (run 009), before the registers, the clock tree and leakage.
 
 Size
 ====
@@ -1195,6 +1201,10 @@ after the area pass.
 Hold buffers on the SRAM inputs come on top at layout. A lane has 248 SRAM
 inputs (144 on the window, 104 on the delay state), and at up to five buffers
 an input a partition needs about 9,900. The floorplan leaves room for them.
+Repairs that read timing plainly need far fewer. Routed in run 009, a
+partition holds 53,160 cells with its taps, 3,084 of them hold buffers and
+145 of those on the SRAM inputs. The top's own cells number 73,021, with
+3,175 hold buffers, 115 of them on the SRAM inputs.
 SLVT cells stay at or below 32% of the cells at each level.
 
 ``LANES`` sets the partition size. It is accepted from 4 to 8, with parallel
