@@ -25,6 +25,12 @@ time_plainly
 hang_macro_clocks $file_gates -10
 read_constraints_after_tree $::env(FLOW_SDC)
 
+# Order the scan chains by clock leaf
+# Each ps by which the next leaf is clocked later counts as 3 um of scan wire. Higher prices kept only a few more
+# shift paths from hold repair and lengthened the chains.
+scan_order_by_leaf 3.0
+estimate_parasitics -placement
+
 # Repair setup with scan held off
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin

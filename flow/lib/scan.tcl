@@ -125,14 +125,14 @@ proc stitch_chain {block number flops} {
     puts "scan: chain $number holds [llength $flops] flops"
 }
 
-# Remove the tie cells and buffers that drive nothing any more
-proc remove_dead_drivers {net} {
+# Remove the tie cells and buffers, or cells of the given kinds, that drive nothing any more
+proc remove_dead_drivers {net {kinds {TIE BUF}}} {
     while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] <= 1} {
         set next NULL
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {![string match TIE* $master] && ![string match BUF* $master]} return
+            if {![regexp "^([join $kinds |])" $master]} return
             set input [$inst findITerm A]
             if {$input ne "NULL"} { set next [$input getNet]; $input disconnect }
             odb::dbInst_destroy $inst
@@ -405,4 +405,251 @@ proc stitch_elements {block number elements} {
     $tail connect $net
     set through [expr {[llength $elements] > $flops ? " and a partition chain" : ""}]
     puts "scan: chain $number holds $flops spine flops$through"
+}
+
+# Order every chain by clock leaf
+# The chains are stitched before the tree exists, so neighbours in a chain often hang on different leaves, and the
+# skew between leaves makes the shift paths miss hold. Once the tree is built, each chain keeps its flops and its
+# first and last flop, so its ports and length stay, and visits its flops leaf by leaf. The next leaf is the one
+# nearest the last flop, where every ps by which it is clocked later than the leaf before counts as rise_cost um.
+# A step to an earlier leaf is safe for hold, and setup in shift has ns to spare.
+proc scan_order_by_leaf {rise_cost} {
+    set block [ord::get_db_block]
+    for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+        set walk [scan_chain_walk $block $chain]
+        if {![dict get $walk ended] || [llength [dict get $walk blocks]]} {
+            error "scan_order_by_leaf: chain $chain is no plain chain of flops to scan_out\[$chain\]"
+        }
+        set flops [dict get $walk flops]
+        if {[first_sync_stage [lindex $flops end]]} {
+            error "scan_order_by_leaf: chain $chain ends on the synchroniser stage [[lindex $flops end] getName]"
+        }
+        set order [leaf_order $flops $rise_cost]
+        restitch_chain $block $order
+        check_chain_order $block $chain $flops $order
+        lassign [chain_hops $flops] changes_before later_before length_before
+        lassign [chain_hops $order] changes_after later_after length_after
+        puts [format "scan: chain %d by leaf, %d to %d leaf changes (%d to %d to later leaves), %.0f to %.0f um" \
+            $chain $changes_before $changes_after $later_before $later_after $length_before $length_after]
+    }
+}
+
+proc clock_leaf {flop} {
+    net_driver [[$flop findITerm CLK] getNet]
+}
+
+# Early clock arrival at a flop, in ps
+proc clock_arrival {flop} {
+    get_property [get_pins "[$flop getName]/CLK"] arrival_min_rise
+}
+
+# Order one chain's flops leaf by leaf, from its first flop to its last
+proc leaf_order {flops rise_cost} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+
+    # Group the flops between the ends by leaf
+    set groups [dict create]
+    set arrivals [dict create]
+    foreach flop $flops {
+        set leaf [clock_leaf $flop]
+        dict set leaf_of $flop $leaf
+        dict lappend arrivals $leaf [clock_arrival $flop]
+        if {$flop ne $first && $flop ne $last} { dict lappend groups $leaf $flop }
+    }
+    dict for {leaf values} $arrivals { dict set arrival $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] }
+
+    # Keep the last flop's leaf for the end, unless the chain starts on it
+    set final_group {}
+    set final_leaf [dict get $leaf_of $last]
+    if {$final_leaf ne [dict get $leaf_of $first] && [dict exists $groups $final_leaf]} {
+        set final_group [dict get $groups $final_leaf]
+        dict unset groups $final_leaf
+    }
+
+    # Visit the nearest leaf next, with later leaves priced up
+    set segments [list [list $first]]
+    set leaves [list [dict get $leaf_of $first]]
+    while {[dict size $groups]} {
+        set best ""
+        set from [lindex $segments end end]
+        set from_time [dict get $arrival [lindex $leaves end]]
+        dict for {candidate members} $groups {
+            lassign [nearest_flop $from $members] entry distance
+            set rise [expr {[dict get $arrival $candidate] - $from_time}]
+            set cost [expr {double($distance) / $dbu + $rise_cost * max(0.0, $rise)}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $candidate
+                set best_cost $cost
+                set best_entry $entry
+            }
+        }
+        set members [dict get $groups $best]
+        lappend segments [untangle_path [nearest_path $best_entry [lsearch -all -inline -not -exact $members $best_entry]]]
+        lappend leaves $best
+        dict unset groups $best
+    }
+
+    # End on the last flop's leaf, walked back from the last flop
+    lappend segments [lreverse [untangle_path [nearest_path $last $final_group]]]
+    lappend leaves $final_leaf
+
+    set times [lmap leaf $leaves { dict get $arrival $leaf }]
+    concat {*}[shorten_leaf_order $segments $times $rise_cost]
+}
+
+# Price the step from the end of one leaf's path to the start of the next
+proc leaf_step {from to from_time to_time rise_cost} {
+    lassign [[lindex $from end] getLocation] x0 y0
+    lassign [[lindex $to 0] getLocation] x1 y1
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu + $rise_cost * max(0.0, $to_time - $from_time)}
+}
+
+# Move single leaves' paths, turned or not, to where they cost least
+# The nearest-neighbour order leaves some leaves behind, which it then reaches by long steps. The first and last
+# paths stay where they are.
+proc shorten_leaf_order {segments times rise_cost} {
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set moved 0
+        for {set index 1} {$index < [llength $segments] - 1} {incr index} {
+            set segment [lindex $segments $index]
+            set time [lindex $times $index]
+            set before [lindex $segments $index-1]
+            set after [lindex $segments $index+1]
+            set before_time [lindex $times $index-1]
+            set after_time [lindex $times $index+1]
+            set saved [expr {[leaf_step $before $segment $before_time $time $rise_cost] +
+                [leaf_step $segment $after $time $after_time $rise_cost] -
+                [leaf_step $before $after $before_time $after_time $rise_cost]}]
+            set rest [lreplace $segments $index $index]
+            set rest_times [lreplace $times $index $index]
+            set best ""
+            for {set gap 0} {$gap < [llength $rest] - 1} {incr gap} {
+                set left [lindex $rest $gap]
+                set right [lindex $rest $gap+1]
+                set left_time [lindex $rest_times $gap]
+                set right_time [lindex $rest_times $gap+1]
+                set kept [leaf_step $left $right $left_time $right_time $rise_cost]
+                foreach candidate [list $segment [lreverse $segment]] {
+                    set added [expr {[leaf_step $left $candidate $left_time $time $rise_cost] +
+                        [leaf_step $candidate $right $time $right_time $rise_cost] - $kept}]
+                    if {$added < $saved - 0.01 && ($best eq "" || $added < $best_added)} {
+                        set best $gap
+                        set best_added $added
+                        set best_segment $candidate
+                    }
+                }
+            }
+            if {$best eq ""} continue
+            set segments [linsert $rest $best+1 $best_segment]
+            set times [linsert $rest_times $best+1 $time]
+            incr moved
+        }
+        if {!$moved} break
+    }
+    return $segments
+}
+
+# Find the member nearest a flop: the member and its distance in database units
+proc nearest_flop {flop members} {
+    lassign [$flop getLocation] x y
+    set best ""
+    foreach member $members {
+        lassign [$member getLocation] member_x member_y
+        set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $member
+            set best_distance $distance
+        }
+    }
+    list $best $best_distance
+}
+
+# Walk from a flop through the members, always to the nearest one left
+proc nearest_path {start members} {
+    set path [list $start]
+    while {[llength $members]} {
+        set next [lindex [nearest_flop [lindex $path end] $members] 0]
+        lappend path $next
+        set members [lsearch -all -inline -not -exact $members $next]
+    }
+    return $path
+}
+
+# Shorten a path by turning parts of it round, keeping its first flop
+proc untangle_path {path} {
+    set count [llength $path]
+    set points [lmap flop $path { $flop getLocation }]
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set turned 0
+        for {set start 0} {$start < $count - 2} {incr start} {
+            lassign [lindex $points $start] ax ay
+            lassign [lindex $points $start+1] bx by
+            for {set end [expr {$start + 2}]} {$end < $count} {incr end} {
+                lassign [lindex $points $end] cx cy
+                set change [expr {abs($cx - $ax) + abs($cy - $ay) - abs($bx - $ax) - abs($by - $ay)}]
+                if {$end < $count - 1} {
+                    lassign [lindex $points $end+1] dx dy
+                    set change [expr {$change + abs($dx - $bx) + abs($dy - $by) - abs($dx - $cx) - abs($dy - $cy)}]
+                }
+                if {$change >= 0} continue
+                set path [concat [lrange $path 0 $start] [lreverse [lrange $path $start+1 $end]] [lrange $path $end+1 end]]
+                set points [concat [lrange $points 0 $start] [lreverse [lrange $points $start+1 $end]] \
+                    [lrange $points $end+1 end]]
+                lassign [lindex $points $start+1] bx by
+                incr turned
+            }
+        }
+        if {!$turned} break
+    }
+    return $path
+}
+
+# Join the flops again in their new order, from the first flop on
+# A scan input that a buffer or inverter fed is joined straight to the flop before, and the cells left without a
+# load are removed.
+proc restitch_chain {block order} {
+    set idle {}
+    foreach previous [lrange $order 0 end-1] flop [lrange $order 1 end] {
+        set input [$flop findITerm SI]
+        set net [[$previous findITerm QN] getNet]
+        set old [$input getNet]
+        if {$old eq $net} continue
+        $input disconnect
+        $input connect $net
+        lappend idle [$old getName]
+    }
+    foreach name [lsort -unique $idle] {
+        remove_dead_drivers [$block findNet $name] {BUF INV}
+    }
+}
+
+# Check that a chain holds its flops in the given order, from scan_in[n] to scan_out[n]
+proc check_chain_order {block chain flops order} {
+    set walk [scan_chain_walk $block $chain]
+    if {![dict get $walk ended]} { error "check_chain_order: chain $chain no longer reaches scan_out\[$chain\]" }
+    if {[lsort [dict get $walk flops]] ne [lsort $flops]} {
+        error "check_chain_order: chain $chain holds [llength [dict get $walk flops]] flops, not its [llength $flops]"
+    }
+    if {[dict get $walk flops] ne $order} { error "check_chain_order: chain $chain is not in the order given" }
+}
+
+# Count the leaf changes along a chain, those to a later leaf, and the distance between neighbours in um
+proc chain_hops {flops} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set changes 0
+    set later 0
+    set length 0
+    foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+        if {[clock_leaf $previous] ne [clock_leaf $flop]} {
+            incr changes
+            if {[clock_arrival $flop] > [clock_arrival $previous]} { incr later }
+        }
+        lassign [$previous getLocation] x0 y0
+        lassign [$flop getLocation] x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    list $changes $later [expr {double($length) / $dbu}]
 }
