@@ -226,6 +226,11 @@ foreach iterm $sram_pins {
 foreach buffer $sram_buffers { set_dont_touch $buffer }
 read_constraints_after_tree $::env(FLOW_SDC)
 
+# Order the spine's scan flops by clock leaf
+# The head, tail and partition entry flops of every chain stay, at the same price as in the partition.
+scan_order_by_leaf 3.0
+estimate_parasitics -placement
+
 # Repair setup with scan held off
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin

@@ -165,12 +165,12 @@ proc scan_next {net tail} {
 }
 
 # Walk chain n from scan_in[n] to scan_out[n]
-# Returns a dict: flops (the scan flops in order), blocks (partition pins passed, as INST/scan_in[c]),
-# ended (1 if the tail port was reached).
+# Returns a dict: flops (the scan flops in order), blocks (partition pins passed, as INST/scan_in[c]), breaks (the
+# count of flops before each of them), ended (1 if the tail port was reached).
 proc scan_chain_walk {block number} {
     set head [$block findBTerm "scan_in\[$number\]"]
     set tail [$block findBTerm "scan_out\[$number\]"]
-    set walk [dict create flops {} blocks {} ended 0]
+    set walk [dict create flops {} blocks {} breaks {} ended 0]
     if {$head eq "NULL" || $tail eq "NULL"} { return $walk }
     set net [$head getNet]
     set steps 0
@@ -188,6 +188,7 @@ proc scan_chain_walk {block number} {
             set inst [$item getInst]
             set name [[$item getMTerm] getName]
             dict lappend walk blocks "[$inst getName]/$name"
+            dict lappend walk breaks [llength [dict get $walk flops]]
             set net [[$inst findITerm [string map {scan_in scan_out} $name]] getNet]
         }
     }
@@ -409,24 +410,35 @@ proc stitch_elements {block number elements} {
 
 # Order every chain by clock leaf
 # The chains are stitched before the tree exists, so neighbours in a chain often hang on different leaves, and the
-# skew between leaves makes the shift paths miss hold. Once the tree is built, each chain keeps its flops and its
-# first and last flop, so its ports and length stay, and visits its flops leaf by leaf. The next leaf is the one
-# nearest the last flop, where every ps by which it is clocked later than the leaf before counts as rise_cost um.
-# A step to an earlier leaf is safe for hold, and setup in shift has ns to spare.
+# skew between leaves makes the shift paths miss hold. Once the tree is built, each run of flops between the ports
+# and the partitions keeps its flops and its first and last flop, so the chain's ports, length and path through
+# the partitions stay, and visits its flops leaf by leaf. The next leaf is the one nearest the last flop, where
+# every ps by which it is clocked later than the leaf before counts as rise_cost um. A step to an earlier leaf is
+# safe for hold, and setup in shift has ns to spare.
 proc scan_order_by_leaf {rise_cost} {
     set block [ord::get_db_block]
     for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
         set walk [scan_chain_walk $block $chain]
-        if {![dict get $walk ended] || [llength [dict get $walk blocks]]} {
-            error "scan_order_by_leaf: chain $chain is no plain chain of flops to scan_out\[$chain\]"
-        }
+        if {![dict get $walk ended]} { error "scan_order_by_leaf: chain $chain does not reach scan_out\[$chain\]" }
         set flops [dict get $walk flops]
         if {[first_sync_stage [lindex $flops end]]} {
             error "scan_order_by_leaf: chain $chain ends on the synchroniser stage [[lindex $flops end] getName]"
         }
-        set order [leaf_order $flops $rise_cost]
-        restitch_chain $block $order
+
+        # Reorder each run between the ports and the partitions
+        set order {}
+        set start 0
+        foreach end [concat [dict get $walk breaks] [llength $flops]] {
+            set run [lrange $flops $start [expr {$end - 1}]]
+            if {[llength $run] > 2} {
+                set run [leaf_order $run $rise_cost]
+                restitch_chain $block $run
+            }
+            lappend order {*}$run
+            set start $end
+        }
         check_chain_order $block $chain $flops $order
+        if {$order eq $flops} continue
         lassign [chain_hops $flops] changes_before later_before length_before
         lassign [chain_hops $order] changes_after later_after length_after
         puts [format "scan: chain %d by leaf, %d to %d leaf changes (%d to %d to later leaves), %.0f to %.0f um" \
