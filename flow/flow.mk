@@ -72,6 +72,9 @@ extract = $(call stage,$(1),final/extract,$(FLOW_BUILD)/$(1)/final/$(1).def flow
     FLOW_TOP=$(1) FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def FLOW_LEFS="$(2)" \
     FLOW_SPEF=$(FLOW_BUILD)/$(1)/final/extract/$(1).spef $(EXTRACT))
 
+# Scan chain order after the clock tree: location (as stitched after placement) or leaf (by clock leaf)
+SCAN_ORDER ?= location
+
 # Stages of one level
 PORT_HOLD_MARGIN_hylia_bf := 10
 # The layout tool's slews read up to 13% under sign-off's on heavily loaded nets: one BUFx2 driving 26 inverters

@@ -28,8 +28,12 @@ read_constraints_after_tree $::env(FLOW_SDC)
 # Order the scan chains by clock leaf
 # Each ps by which the next leaf is clocked later counts as 3 um of scan wire. Higher prices kept only a few more
 # shift paths from hold repair and lengthened the chains.
-scan_order_by_leaf 3.0
-estimate_parasitics -placement
+# The flow keeps the chains in location order unless SCAN_ORDER is leaf, until a whole sign-off has passed on
+# the leaf order.
+if {$::env(FLOW_SCAN_ORDER) eq "leaf"} {
+    scan_order_by_leaf 3.0
+    estimate_parasitics -placement
+}
 
 # Repair setup with scan held off
 set_case_analysis 0 [get_ports scan_en]

@@ -228,8 +228,12 @@ read_constraints_after_tree $::env(FLOW_SDC)
 
 # Order the spine's scan flops by clock leaf
 # The head, tail and partition entry flops of every chain stay, at the same price as in the partition.
-scan_order_by_leaf 3.0
-estimate_parasitics -placement
+# The flow keeps the chains in location order unless SCAN_ORDER is leaf, until a whole sign-off has passed on
+# the leaf order.
+if {$::env(FLOW_SCAN_ORDER) eq "leaf"} {
+    scan_order_by_leaf 3.0
+    estimate_parasitics -placement
+}
 
 # Repair setup with scan held off
 set_case_analysis 0 [get_ports scan_en]
