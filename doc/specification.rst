@@ -870,17 +870,41 @@ that an active pair needs. The 128 samples are shared as follows:
 
    * - Share
      - Samples
-   * - newer samples written while the step is read (the 24-cycle step path,
-       a 64-cycle read of one sample and a 38-cycle straddle backlog, against
-       one sample per 45 cycles)
-     - 3
-   * - flooring in need_k and i, the ``+1`` of need_k and the second sample of
-       the interpolation
-     - 3
-   * - aperture spread and lead
+   * - samples after need_k that can be written by the time the step is
+       read (a read within 184 cycles of the last beat of sample need_k,
+       below)
+     - 4
+   * - sample need_k and the ``+1`` of need_k
+     - 2
+   * - aperture spread and lead, with the flooring of need_k and i
      - 122
    * - window
      - 128
+
+An active pair reads samples i and i + 1. Only sample i can have been
+overwritten, since i + 1 is newer, so the second sample of the interpolation
+takes no share. With X = 2 r_k + lead and Y = 2 r_k + (t_l + R_k - r_k),
+need_k = (X >>> 4) + 1 and i = Y >>> 4. When X - Y is at most 1,952 q,
+122 samples exactly, (X >>> 4) - (Y >>> 4) is at most 122, so the window
+holds samples i to need_k in 124 samples and leaves 4 for newer ones.
+
+Those 4 hold while the lane reads the pair within 184 cycles of B_k, the
+cycle in which the last beat of sample need_k enters the block. When the
+beats of each sample time come within a period of 45 cycles of their own, as
+a converter at 25 MS/s sends them, the beats of sample need_k + j enter no
+earlier than B_k + 45j - 44, and a beat reaches the window more than
+4 cycles after it enters. Sample need_k + 5 can therefore be in the window
+only from B_k + 185 on. The step path takes 24 cycles and a lane reads its
+last pair at most 63 cycles after it starts a sample, so a lane may start
+sample k up to 97 cycles behind the step path.
+One straddle burst leaves it at most 38 cycles behind while r_k + s >= 0 and
+57 cycles while r_k + s < 0 (see Straddle bursts and FIFO depths). When the
+bursts sweep across neighbouring lanes, the throttle holds the steps behind
+earlier bursts and a later burst starts from there. Over 2,700 settings of
+that kind in the cycle model (elements 1 q apart, lines 2,000 to 10,000 q
+west of the array, 18 to 20 degrees) a lane started at most 77 cycles
+behind, and the latest read came 145 cycles after B_k, 39 cycles inside the
+bound.
 
 The last share bounds lead - min(t_l + R_k - r_k) over the active pairs of
 step k to 122 samples (1,952 q). It has three parts: the steering ramp across
