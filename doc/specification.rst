@@ -1001,6 +1001,18 @@ on a run of samples:
 An overflow of any of them is a sticky error (ERRORS[4] or ERRORS[5]) and the
 entry is dropped. Nothing is lost silently.
 
+Note that the lane and alignment FIFO depths hold only for the bursts of one
+lane or one partition at a time. At 1 q element pitch the delays of
+neighbouring lanes differ by about 4 q, less than the 5.3 to 5.9 q by which
+the delay grows a sample, so the straddle band moves across the lanes by
+about one lane a sample and some lane straddles on 7 or 8 consecutive
+samples. The cycle model then fills both FIFOs to 13 to 16 entries at
+settings that the interface allows (16 at 19 and 20 degrees with lines
+5,800 to 9,900 q west of the array), and ERRORS[4] or ERRORS[5] is set with
+a beam lost. The throttle bounds every lane and alignment FIFO at 16
+entries, because when any lane reads line l of sample k, every lane has
+read line l of sample k - 2 at least 3 cycles earlier.
+
 The throttle does not limit the sample rate. Step k waits until 36 cycles
 after the last read of sample k - 3, so three samples take at least w + 35
 cycles, with w the cycles of the slowest lane on the first of them. Since w is
@@ -1053,7 +1065,7 @@ written back unchanged at every step, keeps R = 65,535 and never raises the
 lane's range check. Stepped like the others, its error term would grow by
 16(r + 4) each output sample and take R past 65,535 (in the first step from
 a start depth of 4,092 q, as the test case clamped shows). You must keep a
-clamped pair outside the aperture at every step (|d| > a_K). The lane judges
+clamped pair outside the aperture at every step (``|d| > a_K``). The lane judges
 the aperture from the positions alone, and the step lead would include the
 pair's R of 65,535, so the beam sums of a transmit with a clamped pair inside
 the aperture are undefined. ERRORS[8] marks every such transmit.
