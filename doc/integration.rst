@@ -5,10 +5,11 @@ Hylia-BF integration
 Hylia-BF comes to the SoC as one hard block, ``hylia_bf``, built in ASAP7 at
 1.125 GHz. Inside it four placements of one hardened partition, ``bf_part``,
 stand around a spine that holds the 16 SRAMs of the beam and image banks, the
-AHB-Lite slave and the transmit sequencer. Both levels are signed off in
-run 009, the partition on its own and the top around four copies of it, and
-both whole sign-off runs say SIGNOFF PASS. Every figure below names the run
-that made it. The ports and registers are described in the
+AHB-Lite slave and the transmit sequencer. This is release 1.0 (run 010).
+Both levels are signed off, the partition on its own and the top around four
+copies of it, and their whole sign-off runs say SIGNOFF PASS. Every figure
+below names the run that made it. Runs 009 and 010 share the partition's
+layout and the top's placement, so their outline and pin figures agree. The ports and registers are described in the
 Hylia-BF interface document, and the reasons behind the floorplan and clocking
 in the Hylia-BF specification.
 
@@ -75,18 +76,18 @@ still, and the constraints bound each such path to one core period
 exceptions when you time the block in the SoC.
 
 The block's tree delivers the clocks to its registers with the mean arrivals
-below, measured from the clock pins (run 009). Balance your tree to the clock
+below, measured from the clock pins (run 010). Balance your tree to the clock
 pins with these as the block's insertion delay. The port registers of ``clk``
-lie at most 29.8 ps from the mean at the slow corner, against a limit of
-44.4 ps (5% of the period), and those of ``hclk`` within 1.9 ps. The clock
-slew at the register pins is at most 23.7 ps at the typical corner (run 009).
+lie at most 36.5 ps from the mean at the slow corner, against a limit of
+44.4 ps (5% of the period), and those of ``hclk`` within 1.8 ps. The clock
+slew at the register pins is at most 23.9 ps at the typical corner (run 010).
 
 =======  =======  ========
 Corner   ``clk``  ``hclk``
 =======  =======  ========
-slow     592 ps   114 ps
-typical  420 ps   80 ps
-fast     320 ps   62 ps
+slow     595 ps   116 ps
+typical  422 ps   82 ps
+fast     323 ps   63 ps
 =======  =======  ========
 
 Port budgets
@@ -245,11 +246,10 @@ The block has 48 chains, stitched during layout. Chains 0 to 46 run on
 ``clk`` and chain 47 on ``hclk``, no chain mixes the two, and none ends on the
 first stage of a synchroniser. Top chain 8p + c runs through chain c of
 partition p, with p = 0 to 3 for ``u_part_sw``, ``u_part_nw``, ``u_part_se``
-and ``u_part_ne``. The lengths below come from the layouts of runs 008 and
-009 and the partition's recorded chains. On the layouts of run 008 the own
-scan check shifted 64 pseudo-random bits through every chain at 100 MHz and
-saw each arrive after exactly that many cycles. It has not been run on the
-layouts of run 009.
+and ``u_part_ne``. The lengths below come from the layouts of run 010 and
+the partition's recorded chains. On those layouts the own scan check shifted
+64 pseudo-random bits through every chain at 100 MHz and saw each arrive
+after exactly that many cycles.
 
 =======================  =====  ===========================================  =====
 Chains                   Clock  Content                                      Flops
@@ -270,9 +270,9 @@ inverted at ``scan_out``. These are the 949-flop chains and chains 32 to 46.
 whose test enable it drives. Hold it low in normal operation. The functional
 constraints fix it at 0 and time it as a south-edge core input, and the shift
 constraints fix it at 1. Both clocks shift at 100 MHz in shift mode, and they
-stay asynchronous to each other. Sign-off reads +621.6 ps of setup slack at
-the slow corner and +2.7 ps of hold at the fast corner in shift mode
-(run 009).
+stay asynchronous to each other. Sign-off reads +643.6 ps of setup slack at
+the slow corner and +7.5 ps of hold at the fast corner in shift mode
+(run 010).
 
 Power
 =====
@@ -287,7 +287,7 @@ VSS straps start at x = 2.864 um and each VDD strap stands 6.25 um east of a
 VSS strap. M7 straps take the partitions' M6 pins, and M5 and M6 straps serve
 the spine.
 
-The IR result of run 009 assumes a bump array for each rail over the whole
+The IR result of run 010 assumes a bump array for each rail over the whole
 die, with one bump every 50 um on that rail's M9 straps. Each bump is modelled
 as a 16 um pad, that is three feed points 8 um apart along its strap, and the
 feed points are ideal supplies. ``signoff/bumps.py`` prints the lists that
@@ -302,13 +302,13 @@ VSS   (15.364, 11.0)   9, x = 15.364 to 415.364  7, y = 11 to 311
 
 Your bump plan must feed each rail at these points, or more densely, for the
 IR result to hold. The top row of the VDD array stands 18 um inside the north
-edge, over the north strip. The worst spot of both rails is a buffer of the
-main clock tree under the beam row's south edge, at (202.2, 57.0), about
-14 um from the nearest VSS feed point and 22 um from the nearest VDD one
-(run 009). The result does not rest on the arrays' exact place. With both
-arrays moved by half their pitch, 25 um east, the drop was 1.30% on VDD and
-1.29% on VSS, and moved 25 um north it was 1.51% and 1.29% (run 009, IR
-check alone). Any drop in the package and in your own grid above the bumps
+edge, over the north strip. The worst spot of VDD is a partition clock
+buffer under the beam row's south edge, at (203.5, 57.0), and that of VSS an
+SRAM clock buffer in the north strip, at (201.6, 340.7) (run 010). The
+result does not rest on the arrays' exact place. On the top of run 009, with
+both arrays moved by half their pitch, 25 um east, the drop was 1.30% on VDD
+and 1.29% on VSS, and moved 25 um north it was 1.51% and 1.29% (IR check
+alone), against 1.38% and 1.24% as committed. Any drop in the package and in your own grid above the bumps
 comes on top of the figures below.
 
 IR drop
@@ -320,11 +320,11 @@ two levels add, the partition gets 0.5% and the top 2.5%.
 ==================================  =====  ===============================================  ===
 Level and rail                      Share  Drop                                             Run
 ==================================  =====  ===============================================  ===
-partition, VDD, ideal supply on M6  0.5%   0.12% (0.84 mV) at ``g_lane[6].u_lane.u_delay``  009
-partition, VSS, ideal supply on M6  0.5%   0.14% (1.01 mV) at ``clkbuf_leaf_2_clk``         009
-top, VDD                            2.5%   1.38% (9.69 mV) at ``clkbuf_6_2__f_clk``         009
-top, VSS                            2.5%   1.24% (8.65 mV) at ``clkbuf_6_2__f_clk``         009
-worst rail, both levels             3%     1.50% (VDD)                                      009
+partition, VDD, ideal supply on M6  0.5%   0.12% (0.84 mV) at ``g_lane[6].u_lane.u_delay``  010
+partition, VSS, ideal supply on M6  0.5%   0.14% (1.01 mV) at ``clkbuf_leaf_2_clk``         010
+top, VDD                            2.5%   1.24% (8.65 mV) at ``partition_clock23758``      010
+top, VSS                            2.5%   1.21% (8.50 mV) at ``sram_clock23788``           010
+worst rail, both levels             3%     1.36% (VDD)                                      010
 ==================================  =====  ===============================================  ===
 
 Power figures
@@ -341,20 +341,20 @@ Macro                   Level      Count      Power of each
 ``fakeram_256x128``     top        8          2.5 mW added to its Liberty power
 ``fakeregfile_128x64``  partition  8 in each  1.2 mW added to its Liberty power
 ``fakeregfile_32x46``   partition  8 in each  0.4 mW added to its Liberty power
-``bf_part``             top        4          27.42 mW, its workload power (run 009)
+``bf_part``             top        4          27.42 mW, its workload power (run 010)
 ======================  =========  =========  ======================================
 
-The workload power of the whole block is 232.91 mW (run 009), at the typical
+The workload power of the whole block is 232.84 mW (run 010), at the typical
 corner in functional mode, over the 163.6 us workload run of the testbench
 (all 128 channels at 25 MS/s, back-to-back transmits and column output).
 
 =============================================  =========
-Part (run 009)                                 Power
+Part (run 010)                                 Power
 =============================================  =========
 four partitions at 27.42 mW                    109.67 mW
 16 SRAMs, Liberty power and the added figures  102.55 mW
-the top's own cells, clock tree included       20.69 mW
-whole block                                    232.91 mW
+the top's own cells, clock tree included       20.62 mW
+whole block                                    232.84 mW
 =============================================  =========
 
 Views
@@ -418,9 +418,15 @@ parasitics.
    left the wires of the others unannotated. The loss shows only in
    ``report_parasitic_annotation``, as unannotated drivers.
 
-Flat timing across both levels reads +37.7 ps of setup slack at the slow
-corner and +4.0 ps of hold at the fast corner (run 008). The beam rate is
-200.74 M/s and the pixel rate 0.90 per busy cycle (run 008). The tools that
+Flat timing across both levels reads +10.7 ps of setup slack at the slow
+corner and -2.6 ps of hold at the fast corner, in both modes (run 010). The
+hold misses are at ``scan_out[8]``, ``[2]``, ``[1]`` and ``[5]``, whose
+budgets the flat constraints count from a register inside ``u_part_ne``,
+the one nearest the mean of all registers. The top's own constraints count
+them from a spine register and read at least +7.5 ps there, so the two
+readings differ in the reference of the port budgets (see Known
+weaknesses). The beam rate is 200.74 M/s and the pixel rate 0.90 per busy
+cycle (run 010). The tools that
 run each step, and their versions, are listed in the Steps and Versions
 sections of the repository's Tools notes.
 
@@ -438,12 +444,13 @@ What rests on estimates
   time.
 * Their power is only what their Liberty states plus the fixed figures above,
   so the power and IR figures are estimates.
-* The top's sign-off (run 009) sees each partition through its abstract: the
-  LEF, the Liberty views written from its routed database without the layout
-  tool's extra margin, and the 27.42 mW of its own run as its power.
-  The partition's own drop is judged in its own sign-off. On the layouts of
-  run 008 the flat timing check on both routed levels agreed with the
-  abstract and left more setup slack (+37.7 ps against +4.0 ps).
+* The top's sign-off (run 010) sees each partition through its abstract: the
+  LEF, the Liberty views written from its routed database and the
+  extraction that sign-off also makes, and the 27.42 mW of its own run as
+  its power. The partition's own drop is judged in its own sign-off. The
+  flat timing check on both routed levels reads less setup slack than the
+  abstract (+10.7 ps against +24.0 ps), and its hold differs at the scan
+  outputs as described above.
 * The partition's power comes from the activity of ``u_part_sw`` in the
   workload run, and the other three partitions count with the same figure.
 * The activity comes from a simulation without cell delays, so glitch power
@@ -460,25 +467,31 @@ rules, so no antenna check ran.
 Known weaknesses
 ================
 
-* The top's margins are small: setup +4.0 ps, hold +4.3 ps, port skew 0.7 ps
-  under its limit, and IR 0.1 to 0.2 points under its share (run 008). The IR
-  margin rests on where the bump arrays stand against the two piles of clock
-  buffers, under the beam row and in the north strip, and a new clock tree
-  moves them.
-* The flow's own final report at the top keeps the layout tool's margin and
-  reads setup -124.4 ps and hold -6.1 ps, where sign-off reads +4.0 ps and
-  +4.3 ps (run 008). Take sign-off's figures.
-* A clamped start entry keeps stepping, so in a long acquisition its range
-  passes 65,535 and the lane's simulation check fires although the pair is
-  inactive. No test runs that long.
+* The port budgets have two readings. The committed constraints count each
+  budget from the register nearest the mean clock arrival of the registers
+  that a session sees. The top's sign-off sees the spine's registers and the
+  partitions' clock pins, and the flat timing sees every register of the
+  four partitions too, whose mean comes later at the fast corner. Four scan
+  outputs then miss hold by up to 2.6 ps in the flat reading and pass by at
+  least 7.5 ps in the top's (run 010). Time the scan outputs with the
+  block's per-corner constraints, or leave 3 ps of hold on them.
+* The lane and alignment FIFOs can overflow at settings that the interface
+  allows. With elements 1 q apart and lines thousands of q to one side, the
+  straddle band sweeps across neighbouring lanes, and the cycle model fills
+  both FIFOs to up to 16 entries against their 12. The block then sets
+  ERRORS[5] and ERRORS[6] and loses beams. Until the depth is mended, keep
+  ERRORS under watch in such geometries.
+* The partition's setup margin is 11.8 ps and the top's 24.0 ps (run 010).
+  The flat timing reads 10.7 ps.
+* A clamped start entry is held still and needs the pair to stay outside
+  the aperture, as the Hylia-BF specification describes.
 * Mutants that survive: on the partition the not-yet-written check at its
   exact boundary, which the step rule makes unreachable, bit 22 of the
-  back-step sum and a write-slot register that loads every cycle (run 006),
-  and on the top the same boundary and a lane FIFO entry that only a 12-deep
-  burst reaches (run 008).
-* The partition has 43,482 cells at synthesis against a plan of about 26,000,
-  and the spine 38,819 against about 15,000, over its ceiling of 30,000
-  (run 001).
-* Under load the eleven testbench runs take about 61 s, over the 40 s that
-  keeps gate-level simulation and mutant runs quick. In the top's sign-off of
-  run 008 they took 29.3 s.
+  back-step sum and a write-slot register that loads every cycle, and on the
+  top the same boundary and a lane FIFO entry that only a full FIFO whose
+  write slot stays at 3 reaches (run 010).
+* The partition has 44,324 cells at synthesis against a plan of about
+  26,000, and the spine 39,307 against about 15,000, over its ceiling of
+  30,000 (run 010).
+* Under load the twelve testbench runs take 63 to 65 s, over the 40 s that
+  keeps gate-level simulation and mutant runs quick (run 010).

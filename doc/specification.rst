@@ -283,11 +283,11 @@ Clocks, scan and clock gating
 port by a buffer chain of its own, which runs along the south band and up the
 port column beside the partition with a strong buffer every 80 um. The four
 chains share one buffer at the port. Behind its clock pin a partition reaches
-its registers in 154 to 330 ps at the slow corner (run 009), and the chains to
-the northern partitions are 352 and 363 um long (run 009). The spine's
+its registers in 154 to 329 ps at the slow corner (run 010), and the chains to
+the northern partitions are 352 and 363 um long (runs 009 and 010). The spine's
 register tree is therefore delayed at its root and each chain is padded until
 the partition's registers come no more than 15 ps from the spine's register
-mean (run 009: from 10.9 ps before it to 11.1 ps after it). A register on
+mean (run 010: from 11.4 ps before it to 10.6 ps after it). A register on
 either side of a partition port then sees the same clock. Each SRAM clock pin
 has a buffer of its own on the net that feeds its nearest leaf, moved up the
 tree until the SRAM clock comes no more than 20 ps after the register mean.
@@ -297,8 +297,8 @@ unless it belongs to the region's group. The tree builder's buffers belong to
 none, so they stood at the regions' edges and piled up there, 190 under the
 beam row's south edge alone, which drew too much static drop (run 008). Every
 leaf buffer, and every buffer behind a clock gate, is therefore placed at the
-centre of its loads and joins the region it stands in (698 buffers in run
-009). The main tree above the leaves stays as the tree builder balanced it.
+centre of its loads and joins the region it stands in (698 buffers in runs
+009 and 010). The main tree above the leaves stays as the tree builder balanced it.
 ``hclk`` has a small tree of its own in the south band.
 
 Clock gates are the wrapper ``clock_gate`` around ``ICGx1_ASAP7_75t_R``. They
@@ -1237,10 +1237,10 @@ after the area pass.
 Hold buffers on the SRAM inputs come on top at layout. A lane has 248 SRAM
 inputs (144 on the window, 104 on the delay state), and at up to five buffers
 an input a partition needs about 9,900. The floorplan leaves room for them.
-Repairs that read timing plainly need far fewer. Routed in run 009, a
+Repairs that read timing plainly need far fewer. Routed in run 010, a
 partition holds 53,160 cells with its taps, 3,084 of them hold buffers and
-145 of those on the SRAM inputs. The top's own cells number 73,021, with
-3,175 hold buffers, 115 of them on the SRAM inputs.
+145 of those on the SRAM inputs. The top's own cells number 74,037, with
+4,168 hold buffers, 96 of them on the SRAM inputs.
 SLVT cells stay at or below 32% of the cells at each level.
 
 ``LANES`` sets the partition size. It is accepted from 4 to 8, with parallel
