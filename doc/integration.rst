@@ -364,10 +364,11 @@ Build the layouts and their results first with ``make signoff``, which takes
 both levels to GDS from the committed files and runs the whole sign-off of
 each and the own checks. ``make handoff`` then copies and writes the views of
 both levels into ``build/handoff/``, checks that the copies are the files
-that sign-off judged, and reads every view back. The content below is
-described from the layouts of run 009, and ``MANIFEST.txt`` gives the
-read-back result of each view once the target has run. The hand-off has not
-yet been written from the layouts of run 009, only from those of run 008.
+that sign-off judged, and reads every view back. ``MANIFEST.txt`` gives the
+read-back result of each view. On the release layouts (run 010) every view
+was written, and 42 of the 44 read back clean. The two flat hold reports
+fail with the flat hold miss at the scan outputs (see Known weaknesses), and
+the target stops at that step.
 
 =============================================================  ======================================================================
 File in ``build/handoff/``                                     Content

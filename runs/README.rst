@@ -24,15 +24,23 @@ Run    Level      Stage     Read by   WNS      TNS      Hold     Overflow   DRC 
 008    hylia_bf   route     sign-off  +4.0     0        +4.3     0          0      9,441       84bd409
 009    bf_part    route     sign-off  +11.8    0        +7.6     0          0      7,261       f2d94c2
 009    hylia_bf   route     sign-off  +26.5    0        +2.7     0          0      8,461       f2d94c2
+010    bf_part    route     sign-off  +11.8    0        +7.6     0          0      7,261       268b564
+010    hylia_bf   route     sign-off  +24.0    0        +7.5     0          0      8,533       268b564
+010L   bf_part    route     flow      +11.0    0        +7.3     0          0      7,187       5763d85
+010L   hylia_bf   route     flow      +23.6    0        +6.9     0          0      9,168       5763d85
 =====  =========  ========  ========  =======  =======  =======  =========  =====  ==========  ==========
 
 Cell area is in um2, without macros or fill, from the same reading as the
 slack. Sign-off's cell area of run 007 was not kept (the flow read 10,127).
 Run 009's timing of record read +10.0 / +7.6 ps on the partition and
-+20.3 / +5.0 ps on the top; its record compares them with sign-off.
++20.3 / +5.0 ps on the top; its record compares them with sign-off. Run
+010's, on the extraction of record, read +11.7 / +7.6 ps and +23.5 / +7.5 ps.
+Run 010 is release 1.0, from a fresh clone, and its partition is run 009's
+layout. Rows 010L are its trial of leaf-ordered scan chains (``SCAN_ORDER=leaf``),
+read by the timing of record, with the flow's cell area.
 Run 004's slack is the flow's reading on exact parasitics, under the
 layout tool's aim; sign-off read hold at the fast corner as +6.6 ps on that
 layout before the run was stopped. Run 005's is the flow's reading on its own
-extracted wires, with no sign-off run. Runs 003 and 006 to 009 give sign-off's
+extracted wires, with no sign-off run. Runs 003 and 006 to 010 give sign-off's
 figures from the whole runs of each level, on the layouts that the flow files
 of the commit in the last column build.
