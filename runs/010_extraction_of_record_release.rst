@@ -129,7 +129,14 @@ and reads no hold below +7.5 ps. Inside the partitions and between the
 levels the flat hold is at least +0.39 ps at the ports and +13.1 ps at
 registers. In run 009 the same check read +5.0 ps on the layout tool's
 heavier extraction. The two readings refer the block's ports to different
-registers, and which one the block's port budgets promise is open. The flow
+registers. A probe session on the same flat netlist and parasitics at the
+fast corner, with the hand-off's flat constraints, read -2.64 ps at
+``scan_out[8]`` and +15.77 ps once that port's budget counted from the top's
+reference register instead. The partition register shares only the clock
+port with the launching spine flop, so the early and late derates of the
+two clock paths no longer cancel, and it arrives 3.8 ps after the spine
+register at the late corner of the derate. Which register the block's port
+budgets promise is open. The flow
 keeps 10 ps of hold in hand on the top's ports against the top's own
 reference, which covers the first reading and not the second. Because
 ``make signoff`` stops on a failed own check, ``make own-checks-bad`` was
