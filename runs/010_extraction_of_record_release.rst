@@ -240,7 +240,14 @@ sign-off's slack, clocks and electrical checks (``--only``, +11.1 / +7.3 ps,
 port skew 40.0 ps) and the own scan shift check. A top built on the layout
 tool's extraction with leaf order at both levels passed the same checks
 (+30.0 / +5.3 ps) and the own scan shift through all 48 chains. The top
-built here, on the extraction of record, had no sign-off check, and neither
+built here, on the extraction of record, passed sign-off's slack and clocks
+checks (``--only``, 19 minutes)::
+
+    PASS  slack        36 of 36 items passed, 484 s
+    PASS  clocks       16 of 16 items passed, 1138 s
+    figures: period_ns=0.88889 setup_slack_ns=0.023399 hold_slack_ns=0.006884
+
+Its port skew is 31.9 ps and its worst register clock slew 23.3 ps. Neither
 level has had a whole run with leaf order, so the flow keeps the location
 order by default. With ``SCAN_ORDER=location`` the flow files of 5763d85
 rebuilt the release's layouts exactly (the same DEF at both levels, the
@@ -272,8 +279,8 @@ this release, and the weakness is listed.
 Not run
 -------
 
-* No whole sign-off run with leaf-ordered chains, and no sign-off check on
-  the top built with them on the extraction of record.
+* No whole sign-off run with leaf-ordered chains, and no own checks on
+  them other than the scan shift.
 * No layout or sign-off of the 16-entry FIFOs.
 * ``runs/signoff.csv`` keeps run 009's figures. No run was made with
   ``--record``. The record check of both whole runs and both release runs
