@@ -112,6 +112,10 @@ handoff-inputs:
 	@echo "handoff: flat netlist $(HANDOFF_FLAT)/hylia_bf_flat.v"
 
 # Stand-alone SDC of each level, mode and corner, and of the flat netlist
+# The flat netlist is held to the block's own budgets: its SDC is the top's stand-alone SDC of the same mode and
+# corner, so that each budget names the top register that the top's SDC names. Read flat, the SDC's helper would
+# take the mean over the partitions' registers too, pick a register inside a partition and so promise the SoC
+# another interface than the block's views do.
 handoff-sdc:
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    $(call handoff_session,bf_part.$$mode.$$corner.sdc,HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_HOOKS=$(LAYOUT_HOOKS) \
@@ -128,8 +132,8 @@ handoff-sdc:
 	        HANDOFF_TOP=hylia_bf HANDOFF_CORNER=$$corner HANDOFF_NETLIST=$(HANDOFF_FLAT)/hylia_bf_flat.v \
 	        HANDOFF_MACRO_LIBERTY="$(OWN_MACRO_LIBERTY)" HANDOFF_SPEF=$(HANDOFF_TOP)/hylia_bf_CORNER.spef \
 	        HANDOFF_PARTITIONS="$(OWN_PARTITIONS)" HANDOFF_PART_SPEF=$(HANDOFF_PART)/bf_part_CORNER.spef \
-	        HANDOFF_SDC=constraints/hylia_bf.$$mode.sdc HANDOFF_OUT=$(HANDOFF_FLAT)/hylia_bf_flat.$$mode.$$corner.sdc \
-	        $(LAYOUT) flow/lib/handoff_sdc.tcl) || exit 1; \
+	        HANDOFF_SDC=$(HANDOFF_TOP)/hylia_bf.$$mode.$$corner.sdc HANDOFF_BUDGET_NOTE="$(FLAT_BUDGET_NOTE)" \
+	        HANDOFF_OUT=$(HANDOFF_FLAT)/hylia_bf_flat.$$mode.$$corner.sdc $(LAYOUT) flow/lib/handoff_sdc.tcl) || exit 1; \
 	done; done
 
 # Block views of the top for the SoC's own timing, one corner a session

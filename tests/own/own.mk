@@ -99,11 +99,35 @@ endef
 OWN_TIMING := $(OWN_BUILD)/timing
 OWN_ESTIMATE_SPEF := $(OWN_TIMING)/hylia_bf_estimate.spef
 
+# The block's budgets at one corner
+# Flat timing holds the netlist to the port budgets that the top's sign-off and its views give: the top's SDC,
+# resolved at that corner on the top's routed layout with the partition's timing views, names the top register
+# nearest the mean arrival of the top's own registers. Read on the flat netlist, the SDC's helper would count
+# the partitions' registers too and pick one inside a partition. Before the top is routed the budgets count from
+# the ideal clock, and the constraints are read as they are.
+FLAT_BUDGET_NOTE := Port budgets count from the register that the top SDC names at this corner: the one nearest the mean arrival of the top registers alone.
+# own_top_sdc,MODE,CORNER
+define own_top_sdc
+( HANDOFF_THREADS=$(OWN_THREADS) FLOW_HOOKS=$(TOP_HOOKS) HANDOFF_TOP=hylia_bf HANDOFF_CORNER=$(2) \
+    HANDOFF_DB=$(OWN_TOP_FINAL)/hylia_bf.odb HANDOFF_MACRO_LIBERTY="$(HANDOFF_TOP_MACRO_LIBERTY)" \
+    HANDOFF_BLOCK_LIBERTY=$(ROUTED_ABSTRACT)/bf_part_CORNER.lib HANDOFF_SPEF=$(OWN_TOP_SPEF) \
+    HANDOFF_SDC=constraints/hylia_bf.$(1).sdc HANDOFF_GENERATOR="make own-flat-timing" \
+    HANDOFF_BUDGET_NOTE="$(FLAT_BUDGET_NOTE)" HANDOFF_OUT=$(OWN_TIMING)/hylia_bf.$(1).$(2).sdc \
+    $(LAYOUT) flow/lib/handoff_sdc.tcl > $(OWN_TIMING)/hylia_bf.$(1).$(2).sdc.log 2>&1 \
+    || { tail -n 20 $(OWN_TIMING)/hylia_bf.$(1).$(2).sdc.log; echo "own-flat-timing: FAIL: no $(1) budgets at $(2)"; } ) &
+endef
+
 own-flat-timing:
-	@mkdir -p $(OWN_TIMING) && rm -f $(OWN_TIMING)/*.txt $(OWN_TIMING)/*.log
+	@mkdir -p $(OWN_TIMING) && rm -f $(OWN_TIMING)/*.txt $(OWN_TIMING)/*.log $(OWN_TIMING)/*.sdc
 	@set -e; \
 	if [ -f $(OWN_TOP_SPEF) ]; then \
 	    spef=$(OWN_TOP_SPEF); estimate=0; \
+	    $(foreach corner,slow fast,$(foreach mode,func shift,$(call own_top_sdc,$(mode),$(corner)))) wait; \
+	    for corner in slow fast; do for mode in func shift; do \
+	        grep -h '^handoff.*budgets on' $(OWN_TIMING)/hylia_bf.$$mode.$$corner.sdc.log | sed "s/^handoff/own-flat-timing/"; \
+	        if ! grep -q '^handoff.*none through the helper' $(OWN_TIMING)/hylia_bf.$$mode.$$corner.sdc.log; then \
+	            echo "own-flat-timing: FAIL: the $$mode budgets at $$corner were not written"; exit 1; fi; \
+	    done; done; \
 	else \
 	    echo "own-flat-timing: no $(OWN_TOP_SPEF) yet, so the top's parasitics are estimated from $(OWN_TOP_DB)"; \
 	    OWN_DB=$(OWN_TOP_DB) OWN_SPEF=$(OWN_ESTIMATE_SPEF) OWN_THREADS=$(OWN_THREADS) \
@@ -112,11 +136,13 @@ own-flat-timing:
 	        || { tail -n 20 $(OWN_TIMING)/estimate.log; exit 1; }; \
 	    grep '^top_parasitics' $(OWN_TIMING)/estimate.log; \
 	    spef=$(OWN_ESTIMATE_SPEF); estimate=1; \
+	    for corner in slow fast; do for mode in func shift; do \
+	        cp constraints/hylia_bf.$$mode.sdc $(OWN_TIMING)/hylia_bf.$$mode.$$corner.sdc; done; done; \
 	fi; \
 	set +e; failed=""; \
 	$(foreach corner,slow:SS fast:FF,$(foreach mode,func shift,\
 	    $(call own_flat,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(mode),\
-	    constraints/hylia_bf.$(mode).sdc,hylia_bf,$(OWN_PART_NETLIST) $(OWN_TOP_NETLIST),$$spef,$(OWN_PART_SPEF),\
+	    $(OWN_TIMING)/hylia_bf.$(mode).$(word 1,$(subst :, ,$(corner))).sdc,hylia_bf,$(OWN_PART_NETLIST) $(OWN_TOP_NETLIST),$$spef,$(OWN_PART_SPEF),\
 	    $(OWN_PARTITIONS),$$estimate,$(OWN_TIMING));)) \
 	echo "own-flat-timing: summary"; cat $(OWN_TIMING)/slow_func.txt $(OWN_TIMING)/slow_shift.txt \
 	    $(OWN_TIMING)/fast_func.txt $(OWN_TIMING)/fast_shift.txt 2>/dev/null; \
