@@ -11,7 +11,7 @@ bf_part-cts: bf_part-place
 	$(call stage,bf_part,cts,$(PART_BUILD)/place/bf_part.odb $(PART_BUILD)/flow.sdc $(BACKEND_LIB) \
 	    flow/lib/stage_cts.tcl flow/bf_part/clock.tcl,\
 	    $(PART_ENV) FLOW_STAGE_DIR=$(PART_BUILD)/cts FLOW_DB=$(PART_BUILD)/place/bf_part.odb \
-	    FLOW_SCAN_ORDER=$(SCAN_ORDER) \
+	    FLOW_SCAN_ORDER=$(SCAN_ORDER_bf_part) \
 	    $(LAYOUT) flow/lib/stage_cts.tcl)
 
 bf_part-global: bf_part-cts

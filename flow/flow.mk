@@ -72,8 +72,11 @@ extract = $(call stage,$(1),final/extract,$(FLOW_BUILD)/$(1)/final/$(1).def flow
     FLOW_TOP=$(1) FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def FLOW_LEFS="$(2)" \
     FLOW_SPEF=$(FLOW_BUILD)/$(1)/final/extract/$(1).spef $(EXTRACT))
 
-# Scan chain order after the clock tree: location (as stitched after placement) or leaf (by clock leaf)
+# Scan chain order after the clock tree: location (as stitched after placement) or leaf (by clock leaf), for
+# both levels or for one (SCAN_ORDER_bf_part, SCAN_ORDER_hylia_bf)
 SCAN_ORDER ?= location
+SCAN_ORDER_bf_part ?= $(SCAN_ORDER)
+SCAN_ORDER_hylia_bf ?= $(SCAN_ORDER)
 
 # Stages of one level
 PORT_HOLD_MARGIN_hylia_bf := 10

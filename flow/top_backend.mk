@@ -34,7 +34,7 @@ hylia_bf-cts: bf_part-routed-abstract
 	$(call stage,hylia_bf,cts,$(TOP_BUILD)/place/hylia_bf.odb $(TOP_BUILD)/flow.sdc $(TOP_LIB) $(TOP_VIEWS) \
 	    flow/lib/stage_cts.tcl flow/hylia_bf/clock.tcl,\
 	    $(TOP_ENV) FLOW_STAGE_DIR=$(TOP_BUILD)/cts FLOW_DB=$(TOP_BUILD)/place/hylia_bf.odb \
-	    FLOW_SCAN_ORDER=$(SCAN_ORDER) \
+	    FLOW_SCAN_ORDER=$(SCAN_ORDER_hylia_bf) \
 	    $(LAYOUT) flow/lib/stage_cts.tcl)
 
 hylia_bf-global: hylia_bf-cts
