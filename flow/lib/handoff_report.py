@@ -279,11 +279,11 @@ def timing(arguments):
             failed = 1
         elif abs(float(figure[3]) - float(own[3])) > arguments.tolerance:
             record(arguments.results, report, "FAIL", f"{corner} {mode} {check} WNS {figure[3]} ps, "
-                   f"but the own check with the committed SDC reads {own[3]} ps")
+                   f"but the own flat timing check reads {own[3]} ps")
             failed = 1
         else:
             record(arguments.results, report, "pass", f"flat_timing.tcl: {corner} {mode} {check} WNS {figure[3]} ps "
-                   f"TNS {figure[4]} ps, as the own check with the committed SDC reads")
+                   f"TNS {figure[4]} ps, as the own flat timing check reads")
     return failed
 
 
