@@ -233,6 +233,10 @@ read_constraints_after_tree $::env(FLOW_SDC)
 if {$::env(FLOW_SCAN_ORDER) eq "leaf"} {
     scan_order_by_leaf 3.0
     estimate_parasitics -placement
+
+    # Buffer the restitched scan nets before setup repair, which would otherwise mend their long hops by sizing
+    repair_design
+    estimate_parasitics -placement
 }
 
 # Repair setup with scan held off
