@@ -113,7 +113,7 @@ handoff-inputs:
 
 # Stand-alone SDC of each level, mode and corner, and of the flat netlist
 # The flat netlist is held to the block's own budgets: its SDC is the top's stand-alone SDC of the same mode and
-# corner, so that each budget names the top register that the top's SDC names. Read flat, the SDC's helper would
+# corner, so that each budget names the top register that the top's SDC names. Read flat, at_mean_arrival would
 # take the mean over the partitions' registers too, pick a register inside a partition and so promise the SoC
 # another interface than the block's views do.
 handoff-sdc:

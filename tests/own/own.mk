@@ -102,7 +102,7 @@ OWN_ESTIMATE_SPEF := $(OWN_TIMING)/hylia_bf_estimate.spef
 # The block's budgets at one corner
 # Flat timing holds the netlist to the port budgets that the top's sign-off and its views give: the top's SDC,
 # resolved at that corner on the top's routed layout with the partition's timing views, names the top register
-# nearest the mean arrival of the top's own registers. Read on the flat netlist, the SDC's helper would count
+# nearest the mean arrival of the top's own registers. Read on the flat netlist, at_mean_arrival would count
 # the partitions' registers too and pick one inside a partition. Before the top is routed the budgets count from
 # the ideal clock, and the constraints are read as they are.
 FLAT_BUDGET_NOTE := Port budgets count from the register that the top SDC names at this corner: the one nearest the mean arrival of the top registers alone.
