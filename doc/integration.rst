@@ -5,7 +5,8 @@ Hylia-BF integration
 Hylia-BF comes to the SoC as one hard block, ``hylia_bf``, built in ASAP7 at
 1.125 GHz. Inside it four placements of one hardened partition, ``bf_part``,
 stand around a spine that holds the 16 SRAMs of the beam and image banks, the
-AHB-Lite slave and the transmit sequencer. This is release 1.0 (run 010).
+AHB-Lite slave and the transmit sequencer. This is release 1.0, rebuilt from a
+clean checkout in run 011 on the layouts of run 010.
 Both levels are signed off, the partition on its own and the top around four
 copies of it, and their whole sign-off runs say SIGNOFF PASS. Every figure
 below names the run that made it. Runs 009 and 010 share the partition's
@@ -93,15 +94,17 @@ fast     323 ps   63 ps
 Port budgets
 ============
 
-Every budget counts from the mean clock arrival at the block's registers, not
-from the clock pin. The constraints give each input and output delay against
-the register clock pin nearest that mean (``-reference_pin``), so an input
-delay of 355 ps means that the data may reach the pin up to 355 ps after the
-clock edge reaches the block's registers, and the block keeps the rest of the
-period. An output delay is the time your path takes from the pin to its
-register. Every ``-min`` delay is 0, so data must not change at a pin before
-that edge. Every input, the clocks included, is timed as driven by
-``BUFx4_ASAP7_75t_R``, and every output drives 4 fF.
+Every budget counts from the mean clock arrival at the registers of the top
+level, not from the clock pin. The partitions' registers do not count, because
+the top's sign-off sees each partition through its timing views. The
+constraints give each input and output delay against the register clock pin
+nearest that mean (``-reference_pin``), so an input delay of 355 ps means that
+the data may reach the pin up to 355 ps after the clock edge reaches the
+block's registers, and the block keeps the rest of the period. An output delay
+is the time your path takes from the pin to its register. Every ``-min`` delay
+is 0, so data must not change at a pin before that edge. Every input, the
+clocks included, is timed as driven by ``BUFx4_ASAP7_75t_R``, and every output
+drives 4 fF.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -365,10 +368,8 @@ both levels to GDS from the committed files and runs the whole sign-off of
 each and the own checks. ``make handoff`` then copies and writes the views of
 both levels into ``build/handoff/``, checks that the copies are the files
 that sign-off judged, and reads every view back. ``MANIFEST.txt`` gives the
-read-back result of each view. On the release layouts (run 010) every view
-was written, and 42 of the 44 read back clean. The two flat hold reports
-fail with the flat hold miss at the scan outputs (see Known weaknesses), and
-the target stops at that step.
+read-back result of each view. On the release layouts (run 011) every view
+was written, and all 44 read back clean.
 
 =============================================================  ======================================================================
 File in ``build/handoff/``                                     Content
@@ -419,17 +420,18 @@ parasitics.
    left the wires of the others unannotated. The loss shows only in
    ``report_parasitic_annotation``, as unannotated drivers.
 
-Flat timing across both levels reads +10.7 ps of setup slack at the slow
-corner and -2.6 ps of hold at the fast corner, in both modes (run 010). The
-hold misses are at ``scan_out[8]``, ``[2]``, ``[1]`` and ``[5]``, whose
-budgets the flat constraints count from a register inside ``u_part_ne``,
-the one nearest the mean of all registers. The top's own constraints count
-them from a spine register and read at least +7.5 ps there, so the two
-readings differ in the reference of the port budgets (see Known
-weaknesses). The beam rate is 200.74 M/s and the pixel rate 0.90 per busy
-cycle (run 010). The tools that
-run each step, and their versions, are listed in the Steps and Versions
-sections of the repository's Tools notes.
+The flat constraints are the top's own, read at the same corner, so each port
+budget of the flat netlist names the top register that the block's constraints
+name. Do not read the committed SDC on the flat netlist instead: its
+``at_mean_arrival`` call would take the mean over the partitions' registers
+as well, pick a register inside a partition and so move every budget. At the
+fast corner that reference arrives later than the top's, and the scan outputs
+then read 2.6 ps of hold short (run 010). Flat timing across both levels reads
++10.7 ps of setup slack at the slow corner and +7.5 ps of hold at the fast
+corner, in both modes (run 011). The beam rate is 200.74 M/s and the pixel
+rate 0.90 per busy cycle (run 010). The tools that run each step, and their
+versions, are listed in the Steps and Versions sections of the repository's
+Tools notes.
 
 What rests on estimates
 =======================
@@ -450,8 +452,8 @@ What rests on estimates
   extraction that sign-off also makes, and the 27.42 mW of its own run as
   its power. The partition's own drop is judged in its own sign-off. The
   flat timing check on both routed levels reads less setup slack than the
-  abstract (+10.7 ps against +24.0 ps), and its hold differs at the scan
-  outputs as described above.
+  abstract (+10.7 ps against +24.0 ps), because its worst path lies inside a
+  partition, and the same hold (+7.5 ps).
 * The partition's power comes from the activity of ``u_part_sw`` in the
   workload run, and the other three partitions count with the same figure.
 * The activity comes from a simulation without cell delays, so glitch power
@@ -468,20 +470,14 @@ rules, so no antenna check ran.
 Known weaknesses
 ================
 
-* The port budgets have two readings. The committed constraints count each
-  budget from the register nearest the mean clock arrival of the registers
-  that a session sees. The top's sign-off sees the spine's registers and the
-  partitions' clock pins, and the flat timing sees every register of the
-  four partitions too, whose mean comes later at the fast corner. Four scan
-  outputs then miss hold by up to 2.6 ps in the flat reading and pass by at
-  least 7.5 ps in the top's (run 010). Time the scan outputs with the
-  block's per-corner constraints, or leave 3 ps of hold on them.
 * The lane and alignment FIFOs can overflow at settings that the interface
   allows. With elements 1 q apart and lines thousands of q to one side, the
   straddle band sweeps across neighbouring lanes, and the cycle model fills
   both FIFOs to up to 16 entries against their 12. The block then sets
-  ERRORS[5] and ERRORS[6] and loses beams. Until the depth is mended, keep
-  ERRORS under watch in such geometries.
+  ERRORS[5] and ERRORS[6] and loses beams. The same model fills both to 13
+  entries in the workload's geometry when the first step comes late (run
+  011). Until the depth is mended, keep ERRORS under watch in such
+  geometries and after a late first step.
 * The partition's setup margin is 11.8 ps and the top's 24.0 ps (run 010).
   The flat timing reads 10.7 ps.
 * A clamped start entry is held still and needs the pair to stay outside

@@ -28,6 +28,11 @@ Run    Level      Stage     Read by   WNS      TNS      Hold     Overflow   DRC 
 010    hylia_bf   route     sign-off  +24.0    0        +7.5     0          0      8,533       268b564
 010L   bf_part    route     flow      +11.0    0        +7.3     0          0      7,187       5763d85
 010L   hylia_bf   route     flow      +23.6    0        +6.9     0          0      9,168       5763d85
+011    bf_part    route     sign-off  +11.8    0        +7.6     0          0      7,261       87014a8
+011    hylia_bf   route     sign-off  +24.0    0        +7.5     0          0      8,533       87014a8
+011P   hylia_bf   route     flow      +5.9     0        +5.2     0          0      9,218       a148a64
+011L   bf_part    route     flow      +11.6    0        +7.1     0          0      7,180       2245bd2
+011L   hylia_bf   route     flow      +22.2    0        +7.5     0          0      8,924       2245bd2
 =====  =========  ========  ========  =======  =======  =======  =========  =====  ==========  ==========
 
 Cell area is in um2, without macros or fill, from the same reading as the
@@ -38,9 +43,14 @@ Run 009's timing of record read +10.0 / +7.6 ps on the partition and
 Run 010 is release 1.0, from a fresh clone, and its partition is run 009's
 layout. Rows 010L are its trial of leaf-ordered scan chains (``SCAN_ORDER=leaf``),
 read by the timing of record, with the flow's cell area.
+Run 011 rebuilt release 1.0 from a fresh clone on the layouts of run 010,
+with the flat timing held to the block's own port budgets. Row 011P is a
+top with location order on a partition with leaf order, and rows 011L both
+levels with leaf order and the restitched nets buffered before setup
+repair, each read by the timing of record with the flow's cell area.
 Run 004's slack is the flow's reading on exact parasitics, under the
 layout tool's aim; sign-off read hold at the fast corner as +6.6 ps on that
 layout before the run was stopped. Run 005's is the flow's reading on its own
-extracted wires, with no sign-off run. Runs 003 and 006 to 010 give sign-off's
+extracted wires, with no sign-off run. Runs 003 and 006 to 011 give sign-off's
 figures from the whole runs of each level, on the layouts that the flow files
 of the commit in the last column build.
