@@ -103,7 +103,9 @@ of each level leaves too. The manifest of this commit still calls the flat
 timing "the own check with the committed SDC", which a later commit
 corrects.
 
-``runs/signoff.csv`` held run 009's figures of the top. A run of the top's
+The record check of every whole and release run passed against
+``runs/signoff.csv`` as it stood (16 items on the partition, 17 at the top,
+each within 2%). The file held run 009's figures of the top. A run of the top's
 size, placement, routing, power, slack, constrained and exceptions checks
 with ``--record`` (``--only``) on the release layouts renewed them, and the file now holds the release figures of both levels,
 written by sign-off::
