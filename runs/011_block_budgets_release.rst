@@ -117,6 +117,9 @@ written by sign-off::
     hylia_bf,wire_length_um,605209      (was 606089)
 
 The layouts equal run 010's, so the pictures in ``runs/pictures`` stand.
+The flow files of commit 0b35253, with the leaf order off, built both levels
+again in an empty build folder and gave the same DEF at both levels and the
+same timing of record.
 Not run: the leaf-ordered layouts had no whole sign-off (see below), and
 the throttle below had no layout or sign-off run.
 
