@@ -120,7 +120,7 @@ The layouts equal run 010's, so the pictures in ``runs/pictures`` stand.
 The flow files of commit 0b35253, with the leaf order off, built both levels
 again in an empty build folder and gave the same DEF at both levels and the
 same timing of record.
-Not run: the leaf-ordered layouts had no whole sign-off (see below), and
+Not run: the leaf-ordered top had no whole sign-off (see below), and
 the throttle below had no layout or sign-off run.
 
 Leaf-ordered scan chains, buffered before setup repair
@@ -154,13 +154,19 @@ The four partitions lose 6,912 hold buffers between them. The largest
 class left is the top's port class (1,039). The partition's cell area falls
 by 2.1%, more than the 2% that the record check allows, so turning the
 order on needs a sign-off run with ``--record``. A whole run of the leaf
-partition ran beside the release twice. The first was stopped after 27
-minutes, when the top's release run had been killed for memory (see
-above). The second passed 14 checks (lock, placement, size, design,
-structure, grid, LVS, equivalence, crossings, macros, electrical,
-parasitics, slack and corners) and was stopped after an hour to leave the
-cores to the release's DRC. Its other checks did not run, and no whole run
-has passed on the leaf layouts.
+partition ran three times. The first was stopped after
+27 minutes, when the top's release run had been killed for memory (see
+above), and the second after it had passed 14 checks, to leave the cores to
+the release's DRC. The third, with ``--record``, started as the top's release run ended and
+says SIGNOFF PASS (28 passed, the record written rather than compared)::
+
+    figures: ... cell_area_um2=7107.6 wire_length_um=2.6346e+05 power_mw=27.408 period_ns=0.88889 setup_slack_ns=0.011893 hold_slack_ns=0.007077 ...
+    SIGNOFF PASS bf_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its port skew is 39.7 ps, its worst clock slew 27.1 ps, its drop 0.14% and
+its mutants 27 of 30. The figures it recorded were not committed, because
+the top on this partition has had no whole run and the flow keeps the
+location order.
 
 A partition with leaf order under a top with location order
 (``SCAN_ORDER_bf_part=leaf``, before the repair above) gave the top
