@@ -150,15 +150,15 @@ Timing of record (ps)           +11.7 / +7.6        +11.6 / +7.1        +23.5 / 
 The top's setup repair after the tree now starts from 47 violating
 endpoints, the worst at an SRAM input (-99.8 ps), and no near-miss pass
 runs. The top keeps its cell area with 1,734 fewer hold buffers.
-The four partitions lose 6,912 hold buffers between them. The largest
-class left is the top's port class (1,039). The partition's cell area falls
-by 2.1%, more than the 2% that the record check allows, so turning the
-order on needs a sign-off run with ``--record``. A whole run of the leaf
-partition ran three times. The first was stopped after
-27 minutes, when the top's release run had been killed for memory (see
-above), and the second after it had passed 14 checks, to leave the cores to
-the release's DRC. The third, with ``--record``, started as the top's release run ended and
-says SIGNOFF PASS (28 passed, the record written rather than compared)::
+The four partitions lose 6,912 hold buffers between them. The largest class
+left is the top's port class (1,039). The partition's cell area falls by
+2.1%, more than the 2% that the record check allows, so turning the order on
+needs a sign-off run with ``--record``. A whole run of the leaf partition
+ran three times. The first was stopped after 27 minutes, when the top's
+release run had been killed for memory (see above), and the second after it
+had passed 14 checks, to leave the cores to the release's DRC. The third,
+with ``--record``, started as the top's release run ended and says SIGNOFF
+PASS (28 passed, the record written rather than compared)::
 
     figures: ... cell_area_um2=7107.6 wire_length_um=2.6346e+05 power_mw=27.408 period_ns=0.88889 setup_slack_ns=0.011893 hold_slack_ns=0.007077 ...
     SIGNOFF PASS bf_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
