@@ -72,9 +72,9 @@ extract = $(call stage,$(1),final/extract,$(FLOW_BUILD)/$(1)/final/$(1).def flow
     FLOW_TOP=$(1) FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def FLOW_LEFS="$(2)" \
     FLOW_SPEF=$(FLOW_BUILD)/$(1)/final/extract/$(1).spef $(EXTRACT))
 
-# Scan chain order after the clock tree: location (as stitched after placement) or leaf (by clock leaf), for
-# both levels or for one (SCAN_ORDER_bf_part, SCAN_ORDER_hylia_bf)
-SCAN_ORDER ?= location
+# Scan chain order after the clock tree: leaf (by clock leaf, the default) or location (as stitched after
+# placement), for both levels or for one (SCAN_ORDER_bf_part, SCAN_ORDER_hylia_bf)
+SCAN_ORDER ?= leaf
 SCAN_ORDER_bf_part ?= $(SCAN_ORDER)
 SCAN_ORDER_hylia_bf ?= $(SCAN_ORDER)
 

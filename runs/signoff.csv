@@ -1,18 +1,18 @@
 name,figure,value
 bf_part,bench_beam_msps,200.74
 bf_part,bench_pixel_ppc,0.9016
-bf_part,cell_area_um2,7260.91
+bf_part,cell_area_um2,7107.56
 bf_part,core_area_um2,19387.4
 bf_part,die_area_um2,19931.4
 bf_part,excepted_endpoints,0
 bf_part,exceptions,2
-bf_part,hold_slack_ns,0.007621
+bf_part,hold_slack_ns,0.007077
 bf_part,period_ns,0.888889
-bf_part,power_mw,27.4182
-bf_part,setup_slack_ns,0.011802
+bf_part,power_mw,27.4082
+bf_part,setup_slack_ns,0.011893
 bf_part,synth_cells,44324
 bf_part,timed_endpoints,34168
-bf_part,wire_length_um,261173
+bf_part,wire_length_um,263462
 hylia_bf,bench_beam_msps,200.74
 hylia_bf,bench_pixel_ppc,0.9016
 hylia_bf,cell_area_um2,8532.65

@@ -28,8 +28,7 @@ read_constraints_after_tree $::env(FLOW_SDC)
 # Order the scan chains by clock leaf
 # Each ps by which the next leaf is clocked later counts as 3 um of scan wire. Higher prices kept only a few more
 # shift paths from hold repair and lengthened the chains.
-# The flow keeps the chains in location order unless SCAN_ORDER is leaf, until a whole sign-off has passed on
-# the leaf order.
+# SCAN_ORDER=location keeps the chains in the order stitched after placement.
 if {$::env(FLOW_SCAN_ORDER) eq "leaf"} {
     scan_order_by_leaf 3.0
     estimate_parasitics -placement

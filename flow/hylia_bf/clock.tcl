@@ -228,8 +228,7 @@ read_constraints_after_tree $::env(FLOW_SDC)
 
 # Order the spine's scan flops by clock leaf
 # The head, tail and partition entry flops of every chain stay, at the same price as in the partition.
-# The flow keeps the chains in location order unless SCAN_ORDER is leaf, until a whole sign-off has passed on
-# the leaf order.
+# SCAN_ORDER=location keeps the chains in the order stitched after placement.
 if {$::env(FLOW_SCAN_ORDER) eq "leaf"} {
     scan_order_by_leaf 3.0
     estimate_parasitics -placement
