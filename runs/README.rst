@@ -33,6 +33,15 @@ Run    Level      Stage     Read by   WNS      TNS      Hold     Overflow   DRC 
 011P   hylia_bf   route     flow      +5.9     0        +5.2     0          0      9,218       a148a64
 011L   bf_part    route     flow      +11.6    0        +7.1     0          0      7,180       2245bd2
 011L   hylia_bf   route     flow      +22.2    0        +7.5     0          0      8,924       2245bd2
+012L   bf_part    route     sign-off  +11.9    0        +7.1     0          0      7,108       2245bd2
+012L   hylia_bf   route     sign-off  +21.4    0        +7.5     0          0      8,528       2245bd2
+012A   hylia_bf   route     flow      +21.5    0        +5.3     0          0      8,846       trial
+012B   bf_part    route     flow      +11.9    0        -0.0     0          0      7,134       trial
+012B   hylia_bf   route     flow      +7.4     0        +2.0     0          0      9,000       trial
+012C   bf_part    route     flow      +11.6    0        +4.1     0          0      7,177       trial
+012C   hylia_bf   route     flow      +45.2    0        +4.3     0          0      8,683       trial
+012    bf_part    route     sign-off  +10.8    0        +7.4     0          0      7,140       8209b5a
+012    hylia_bf   route     sign-off  +41.2    0        +6.6     0          0      8,299       8209b5a
 =====  =========  ========  ========  =======  =======  =======  =========  =====  ==========  ==========
 
 Cell area is in um2, without macros or fill, from the same reading as the
@@ -48,9 +57,19 @@ with the flat timing held to the block's own port budgets. Row 011P is a
 top with location order on a partition with leaf order, and rows 011L both
 levels with leaf order and the restitched nets buffered before setup
 repair, each read by the timing of record with the flow's cell area.
-Run 004's slack is the flow's reading on exact parasitics, under the
-layout tool's aim; sign-off read hold at the fast corner as +6.6 ps on that
-layout before the run was stopped. Run 005's is the flow's reading on its own
-extracted wires, with no sign-off run. Runs 003 and 006 to 011 give sign-off's
-figures from the whole runs of each level, on the layouts that the flow files
-of the commit in the last column build.
+Rows 012L are both levels with leaf order (commit 2245bd2 with
+``SCAN_ORDER=leaf``), signed off whole. Rows 012A to 012C are trials of run
+012's hold repair, read by the timing of record with the flow's cell area,
+whose flow files differ from commit 8209b5a as described and did not land:
+012A the top without hold repair on the global routes, 012B every hold
+repair to a 5 ps margin alone, 012C that with the partition's ports given
+the top's 10 ps port hold margin. Run 012 is the same with an 8 ps margin
+(commit 8209b5a), signed off whole: the partition passed, and the top failed
+only its clocks check (port skew 48.5 ps against 44.4 ps), so those files
+were reverted and run 012L's layouts are the ones that the flow builds.
+Run 004's slack is the flow's reading on exact parasitics, under the layout
+tool's aim; sign-off read hold at the fast corner as +6.6 ps on that layout
+before the run was stopped. Run 005's is the flow's reading on its own
+extracted wires, with no sign-off run. Runs 003 and 006 to 012 (012L
+included) give sign-off's figures from the whole runs of each level, on the
+layouts that the flow files of the commit in the last column build.

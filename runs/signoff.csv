@@ -15,16 +15,16 @@ bf_part,timed_endpoints,34168
 bf_part,wire_length_um,263462
 hylia_bf,bench_beam_msps,200.74
 hylia_bf,bench_pixel_ppc,0.9016
-hylia_bf,cell_area_um2,8532.65
+hylia_bf,cell_area_um2,8528.31
 hylia_bf,core_area_um2,77925.8
 hylia_bf,die_area_um2,162673
 hylia_bf,excepted_endpoints,312
 hylia_bf,exceptions,10
-hylia_bf,hold_slack_ns,0.007484
+hylia_bf,hold_slack_ns,0.007492
 hylia_bf,max_delays_ns,0.888889
 hylia_bf,period_ns,0.888889
-hylia_bf,power_mw,232.842
-hylia_bf,setup_slack_ns,0.023965
+hylia_bf,power_mw,232.921
+hylia_bf,setup_slack_ns,0.021381
 hylia_bf,synth_cells,39307
 hylia_bf,timed_endpoints,45914
-hylia_bf,wire_length_um,605209
+hylia_bf,wire_length_um,651174
