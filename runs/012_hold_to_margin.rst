@@ -112,18 +112,18 @@ comes too early, before hold repair runs. Until then the hold repair's
 commits are reverted (commits c27dc70 and d452cbc), and the figures of run
 012 stand as the attempt's.
 
-The tree stage is too early for that repair: on placement estimates the
-same register read -23.5 ps there, against -45.6 ps on the extracted
-routes of the ECO stage and -48.5 ps in sign-off. Trial flow files, which
-are not in this repository, added the repair to the top's ECO stage
-instead: a port register more than 38 ps before the mean at the slow corner
-on the extracted routes gets a BUFx2 on its clock pin, and the changed nets
-are routed again before the ECO's timing repair. On run 012's files that
-delayed one register, ``u_core_reset.rst_core``, and left the timing of
-record at +41.1 / +6.5 ps with the same 1,441 hold buffers. Sign-off's
-clocks check alone (``--only clocks``) then passed, with the port registers
-of ``clk`` at most 28.6 ps from the mean at the slow corner; no whole run of
-that layout had ended when this record was written.
+The tree stage is too early for that repair: on placement estimates the same
+register read -23.5 ps there, against -45.6 ps on the extracted routes of
+the ECO stage and -48.5 ps in sign-off. Trial flow files, which did not
+land, added the repair to the top's ECO stage instead: a port register more
+than 38 ps before the mean at the slow corner on the extracted routes gets a
+BUFx2 on its clock pin, and the changed nets are routed again before the
+ECO's timing repair. On run 012's files that delayed one register,
+``u_core_reset.rst_core``, and left the timing of record at +41.1 / +6.5 ps
+with the same 1,441 hold buffers. Sign-off's clocks check alone (``--only
+clocks``) then passed, with the port registers of ``clk`` at most 28.6 ps
+from the mean at the slow corner; no whole run of that layout had ended when
+this record was written.
 
 Before and after
 ----------------
