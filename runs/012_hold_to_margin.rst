@@ -122,8 +122,12 @@ ECO's timing repair. On run 012's files that delayed one register,
 ``u_core_reset.rst_core``, and left the timing of record at +41.1 / +6.5 ps
 with the same 1,441 hold buffers. Sign-off's clocks check alone (``--only
 clocks``) then passed, with the port registers of ``clk`` at most 28.6 ps
-from the mean at the slow corner; no whole run of that layout had ended when
-this record was written.
+from the mean at the slow corner; its whole run with ``--record``, into the
+trial's own copy of the figures, then said SIGNOFF PASS with 29 checks:
+setup +39.5 ps, hold +6.5 ps, 8,299.5 um2 of cells, 234.76 mW. Those files
+did not land in this run: a fresh-clone rebuild of them, the own checks, the
+drop with the moved bump arrays, the hand-off and the release runs have not
+run on that layout.
 
 Before and after
 ----------------
