@@ -11,6 +11,15 @@ proc aim_at_signoff {} {
     set_signoff_aim
 }
 
+# Repair hold to the margin alone
+# laypnr's hold repair otherwise also keeps slack in hand at ends that already meet the margin (-hold_missed_only
+# turns that off), against coupling and variation that no sign-off limit asks for: on the global routes of the
+# leaf-ordered layouts it put 564 buffers into the partition for one end under the margin, and 1,089 into the top
+# for 53. The flow's hold margin stands in for it.
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # Repair timing on extracted routes
 # Each round repairs setup and hold, routes the changed nets again and extracts, and a round that loses is undone.
 # The first call holds scan_en low, as in the functional mode. The second holds it high, so that the shift paths
@@ -19,7 +28,8 @@ proc aim_at_signoff {} {
 proc repair_after_route {{pricing selective}} {
     set extraction [list -ext_model_file $::extraction_rules]
     if {$pricing eq "exact"} { lappend extraction -exact }
-    set options [list -setup_margin $::setup_margin -hold_margin $::hold_margin -extract_args $extraction \
+    set options [list -setup_margin $::setup_margin -hold_margin $::hold_margin -hold_args -hold_missed_only \
+        -extract_args $extraction \
         -route_args [list -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer]]
     foreach scan_mode {0 1} {
         set_case_analysis $scan_mode [get_ports scan_en]
