@@ -79,6 +79,7 @@ SCAN_ORDER_bf_part ?= $(SCAN_ORDER)
 SCAN_ORDER_hylia_bf ?= $(SCAN_ORDER)
 
 # Stages of one level
+PORT_HOLD_MARGIN_bf_part := 10
 PORT_HOLD_MARGIN_hylia_bf := 10
 # The layout tool's slews read up to 13% under sign-off's on heavily loaded nets: one BUFx2 driving 26 inverters
 # read within 320 ps in the flow and 361 ps in sign-off.
@@ -92,7 +93,8 @@ FILES_$(1) ?= $$(call design_files,$(1))
 # Leave scan_en free in layout, so that the shift paths get their hold repair too. Give the top's ports margins of
 # their own: with both corners loaded, the port budgets refer to another register than in sign-off's sessions of one
 # corner, and the top's col_ready paths read setup 13 ps better in the flow than there, and its scan outputs hold
-# 9 ps better. The partition's ports differed by 5.4 ps of hold, within its hold margin.
+# 9 ps better. The partition's ports differed by 5.4 ps of hold: with hold repaired to its margin alone, its
+# load address inputs read -0.04 ps in the timing of record, so the partition's ports get the same margin.
 $(FLOW_BUILD)/$(1)/flow.sdc: constraints/$(1).func.sdc flow/flow.mk
 	@mkdir -p $$(@D)
 	sed -e '/^set_case_analysis .*scan_en/d' \

@@ -51,7 +51,7 @@ unset_case_analysis [get_ports scan_en]
 # Repair hold at both corners, shift paths included
 # Every register file input needs 50 ps of hold, which takes several buffers an input.
 if {$slvt_rule eq "recover"} { set_dont_use $slvt_cells }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 if {$slvt_rule eq "recover"} { unset_dont_use $slvt_cells }
 detailed_placement
 estimate_parasitics -placement

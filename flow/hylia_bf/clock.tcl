@@ -245,6 +245,6 @@ unset_case_analysis [get_ports scan_en]
 
 # Repair hold at both corners, shift paths included
 # Every SRAM input needs 50 ps of hold, which takes several buffers an input.
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 estimate_parasitics -placement

@@ -39,9 +39,11 @@ set pin_layer_vertical M5
 # Repair margins
 # From the clock tree on, repairs read timing plainly, as sign-off does, and keep these margins in ps. The flow's
 # sessions hold both corners, and there the port budgets can take another reference register than in sign-off's
-# sessions of one corner, which moved the top's worst port path by up to 7 ps.
+# sessions of one corner, which moved the top's worst port path by up to 7 ps. Hold repair keeps no slack in hand
+# beyond its margin (repair_hold), so the margin also covers the layout tool's extraction against the extraction
+# of record: with 5 ps the top's worst hold end read 5.0 ps in the flow and 2.0 ps in the timing of record.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 8
 
 # Slew repair on the global routes
 # The clock tree stage repairs slews with scan_en free, after setup repair has rebuilt the enable's tree. A level

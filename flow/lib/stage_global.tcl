@@ -22,7 +22,7 @@ global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 if {$global_slew_repair} { repair_design }
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
