@@ -105,6 +105,57 @@ if {$split} {
 }
 puts "eco: $split clock nets split"
 
+# Hold the port registers of clk within the port skew limit
+# Sign-off allows a register on a port path 5% of the period (44.4 ps) from the mean register arrival at each corner,
+# midway between its early and late arrival. On the extracted routes a port register more than the guard before the
+# mean at the slow corner gets a delay buffer on its clock pin. At the tree stage the estimates were no guide: one
+# register read -23.5 ps there, -45.6 ps here and -48.5 ps in sign-off. Sign-off counts the registers at the scan
+# inputs and outputs too, so they are taken here as well. Each mode holds scan_en constant, so its fanout is left out.
+proc port_register_names {} {
+    set names {}
+    set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_en]
+    set outputs [lmap port [all_outputs] { get_full_name $port }]
+    foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] { dict set names [file dirname [get_full_name $pin]] 1 }
+    foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only -flat] { dict set names [file dirname [get_full_name $pin]] 1 }
+    return $names
+}
+proc port_register_offsets {names} {
+    set pins [dict get [::clock_arrival::sinks clk] slow]
+    set mean [::clock_arrival::mean $pins]
+    set offsets {}
+    dict for {pin time} $pins {
+        set inst [file dirname [get_full_name $pin]]
+        if {[dict exists $names $inst]} { dict set offsets $inst [expr {$time - $mean}] }
+    }
+    return $offsets
+}
+set port_names [port_register_names]
+set offsets [port_register_offsets $port_names]
+set order [lsort -real -stride 2 -index 1 $offsets]
+puts [format "eco: %d port registers, earliest %s at %+.1f ps, latest %s at %+.1f ps from the mean at the slow corner" \
+    [dict size $offsets] [lindex $order 0] [lindex $order 1] [lindex $order end-1] [lindex $order end]]
+set port_guard 38.0
+set delayed 0
+global_route -start_incremental
+dict for {inst offset} $offsets {
+    if {$offset >= -$port_guard} continue
+    set iterm [[$block findInst $inst] findITerm CLK]
+    destroy_wire [$iterm getNet]
+    insert_buffer -load_pins [get_pins $inst/CLK] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_clock -net_name port_clock
+    incr delayed
+}
+global_connect
+detailed_placement
+global_route -end_incremental
+if {$delayed} {
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+    extract_and_time $out_dir/$top.spef
+    set offsets [port_register_offsets $port_names]
+    set order [lsort -real -stride 2 -index 1 $offsets]
+}
+puts [format "eco: %d port registers delayed, earliest now %s at %+.1f ps, latest %s at %+.1f ps" \
+    $delayed [lindex $order 0] [lindex $order 1] [lindex $order end-1] [lindex $order end]]
+
 # Take back hold buffers that setup cannot afford
 # Hold repair on estimated wires can leave input paths with more hold buffers than the extracted routes need, and
 # they then miss setup. Under the layout tool's aim, which read early edges at the ports pessimistically, such paths
