@@ -5,9 +5,10 @@ Hylia-BF integration
 Hylia-BF comes to the SoC as one hard block, ``hylia_bf``, built in ASAP7 at
 1.125 GHz. Inside it four placements of one hardened partition, ``bf_part``,
 stand around a spine that holds the 16 SRAMs of the beam and image banks, the
-AHB-Lite slave and the transmit sequencer. The layouts are those of run 012L,
-whose scan chains follow the clock leaves; release 1.0 (run 011) had the same
-RTL, outline and pins with location-ordered chains.
+AHB-Lite slave and the transmit sequencer. The layouts are those of run 013,
+whose scan chains follow the clock leaves and whose hold repairs keep to the
+flow's margin; release 1.0 (run 011) had the same RTL, outline and pins with
+location-ordered chains.
 Both levels are signed off, the partition on its own and the top around four
 copies of it, and their whole sign-off runs say SIGNOFF PASS. Every figure
 below names the run that made it. Runs 009 and 010 share the partition's
@@ -78,18 +79,18 @@ still, and the constraints bound each such path to one core period
 exceptions when you time the block in the SoC.
 
 The block's tree delivers the clocks to its registers with the mean arrivals
-below, measured from the clock pins (run 012L). Balance your tree to the clock
+below, measured from the clock pins (run 013). Balance your tree to the clock
 pins with these as the block's insertion delay. The port registers of ``clk``
-lie at most 30.2 ps from the mean at the slow corner, against a limit of
-44.4 ps (5% of the period), and those of ``hclk`` within 1.9 ps. The clock
-slew at the register pins is at most 23.7 ps at the typical corner (run 012L).
+lie at most 28.6 ps from the mean at the slow corner, against a limit of
+44.4 ps (5% of the period), and those of ``hclk`` within 1.0 ps. The clock
+slew at the register pins is at most 23.0 ps at the typical corner (run 013).
 
 =======  =======  ========
 Corner   ``clk``  ``hclk``
 =======  =======  ========
-slow     592 ps   114 ps
-typical  419 ps   81 ps
-fast     320 ps   62 ps
+slow     588 ps   117 ps
+typical  412 ps   82 ps
+fast     312 ps   63 ps
 =======  =======  ========
 
 Port budgets
@@ -250,7 +251,7 @@ The block has 48 chains, stitched during layout. Chains 0 to 46 run on
 ``clk`` and chain 47 on ``hclk``, no chain mixes the two, and none ends on the
 first stage of a synchroniser. Top chain 8p + c runs through chain c of
 partition p, with p = 0 to 3 for ``u_part_sw``, ``u_part_nw``, ``u_part_se``
-and ``u_part_ne``. The lengths below come from the layouts of run 012L and
+and ``u_part_ne``. The lengths below come from the layouts of run 013 and
 the partition's recorded chains. On those layouts the own scan check shifted
 64 pseudo-random bits through every chain at 100 MHz and saw each arrive
 after exactly that many cycles.
@@ -274,9 +275,9 @@ inverted at ``scan_out``. These are the 949-flop chains and chains 32 to 46.
 whose test enable it drives. Hold it low in normal operation. The functional
 constraints fix it at 0 and time it as a south-edge core input, and the shift
 constraints fix it at 1. Both clocks shift at 100 MHz in shift mode, and they
-stay asynchronous to each other. Sign-off reads +640.2 ps of setup slack at
-the slow corner and +7.5 ps of hold at the fast corner in shift mode
-(run 012L).
+stay asynchronous to each other. Sign-off reads +636.7 ps of setup slack at
+the slow corner and +6.5 ps of hold at the fast corner in shift mode
+(run 013).
 
 Power
 =====
@@ -291,7 +292,7 @@ VSS straps start at x = 2.864 um and each VDD strap stands 6.25 um east of a
 VSS strap. M7 straps take the partitions' M6 pins, and M5 and M6 straps serve
 the spine.
 
-The IR result of run 012L assumes a bump array for each rail over the whole
+The IR result of run 013 assumes a bump array for each rail over the whole
 die, with one bump every 50 um on that rail's M9 straps. Each bump is modelled
 as a 16 um pad, that is three feed points 8 um apart along its strap, and the
 feed points are ideal supplies. ``signoff/bumps.py`` prints the lists that
@@ -306,12 +307,13 @@ VSS   (15.364, 11.0)   9, x = 15.364 to 415.364  7, y = 11 to 311
 
 Your bump plan must feed each rail at these points, or more densely, for the
 IR result to hold. The top row of the VDD array stands 18 um inside the north
-edge, over the north strip. The worst spot of VDD is a partition clock
-buffer under the beam row's south edge, at (202.5, 58.1), and that of VSS a
-buffer in the north strip, at (201.8, 340.7) (run 012L). The
-result does not rest on the arrays' exact place. On the top of run 012L, with
-both arrays moved by half their pitch, 25 um east, the drop was 1.20% on VDD and 1.29% on VSS, and moved 25 um north it was 1.41% and 1.28% (IR check alone), against
-1.29% and 1.24% as committed. Any drop in the package and in your own grid above the bumps
+edge, over the north strip. The worst spot of VDD is a clock buffer of
+the spine at (201.6, 87.8), and that of VSS a clock buffer of the north
+strip's SRAMs at (201.6, 337.5) (run 013). The
+result does not rest on the arrays' exact place. On the top of run 013, with
+both arrays moved by half their pitch, 25 um east, the drop was 1.15% on VDD
+and 1.20% on VSS, and moved 25 um north it was 1.33% and 1.12% (IR check
+alone), against 1.25% and 1.16% as committed. Any drop in the package and in your own grid above the bumps
 comes on top of the figures below.
 
 IR drop
@@ -323,11 +325,11 @@ two levels add, the partition gets 0.5% and the top 2.5%.
 ==================================  =====  ===============================================  ===
 Level and rail                      Share  Drop                                             Run
 ==================================  =====  ===============================================  ===
-partition, VDD, ideal supply on M6  0.5%   0.12% (0.84 mV) at ``g_lane[6].u_lane.u_delay``  012L
-partition, VSS, ideal supply on M6  0.5%   0.14% (1.01 mV) at ``clkbuf_leaf_2_clk``         012L
-top, VDD                            2.5%   1.29% (9.00 mV) at ``clkbuf_6_4__f_clk``         012L
-top, VSS                            2.5%   1.24% (8.65 mV) at ``rebuffer712``               012L
-worst rail, both levels             3%     1.41% (VDD)                                      012L
+partition, VDD, ideal supply on M6  0.5%   0.16% (1.10 mV) at ``clkbuf_2_0__f_clk``         013
+partition, VSS, ideal supply on M6  0.5%   0.11% (0.80 mV) at ``g_lane[5].u_lane.u_delay``  013
+top, VDD                            2.5%   1.25% (8.77 mV) at ``clkbuf_3_3__f_clk``         013
+top, VSS                            2.5%   1.17% (8.17 mV) at ``sram_clock24689``           013
+worst rail, both levels             3%     1.41% (VDD)                                      013
 ==================================  =====  ===============================================  ===
 
 Power figures
@@ -344,20 +346,20 @@ Macro                   Level      Count      Power of each
 ``fakeram_256x128``     top        8          2.5 mW added to its Liberty power
 ``fakeregfile_128x64``  partition  8 in each  1.2 mW added to its Liberty power
 ``fakeregfile_32x46``   partition  8 in each  0.4 mW added to its Liberty power
-``bf_part``             top        4          27.41 mW, its workload power (run 012L)
+``bf_part``             top        4          27.89 mW, its workload power (run 013) 
 ======================  =========  =========  ======================================
 
-The workload power of the whole block is 232.92 mW (run 012L), at the typical
+The workload power of the whole block is 234.76 mW (run 013), at the typical
 corner in functional mode, over the 163.6 us workload run of the testbench
 (all 128 channels at 25 MS/s, back-to-back transmits and column output).
 
 =============================================  =========
-Part (run 012L)                                Power
+Part (run 013)                                 Power
 =============================================  =========
-four partitions at 27.41 mW                    109.63 mW
+four partitions at 27.89 mW                    111.56 mW
 16 SRAMs, Liberty power and the added figures  102.55 mW
-the top's own cells, clock tree included       20.74 mW
-whole block                                    232.92 mW
+the top's own cells, clock tree included       20.65 mW
+whole block                                    234.76 mW
 =============================================  =========
 
 Views
@@ -368,7 +370,7 @@ both levels to GDS from the committed files and runs the whole sign-off of
 each and the own checks. ``make handoff`` then copies and writes the views of
 both levels into ``build/handoff/``, checks that the copies are the files
 that sign-off judged, and reads every view back. ``MANIFEST.txt`` gives the
-read-back result of each view. On the layouts of run 012L every view was written, and all 44 read back clean.
+read-back result of each view. On the layouts of run 013 every view was written, and all 44 read back clean.
 
 =============================================================  ======================================================================
 File in ``build/handoff/``                                     Content
@@ -426,9 +428,9 @@ name. Do not read the committed SDC on the flat netlist instead: its
 as well, pick a register inside a partition and so move every budget. At the
 fast corner that reference arrives later than the top's, and the scan outputs
 then read 2.6 ps of hold short (run 010). Flat timing across both levels reads
-+11.3 ps of setup slack at the slow corner and +7.1 ps of hold at the fast
-corner, in both modes (run 012L). The beam rate is 200.74 M/s and the pixel
-rate 0.90 per busy cycle (run 012L). The tools that run each step, and their
++12.1 ps of setup slack at the slow corner and +6.5 ps of hold at the fast
+corner, in both modes (run 013). The beam rate is 200.74 M/s and the pixel
+rate 0.90 per busy cycle (run 013). The tools that run each step, and their
 versions, are listed in the Steps and Versions sections of the repository's
 Tools notes.
 
@@ -446,13 +448,13 @@ What rests on estimates
   time.
 * Their power is only what their Liberty states plus the fixed figures above,
   so the power and IR figures are estimates.
-* The top's sign-off (run 012L) sees each partition through its abstract: the
+* The top's sign-off (run 013) sees each partition through its abstract: the
   LEF, the Liberty views written from its routed database and the
-  extraction that sign-off also makes, and the 27.42 mW of its own run as
+  extraction that sign-off also makes, and the 27.89 mW of its own run as
   its power. The partition's own drop is judged in its own sign-off. The
   flat timing check on both routed levels reads less setup slack than the
-  abstract (+11.3 ps against +21.4 ps), because its worst path lies inside a
-  partition, and +7.1 ps of hold, the partition's own, against +7.5 ps at the top.
+  abstract (+12.1 ps against +39.5 ps), because its worst path lies inside a
+  partition, and +6.5 ps of hold, the top's own.
 * The partition's power comes from the activity of ``u_part_sw`` in the
   workload run, and the other three partitions count with the same figure.
 * The activity comes from a simulation without cell delays, so glitch power
@@ -477,8 +479,8 @@ Known weaknesses
   entries in the workload's geometry when the first step comes late (run
   011). Until the depth is mended, keep ERRORS under watch in such
   geometries and after a late first step.
-* The partition's setup margin is 11.9 ps and the top's 21.4 ps (run 012L).
-  The flat timing reads 11.3 ps.
+* The partition's setup margin is 10.8 ps and the top's 39.5 ps (run 013).
+  The flat timing reads 12.1 ps.
 * A clamped start entry is held still and needs the pair to stay outside
   the aperture, as the Hylia-BF specification describes.
 * Mutants that survive: on the partition the not-yet-written check at its
@@ -487,7 +489,7 @@ Known weaknesses
   top the same boundary and a lane FIFO entry that only a full FIFO whose
   write slot stays at 3 reaches (runs 010 and 012L).
 * The partition has 44,324 cells at synthesis against a plan of about
-  26,000, and the spine 39,307 against about 15,000, over its ceiling of
-  30,000 (run 010).
+  26,000, and the spine 39,343 against about 15,000, over its ceiling of
+  30,000 (run 013).
 * Under load the twelve testbench runs take 63 to 65 s, over the 40 s that
   keeps gate-level simulation and mutant runs quick (run 010).

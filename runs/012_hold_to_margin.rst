@@ -127,7 +127,7 @@ trial's own copy of the figures, then said SIGNOFF PASS with 29 checks:
 setup +39.5 ps, hold +6.5 ps, 8,299.5 um2 of cells, 234.76 mW. Those files
 did not land in this run: a fresh-clone rebuild of them, the own checks, the
 drop with the moved bump arrays, the hand-off and the release runs have not
-run on that layout.
+run on that layout. They landed with run 013, which records those runs.
 
 Before and after
 ----------------

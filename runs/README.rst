@@ -42,6 +42,8 @@ Run    Level      Stage     Read by   WNS      TNS      Hold     Overflow   DRC 
 012C   hylia_bf   route     flow      +45.2    0        +4.3     0          0      8,683       trial
 012    bf_part    route     sign-off  +10.8    0        +7.4     0          0      7,140       8209b5a
 012    hylia_bf   route     sign-off  +41.2    0        +6.6     0          0      8,299       8209b5a
+013    bf_part    route     sign-off  +10.8    0        +7.4     0          0      7,140       ea79e47
+013    hylia_bf   route     sign-off  +39.5    0        +6.5     0          0      8,299       ea79e47
 =====  =========  ========  ========  =======  =======  =======  =========  =====  ==========  ==========
 
 Cell area is in um2, without macros or fill, from the same reading as the
@@ -66,10 +68,13 @@ repair to a 5 ps margin alone, 012C that with the partition's ports given
 the top's 10 ps port hold margin. Run 012 is the same with an 8 ps margin
 (commit 8209b5a), signed off whole: the partition passed, and the top failed
 only its clocks check (port skew 48.5 ps against 44.4 ps), so those files
-were reverted and run 012L's layouts are the ones that the flow builds.
+were reverted, and run 012L's layouts stayed the ones that the flow built
+until run 013. Run 013 is run 012's flow with the top's ECO stage delaying
+a port register that is clocked too early (commit ea79e47), signed off
+whole; its partition is run 012's, and ``make signoff`` builds its layouts.
 Run 004's slack is the flow's reading on exact parasitics, under the layout
 tool's aim; sign-off read hold at the fast corner as +6.6 ps on that layout
 before the run was stopped. Run 005's is the flow's reading on its own
-extracted wires, with no sign-off run. Runs 003 and 006 to 012 (012L
+extracted wires, with no sign-off run. Runs 003 and 006 to 013 (012L
 included) give sign-off's figures from the whole runs of each level, on the
 layouts that the flow files of the commit in the last column build.
