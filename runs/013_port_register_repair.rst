@@ -231,6 +231,35 @@ release run, since the top's whole run of record judged the trial's GDS,
 which differs from the clone's in its date stamps, and the hand-off copies
 only files that the named run judged.
 
+Rebuilt on the current build machine
+------------------------------------
+
+The build machine of the runs above was replaced before their commits
+landed. On its successor, ``make signoff SIGNOFF_JOBS=8`` ran as one command
+in a fresh clone of commit ea79e47 with an empty build folder. It rebuilt
+both levels to the same figures: the partition with 51,400 cells and 970
+hold buffers, the top with 71,139 cells and 1,441 hold buffers, the ECO's
+one delayed port register, and timing of record +10.6 / +7.3 ps and +41.1
+/ +6.5 ps. The partition's whole run first failed only its record check
+(wire 270,370 um against 263,462), because the clone's ``runs/signoff.csv``
+still held run 012L's figures: that file changed in the record commit
+after ea79e47. The clone then took that commit, whose files change no
+stage's inputs, and ``make signoff`` ran again; every layout stage kept its
+database. Its whole runs and own checks::
+
+    SIGNOFF PASS bf_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hylia_bf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       17 of 17 items passed, 0 s
+    own-checks: all 12 checks pass
+    own-checks-bad: every check failed on its bad input
+    signoff: both levels signed off and every own check passed
+
+Every figure that the two runs report equals the figure recorded in
+``runs/signoff.csv`` above (top: setup +39.5 ps, hold +6.5 ps, 8,299.5 um2,
+234.76 mW; partition: +10.8 / +7.4 ps, 7,140.5 um2, 27.89 mW). The drop
+with the moved bump arrays, the hold classes and the hand-off were not run
+again on this machine.
+
 Weaknesses
 ----------
 
@@ -249,6 +278,6 @@ Not run
 The top's whole run with ``--record`` was not run again in the clone; its
 release run there, on the same layout, passed every check of the whole run
 and compared each recorded figure within 2%. ``make signoff`` from an empty
-build folder, as one command, was not run at the head: its steps ran one by
-one as above. The timing of record and the hold classes were read on the
+build folder, as one command, ran only on the current build machine (above).
+The timing of record and the hold classes were read on the
 clone of the first version, whose layouts equal those of commit ea79e47.
