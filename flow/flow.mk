@@ -95,11 +95,11 @@ FILES_$(1) ?= $$(call design_files,$(1))
 # corner, and the top's col_ready paths read setup 13 ps better in the flow than there, and its scan outputs hold
 # 9 ps better. The partition's ports differed by 5.4 ps of hold: with hold repaired to its margin alone, its
 # load address inputs read -0.04 ps in the timing of record, so the partition's ports get the same margin.
+# A negative minimum delay tightens hold on an input and an output alike, so both get -min minus the margin.
 $(FLOW_BUILD)/$(1)/flow.sdc: constraints/$(1).func.sdc flow/flow.mk
 	@mkdir -p $$(@D)
 	sed -e '/^set_case_analysis .*scan_en/d' \
-	    $(if $(PORT_HOLD_MARGIN_$(1)),-e 's/^\(set_input_delay .*\) -min 0 /\1 -min -$(PORT_HOLD_MARGIN_$(1)) /' \
-	        -e 's/^\(set_output_delay .*\) -min 0 /\1 -min $(PORT_HOLD_MARGIN_$(1)) /') \
+	    $(if $(PORT_HOLD_MARGIN_$(1)),-e 's/^\(set_[a-z]*put_delay .*\) -min 0 /\1 -min -$(PORT_HOLD_MARGIN_$(1)) /') \
 	    $(if $(PORT_SETUP_MARGIN_$(1)),-e 's/^\(set_[a-z]*put_delay .*\) -max \([0-9.]*\) /\1 -max [expr {\2 + $(PORT_SETUP_MARGIN_$(1))}] /') \
 	    $$< > $$@
 	printf '%s\n' '' '# Keep slews under $(FLOW_MAX_SLEW) ps, against the cells'"'"' 320 ps' \
