@@ -18,8 +18,8 @@ set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk] -to [get_cloc
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# Hold scan_en high so that the chains shift and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that its paths to every scan enable and clock-gate test enable are timed at the shift
+# clock within its port budget, and the chains and the functional paths are both timed.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
