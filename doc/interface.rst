@@ -704,12 +704,18 @@ which lasts 16,403 cycles.
 Sync
 ----
 
-``tx_sync`` is judged by the state of the transmit sequence in the cycle it
-arrives. A descriptor that is taken in that same cycle, including one whose
-``tx_valid`` arrives with the sync while the block is idle, is taken first,
-so the sync falls in its preparation and is its time zero. A sync while the
-block is idle and no descriptor is taken, as in the first 4 cycles after
-``core_ready`` rises, is an orphan.
+``tx_sync`` is registered once, so a sync at the port in cycle X is judged by
+the state of the transmit sequence in cycle X + 1. A sync during an
+acquisition stops every step decided after cycle X, and a step decided in
+cycle X is issued. When the last step waits for its samples, it is decided in
+cycle B_K + 15, where B_K is the cycle of the last beat of sample need_K at
+the port (Fixed offsets section of the specification). A sync in B_K + 14
+then aborts the acquisition, and one in B_K + 15 finds it in its drain. A
+descriptor that is taken in cycle X, including one whose ``tx_valid`` arrives
+with the sync while the block is idle, is taken first, so the sync falls in
+its preparation and is its time zero. A sync while the block is idle and no
+descriptor is taken, as in the first 4 cycles after ``core_ready`` rises, is
+an orphan.
 
 .. list-table::
    :header-rows: 1

@@ -764,11 +764,13 @@ Fixed offsets
    * - ``tx_sync`` taken as time zero in cycle S
      - S + 4 at all four ``ctl_start`` ports
    * - last beat of sample need_k at the port in cycle B_k
-     - B_k + 11: the spine decides step k
-   * - spine decision
-     - B_k + 18: ``ctl_step`` at all four partition ports
+     - B_k + 15: earliest decision of step k
    * - last load word at the ``ld_`` ports in cycle P
-     - P + 18: earliest ``ctl_step`` at the partition ports
+     - P + 15: earliest decision of step 0
+   * - ``beam_valid`` with line 7 of sample k - 3 in cycle O_k
+     - O_k + 15: earliest decision of step k
+   * - step decided by the spine in cycle D
+     - D + 3: ``ctl_step`` at all four partition ports
    * - ``ctl_step`` at the partition port in cycle s
      - s + 6: an idle lane issues pair 0
    * - last read of line l in a partition in cycle c
@@ -855,8 +857,9 @@ Step k is issued when all of the following hold:
   of sample k - 3 to be out,
 * preparation is done.
 
-The write front advances to t + 1 exactly 10 cycles after the last beat of
-sample t enters the block.
+The write front advances to t + 1 exactly 15 cycles after the last beat of
+sample t enters the block, and a step that waits for sample t is decided in
+that cycle.
 
 Window budget
 -------------
