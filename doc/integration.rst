@@ -240,9 +240,10 @@ acquisition or pass runs, because different units copy them at different
 points. A grid written during a band applies from the next band on. Every
 access passes the clock-domain bridge, so it takes about 3 ``hclk`` and
 3 ``clk`` cycles plus the synchroniser stages, with ``hreadyout`` low
-meanwhile. With a start depth of at least 2,917 q the preparation of each
-transmit hides behind its round trip, as the Least start depth section of the
-Hylia-BF specification shows.
+meanwhile. The preparation of each transmit hides behind its round trip when
+the start depth is at least 2,917 q for a step lead of 0, and deeper for a
+negative lead, as the Least start depth section of the Hylia-BF
+specification shows.
 
 Scan
 ====

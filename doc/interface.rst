@@ -699,7 +699,7 @@ descriptor is taken when the block is idle: at once if nothing runs, or when
 the running acquisition completes or, if it was aborted, has drained. No
 descriptor is taken before the partitions have left reset, 4 cycles after
 ``core_ready`` rises. Taking it copies the tables and starts preparation,
-which lasts 16,403 cycles.
+which lasts 16,407 cycles.
 
 Sync
 ----
@@ -739,12 +739,12 @@ an orphan.
        formed, so the acquisition completes and is counted. The sync is not
        a time zero.
 
-A sync during preparation costs nothing with a start depth of at least
-2,917 q, as the Transmit timing section of the specification shows. After the
-last output sample's line 7 has left ``beam_``, the acquisition is complete,
-CNT_ACQ counts it and a pending descriptor is taken at once. An aborted
-acquisition raises no pass and is not counted in CNT_ACQ, and the envelope
-words it has already written stay.
+A sync during preparation costs nothing when the first step needs samples
+that arrive after preparation ends, as the Least start depth section of the
+specification shows. After the last output sample's line 7 has left
+``beam_``, the acquisition is complete, CNT_ACQ counts it and a pending
+descriptor is taken at once. An aborted acquisition raises no pass and is
+not counted in CNT_ACQ, and the envelope words it has already written stay.
 
 Shared resources
 ================

@@ -670,7 +670,7 @@ D_row - 1 of that row. The check is made when the row is computed, which is
 up to one row ahead of its issue. If the writes have reached it, ERRORS[7] is
 set and the pass still completes. A pass that starts when it is requested is
 not overrun in normal use. The newer acquisition writes its first word only
-after its own preparation (16,403 cycles) and then one depth per
+after its own preparation (16,407 cycles) and then one depth per
 180 cycles, while a pass of at most 16,384 pixels at 0.75 pixel per cycle
 takes about 21,800 cycles. A pass that waits behind another pass or behind
 the band output has less margin.
@@ -1079,9 +1079,11 @@ overlap the next roots, so the time is
 
 .. code-block:: text
 
+    descriptor to the first entry                 3 cycles
+    front end of the first entry                 16 cycles
     roots                       1,024 x 16 = 16,384 cycles
-    setup and settings                           19 cycles
-    preparation                                16,403 cycles  (14.6 us)
+    rounding and load of the last entry           4 cycles
+    preparation                                16,407 cycles  (14.6 us)
 
 Preparation is complete in cycle P, in which the last load word is at the
 ``ld_`` port of the partitions.
@@ -1089,32 +1091,43 @@ Preparation is complete in cycle P, in which the last load word is at the
 Least start depth
 -----------------
 
-The first step needs the samples at the start depth, whose round trip is
-2 r0 / 16 samples of 45 cycles. When ``tx_sync`` comes as soon as the
-descriptor is taken, preparation is hidden behind that round trip when
+The first step needs samples 0 to need_0 = ((2 r0 + lead) >>> 4) + 1 (see
+Step issue), and sample need_0 arrives at least 45 need_0 cycles after time
+zero. When ``tx_sync`` comes in the cycle in which the descriptor is
+taken, preparation is hidden when
 
 .. code-block:: text
 
-    45 * 2*r0 / 16 >= 16,403    so    r0 >= 2,917 q  (11.2 mm)
+    45 * need_0 >= 16,407
 
-From this start depth on, you can run transmits back to back with no dead
-time between them. Without the overlap, a 4,096-sample transmit would lose
-14.6 us in 178.4 us and average 184 M/s instead of 200 M/s.
+For a lead of 0 it is enough that the round trip to the start depth covers
+preparation:
+
+.. code-block:: text
+
+    45 * 2*r0 / 16 >= 16,407    so    r0 >= 2,917 q  (11.2 mm)
+
+The lead can be negative for lines whose t_l is negative (x_l sin θ < 0, or
+T0 < 0), and a negative lead raises this start depth by half its size, to
+2,917 q - lead / 2. Once the condition holds, you can run transmits back to
+back with no dead time between them. Without the overlap, a 4,096-sample
+transmit would lose 14.6 us in 178.4 us and average 184 M/s instead of
+200 M/s.
 
 Descriptor to sync
 ------------------
 
 A descriptor is taken when the previous acquisition completes, or at once
 when the block is idle and the partitions have left reset. Preparation ends
-16,403 cycles later. A ``tx_sync`` during preparation is the normal case when
+16,407 cycles later. A ``tx_sync`` during preparation is the normal case when
 you run transmits back to back, since preparation overlaps the round trip. It
 is time zero (``ctl_start`` is sent), sets no error, and the steps begin when
 preparation is done. A second ``tx_sync`` during preparation restarts time
 zero.
 
-* With r0 of at least 2,917 q the first step needs samples that arrive after
-  preparation ends, so the overlap costs nothing.
-* With a shallower r0 the first steps wait for preparation while the samples
+* When the first step needs samples that arrive after preparation ends (see
+  Least start depth), the overlap costs nothing.
+* Otherwise the first steps wait for preparation while the samples
   keep arriving. The lanes then catch up at a few cycles per sample. If the
   wait exceeds the window's spare samples, the active pairs of the first
   steps read overwritten samples and ERRORS[3] is set.
