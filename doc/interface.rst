@@ -285,8 +285,8 @@ of the boundary.
      - out
      - 3
      - clk
-     - line of the partial sum, 0 to 7 in order for each output sample,
-       counted in the partition adder
+     - line of the partial sum, 0 to ``LANES`` - 1 in order for each output
+       sample (``LANES`` is 8 as built), counted in the partition adder
    * - ``ps_data``
      - out
      - 26
@@ -343,6 +343,8 @@ one cycle earlier in the pipeline than a lane writes an update.
      - accepted and ignored
    * - 0x130
      - apodization weights w0 [7:0], w1 [15:8], w2 [23:16], w3 [31:24]
+
+Loads to a lane or line at or above ``LANES`` are ignored.
 
 The partition stores only the element positions of its channels 0 and 1 and
 derives the other 30 from them:
@@ -621,7 +623,9 @@ with the aperture registers they must also keep every receive path below
      - image clear active
 
 After ``rst_n``, and before any descriptor arrives, STATUS reads 0x11 while
-the image banks are cleared and 0x01 once the clear is done.
+the image banks are cleared and 0x01 once the clear is done. When a pending
+descriptor is taken at the end of an acquisition, STATUS[1] reads 0 and
+STATUS[2] reads 1 for one cycle.
 
 .. list-table:: ERRORS
    :header-rows: 1
@@ -743,8 +747,9 @@ A sync during preparation costs nothing when the first step needs samples
 that arrive after preparation ends, as the Least start depth section of the
 specification shows. After the last output sample's line 7 has left
 ``beam_``, the acquisition is complete, CNT_ACQ counts it and a pending
-descriptor is taken at once. An aborted acquisition raises no pass and is
-not counted in CNT_ACQ, and the envelope words it has already written stay.
+descriptor is taken in the cycle after ``beam_valid`` shows that line 7. An
+aborted acquisition raises no pass and is not counted in CNT_ACQ, and the
+envelope words it has already written stay.
 
 Shared resources
 ================
@@ -840,8 +845,11 @@ descriptor.
 On the fabric side, ``core_ready`` is synchronised into ``hclk`` by two flops.
 While it reads low, a pending access and every new one end with ERROR and the
 request is dropped. The core serves a request only while ``core_ready`` is
-high. A write cut by a core reset is therefore not performed, and a read
-pending over a core reset of even one cycle ends with ERROR. After ``rst_n``,
+high. An access that the core has not performed when a core reset begins is
+therefore not performed and ends with ERROR. An access that the core has
+already performed ends OKAY when the reset begins up to about 4 ``hclk``
+cycles before the access completes, a read with the value from before the
+reset and a write that the reset then clears. After ``rst_n``,
 the core serves the handshake again only once it has seen the request low, so
 a request from before the reset is never performed.
 

@@ -1062,6 +1062,8 @@ values as loaded.
 When x_e does not fit, the entries (d, s, R0) still use the true position
 e * ELEM_PITCH, while each lane judges its aperture and weight from the
 positions that its partition derives from the saturated channels 0 and 1.
+The entries and t_l likewise use the true x_l when x_l does not fit, and only
+the loaded x_l is saturated.
 
 A clamped entry describes no pair, so the lane holds it still. It is
 written back unchanged at every step, keeps R = 65,535 and never raises the
