@@ -628,7 +628,8 @@ With E(n, D) the envelope of global line n at depth D:
     wv = v * weight                           unsigned 32
     acc = min(2^35 - 1, acc + wv), count = min(15, count + 1)
 
-The pass setup takes 50 to 80 cycles on one shared multiplier. After it,
+The pass setup takes 16 to 64 cycles on one shared multiplier, depending on
+the grid registers and XOFF. After it,
 the engine issues at most one pixel per cycle. For a pixel issued in cycle n:
 
 .. list-table::
@@ -848,6 +849,8 @@ never grows with depth, so need_k is at least the newest sample that any
 active pair needs at step k, and the step is never early. A lead taken over
 all pairs would include the curvature of elements far outside the aperture
 and put need_k hundreds of samples ahead of the window.
+With no pair within a_K the lead is -131,072, and a step waits for no sample
+unless r_k is 65,528 q or more, when it waits for sample 0.
 
 Step k is issued when all of the following hold:
 
@@ -1164,7 +1167,7 @@ over acquisitions as ``beam_msps``.
 The pixel engine issues at most one pixel per cycle. It loses a cycle when an
 envelope write meets its read of a beam bank (one word per 180 cycles), when
 a write-back blocks an image read, and for each lookup across a group
-boundary, and each pass begins with 50 to 80 cycles of setup. It must sustain
+boundary, and each pass begins with 16 to 64 cycles of setup. It must sustain
 0.75 pixel per cycle over engine-busy cycles, measured as ``pixel_ppc`` in
 the workload run. A unit run of the engine gave 0.84 to 0.98 pixel updates
 per busy cycle per pass and 0.92 overall. This is a unit-level estimate, not
