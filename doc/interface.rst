@@ -285,8 +285,8 @@ of the boundary.
      - out
      - 3
      - clk
-     - line of the partial sum, 0 to 7 in order for each output sample,
-       counted in the partition adder
+     - line of the partial sum, 0 to ``LANES`` - 1 in order for each output
+       sample (``LANES`` is 8 as built), counted in the partition adder
    * - ``ps_data``
      - out
      - 26
@@ -343,6 +343,8 @@ one cycle earlier in the pipeline than a lane writes an update.
      - accepted and ignored
    * - 0x130
      - apodization weights w0 [7:0], w1 [15:8], w2 [23:16], w3 [31:24]
+
+Loads to a lane or line at or above ``LANES`` are ignored.
 
 The partition stores only the element positions of its channels 0 and 1 and
 derives the other 30 from them:
@@ -621,7 +623,9 @@ with the aperture registers they must also keep every receive path below
      - image clear active
 
 After ``rst_n``, and before any descriptor arrives, STATUS reads 0x11 while
-the image banks are cleared and 0x01 once the clear is done.
+the image banks are cleared and 0x01 once the clear is done. When a pending
+descriptor is taken at the end of an acquisition, STATUS[1] reads 0 and
+STATUS[2] reads 1 for one cycle.
 
 .. list-table:: ERRORS
    :header-rows: 1
@@ -699,17 +703,23 @@ descriptor is taken when the block is idle: at once if nothing runs, or when
 the running acquisition completes or, if it was aborted, has drained. No
 descriptor is taken before the partitions have left reset, 4 cycles after
 ``core_ready`` rises. Taking it copies the tables and starts preparation,
-which lasts 16,403 cycles.
+which lasts 16,407 cycles.
 
 Sync
 ----
 
-``tx_sync`` is judged by the state of the transmit sequence in the cycle it
-arrives. A descriptor that is taken in that same cycle, including one whose
-``tx_valid`` arrives with the sync while the block is idle, is taken first,
-so the sync falls in its preparation and is its time zero. A sync while the
-block is idle and no descriptor is taken, as in the first 4 cycles after
-``core_ready`` rises, is an orphan.
+``tx_sync`` is registered once, so a sync at the port in cycle X is judged by
+the state of the transmit sequence in cycle X + 1. A sync during an
+acquisition stops every step decided after cycle X, and a step decided in
+cycle X is issued. When the last step waits for its samples, it is decided in
+cycle B_K + 15, where B_K is the cycle of the last beat of sample need_K at
+the port (Fixed offsets section of the specification). A sync in B_K + 14
+then aborts the acquisition, and one in B_K + 15 finds it in its drain. A
+descriptor that is taken in cycle X, including one whose ``tx_valid`` arrives
+with the sync while the block is idle, is taken first, so the sync falls in
+its preparation and is its time zero. A sync while the block is idle and no
+descriptor is taken, as in the first 4 cycles after ``core_ready`` rises, is
+an orphan.
 
 .. list-table::
    :header-rows: 1
@@ -733,12 +743,13 @@ block is idle and no descriptor is taken, as in the first 4 cycles after
        formed, so the acquisition completes and is counted. The sync is not
        a time zero.
 
-A sync during preparation costs nothing with a start depth of at least
-2,917 q, as the Transmit timing section of the specification shows. After the
-last output sample's line 7 has left ``beam_``, the acquisition is complete,
-CNT_ACQ counts it and a pending descriptor is taken at once. An aborted
-acquisition raises no pass and is not counted in CNT_ACQ, and the envelope
-words it has already written stay.
+A sync during preparation costs nothing when the first step needs samples
+that arrive after preparation ends, as the Least start depth section of the
+specification shows. After the last output sample's line 7 has left
+``beam_``, the acquisition is complete, CNT_ACQ counts it and a pending
+descriptor is taken in the cycle after ``beam_valid`` shows that line 7. An
+aborted acquisition raises no pass and is not counted in CNT_ACQ, and the
+envelope words it has already written stay.
 
 Shared resources
 ================
@@ -834,8 +845,11 @@ descriptor.
 On the fabric side, ``core_ready`` is synchronised into ``hclk`` by two flops.
 While it reads low, a pending access and every new one end with ERROR and the
 request is dropped. The core serves a request only while ``core_ready`` is
-high. A write cut by a core reset is therefore not performed, and a read
-pending over a core reset of even one cycle ends with ERROR. After ``rst_n``,
+high. An access that the core has not performed when a core reset begins is
+therefore not performed and ends with ERROR. An access that the core has
+already performed ends OKAY when the reset begins up to about 4 ``hclk``
+cycles before the access completes, a read with the value from before the
+reset and a write that the reset then clears. After ``rst_n``,
 the core serves the handshake again only once it has seen the request low, so
 a request from before the reset is never performed.
 

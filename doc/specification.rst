@@ -628,7 +628,8 @@ With E(n, D) the envelope of global line n at depth D:
     wv = v * weight                           unsigned 32
     acc = min(2^35 - 1, acc + wv), count = min(15, count + 1)
 
-The pass setup takes 50 to 80 cycles on one shared multiplier. After it,
+The pass setup takes 16 to 64 cycles on one shared multiplier, depending on
+the grid registers and XOFF. After it,
 the engine issues at most one pixel per cycle. For a pixel issued in cycle n:
 
 .. list-table::
@@ -670,7 +671,7 @@ D_row - 1 of that row. The check is made when the row is computed, which is
 up to one row ahead of its issue. If the writes have reached it, ERRORS[7] is
 set and the pass still completes. A pass that starts when it is requested is
 not overrun in normal use. The newer acquisition writes its first word only
-after its own preparation (16,403 cycles) and then one depth per
+after its own preparation (16,407 cycles) and then one depth per
 180 cycles, while a pass of at most 16,384 pixels at 0.75 pixel per cycle
 takes about 21,800 cycles. A pass that waits behind another pass or behind
 the band output has less margin.
@@ -764,11 +765,13 @@ Fixed offsets
    * - ``tx_sync`` taken as time zero in cycle S
      - S + 4 at all four ``ctl_start`` ports
    * - last beat of sample need_k at the port in cycle B_k
-     - B_k + 11: the spine decides step k
-   * - spine decision
-     - B_k + 18: ``ctl_step`` at all four partition ports
+     - B_k + 15: earliest decision of step k
    * - last load word at the ``ld_`` ports in cycle P
-     - P + 18: earliest ``ctl_step`` at the partition ports
+     - P + 15: earliest decision of step 0
+   * - ``beam_valid`` with line 7 of sample k - 3 in cycle O_k
+     - O_k + 15: earliest decision of step k
+   * - step decided by the spine in cycle D
+     - D + 3: ``ctl_step`` at all four partition ports
    * - ``ctl_step`` at the partition port in cycle s
      - s + 6: an idle lane issues pair 0
    * - last read of line l in a partition in cycle c
@@ -846,6 +849,8 @@ never grows with depth, so need_k is at least the newest sample that any
 active pair needs at step k, and the step is never early. A lead taken over
 all pairs would include the curvature of elements far outside the aperture
 and put need_k hundreds of samples ahead of the window.
+With no pair within a_K the lead is -131,072, and a step waits for no sample
+unless r_k is 65,528 q or more, when it waits for sample 0.
 
 Step k is issued when all of the following hold:
 
@@ -855,8 +860,9 @@ Step k is issued when all of the following hold:
   of sample k - 3 to be out,
 * preparation is done.
 
-The write front advances to t + 1 exactly 10 cycles after the last beat of
-sample t enters the block.
+The write front advances to t + 1 exactly 15 cycles after the last beat of
+sample t enters the block, and a step that waits for sample t is decided in
+that cycle.
 
 Window budget
 -------------
@@ -1059,6 +1065,8 @@ values as loaded.
 When x_e does not fit, the entries (d, s, R0) still use the true position
 e * ELEM_PITCH, while each lane judges its aperture and weight from the
 positions that its partition derives from the saturated channels 0 and 1.
+The entries and t_l likewise use the true x_l when x_l does not fit, and only
+the loaded x_l is saturated.
 
 A clamped entry describes no pair, so the lane holds it still. It is
 written back unchanged at every step, keeps R = 65,535 and never raises the
@@ -1076,9 +1084,11 @@ overlap the next roots, so the time is
 
 .. code-block:: text
 
+    descriptor to the first entry                 3 cycles
+    front end of the first entry                 16 cycles
     roots                       1,024 x 16 = 16,384 cycles
-    setup and settings                           19 cycles
-    preparation                                16,403 cycles  (14.6 us)
+    rounding and load of the last entry           4 cycles
+    preparation                                16,407 cycles  (14.6 us)
 
 Preparation is complete in cycle P, in which the last load word is at the
 ``ld_`` port of the partitions.
@@ -1086,32 +1096,43 @@ Preparation is complete in cycle P, in which the last load word is at the
 Least start depth
 -----------------
 
-The first step needs the samples at the start depth, whose round trip is
-2 r0 / 16 samples of 45 cycles. When ``tx_sync`` comes as soon as the
-descriptor is taken, preparation is hidden behind that round trip when
+The first step needs samples 0 to need_0 = ((2 r0 + lead) >>> 4) + 1 (see
+Step issue), and sample need_0 arrives at least 45 need_0 cycles after time
+zero. When ``tx_sync`` comes in the cycle in which the descriptor is
+taken, preparation is hidden when
 
 .. code-block:: text
 
-    45 * 2*r0 / 16 >= 16,403    so    r0 >= 2,917 q  (11.2 mm)
+    45 * need_0 >= 16,407
 
-From this start depth on, you can run transmits back to back with no dead
-time between them. Without the overlap, a 4,096-sample transmit would lose
-14.6 us in 178.4 us and average 184 M/s instead of 200 M/s.
+For a lead of 0 it is enough that the round trip to the start depth covers
+preparation:
+
+.. code-block:: text
+
+    45 * 2*r0 / 16 >= 16,407    so    r0 >= 2,917 q  (11.2 mm)
+
+The lead can be negative for lines whose t_l is negative (x_l sin θ < 0, or
+T0 < 0), and a negative lead raises this start depth by half its size, to
+2,917 q - lead / 2. Once the condition holds, you can run transmits back to
+back with no dead time between them. Without the overlap, a 4,096-sample
+transmit would lose 14.6 us in 178.4 us and average 184 M/s instead of
+200 M/s.
 
 Descriptor to sync
 ------------------
 
 A descriptor is taken when the previous acquisition completes, or at once
 when the block is idle and the partitions have left reset. Preparation ends
-16,403 cycles later. A ``tx_sync`` during preparation is the normal case when
+16,407 cycles later. A ``tx_sync`` during preparation is the normal case when
 you run transmits back to back, since preparation overlaps the round trip. It
 is time zero (``ctl_start`` is sent), sets no error, and the steps begin when
 preparation is done. A second ``tx_sync`` during preparation restarts time
 zero.
 
-* With r0 of at least 2,917 q the first step needs samples that arrive after
-  preparation ends, so the overlap costs nothing.
-* With a shallower r0 the first steps wait for preparation while the samples
+* When the first step needs samples that arrive after preparation ends (see
+  Least start depth), the overlap costs nothing.
+* Otherwise the first steps wait for preparation while the samples
   keep arriving. The lanes then catch up at a few cycles per sample. If the
   wait exceeds the window's spare samples, the active pairs of the first
   steps read overwritten samples and ERRORS[3] is set.
@@ -1146,7 +1167,7 @@ over acquisitions as ``beam_msps``.
 The pixel engine issues at most one pixel per cycle. It loses a cycle when an
 envelope write meets its read of a beam bank (one word per 180 cycles), when
 a write-back blocks an image read, and for each lookup across a group
-boundary, and each pass begins with 50 to 80 cycles of setup. It must sustain
+boundary, and each pass begins with 16 to 64 cycles of setup. It must sustain
 0.75 pixel per cycle over engine-busy cycles, measured as ``pixel_ppc`` in
 the workload run. A unit run of the engine gave 0.84 to 0.98 pixel updates
 per busy cycle per pass and 0.92 overall. This is a unit-level estimate, not
