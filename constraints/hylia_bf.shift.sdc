@@ -61,3 +61,11 @@ set_input_delay {*}$fabric -max 3000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# scan_en also enables the hclk chain, so it gets the same budget against the fabric clock. Each clock's budget
+# times only the flops of its own domain, because the crossing bound of one core period is for registers that
+# cross between the domains, not for a test input that meets both.
+set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]

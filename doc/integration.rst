@@ -274,12 +274,12 @@ inverted at ``scan_out``. These are the 949-flop chains and chains 32 to 46.
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate,
 whose test enable it drives. Hold it low in normal operation. The functional
-constraints fix it at 0. The shift constraints leave it free and time it as a
-core input with 3 ns of the 10 ns shift period, so its paths to every scan
-enable and clock-gate test enable are timed, and the chains and the
-functional paths are timed at the shift clock too. Your test controller must
-therefore drive ``scan_en`` from the shift clock and settle it within 3 ns
-of the clock edge. Both clocks shift at 100 MHz in
+constraints fix it at 0. The shift constraints leave it free and give it 3 ns
+of the 10 ns shift period against each shift clock, for the flops of that
+clock's domain, so its paths to every scan enable and clock-gate test enable
+are timed, and the chains and the functional paths are timed at the shift
+clocks too. Your test controller must therefore settle ``scan_en`` within
+3 ns of the edge of either shift clock. Both clocks shift at 100 MHz in
 shift mode, and they stay asynchronous to each other. Sign-off reads +636.7 ps of setup slack at
 the slow corner and +6.5 ps of hold at the fast corner in shift mode
 (run 013).
