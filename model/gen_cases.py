@@ -485,9 +485,41 @@ def clamped():
     return case
 
 
+def deepest():
+    angles = [row(0, 4376, 400, 49152),
+              row(0, 4376, -32768, 49152)]
+
+    # Take the last range to 65,235 q, where R reaches 65,470 q on the outer pairs of lines 8 to 15. With
+    # T0 at 400 q the largest tau passes 131,072 q from sample 5 on, so the same acquisition holds pairs on
+    # both sides of it. Its reads start at sample 8,172, which the zero prefix reaches in about 262,000
+    # cycles, so this is the only deep acquisition.
+    deep = 65179
+    settings = settings_for(START_DEPTH=deep, DEPTH_COUNT=8, AP_SLOPE=0xFFFF, AP_MAX=6000, APOD=0x10203040,
+                            ENV_SHIFT=6, LINE_RECIP=840, GRID_X0=4376 + 8 * LINE_PITCH, GRID_Z0=deep)
+    scatterers = [(5100, deep + 20, 3000), (5400, deep + 40, 2500)]
+    case = Case('deepest', 909, settings, angles, scatterers)
+    acquisition = case.acquire(0, 1)
+    track = acquisition.track
+    high = int(track.tau[track.active].max())
+    if high < 1 << 17 or int(track.tau[0][track.active[0]].max()) >= 1 << 17:
+        raise ValueError('deepest: tau does not cross 131,072 q within the acquisition')
+    print('  deepest: largest tau %d q' % high, flush=True)
+
+    # Bring t_l down to -32,768 q from a start depth of 16,384 q, so that the nearest pairs have tau at 0.
+    shallow = 16384
+    case.scatterers = [(5100, shallow + 20, 3000)]
+    acquisition = case.acquire(1, 1, writes=[('START_DEPTH', shallow)], gap=case.pass_cycles)
+    track = acquisition.track
+    low = int(track.tau[track.active].min())
+    if low != 0:
+        raise ValueError('deepest: least tau %d q, expected 0' % low)
+    print('  deepest: least tau %d q' % low, flush=True)
+    return case
+
+
 CASES = {'workload': workload, 'latency': latency, 'extremes': extremes, 'straddle': straddle,
          'syncpos': syncpos, 'compound': compound, 'rst_core': rst_core, 'descriptor': descriptor,
-         'band': band, 'clamped': clamped}
+         'band': band, 'clamped': clamped, 'deepest': deepest}
 
 
 def main():

@@ -298,8 +298,9 @@ class DelayTrack:
                 e = np.where(followed, e_next, e)
                 if np.any(R > 65535) or np.any(R < 0) or not fits(e, 17):
                     raise ValueError('delay entry leaves its field range at k = %d' % (k + 1))
-        if not fits(self.tau[self.active], 18):
-            raise ValueError('tau of an active pair exceeds 18 bits')
+        # The lanes carry tau + 2^15 as 18 unsigned bits
+        if np.any(self.tau < -(1 << 15)) or np.any(self.tau >= (1 << 18) - (1 << 15)):
+            raise AssertionError('tau outside the 18 bits of the lanes')
         self.index = self.tau >> 4
         self.fraction = self.tau & 15
         self.straddle = self.active & ((self.index & 3) == 3)

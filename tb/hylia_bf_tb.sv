@@ -1429,6 +1429,9 @@ module hylia_bf_tb;
     column_next = 0;
     column_limit = band_count * 4096;
     stream_acq = 0;
+    beats_sent = 0;
+    front_checks = 0;
+    front_margin = -1;
     for (int acq = 0; acq < acq_count; acq++) begin
       acq_beams_seen[acq] = 0;
       acq_first_beam[acq] = -1;
@@ -1579,6 +1582,18 @@ module hylia_bf_tb;
     join
     finish_case();
     check_case_results(check_pixels);
+  endtask
+
+  // Reset the core between two cases of one run, so that the second starts from cleared counters
+  task automatic reset_between_cases();
+    case_running = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    clk_cycles(READY_CYCLES);
+    rst_n = 1'b1;
+    wait_core_ready("core reset between cases");
+    shadow_reset();
+    note("core reset between cases, core ready");
   endtask
 
   // Figures of the sustained workload
@@ -2073,7 +2088,11 @@ module hylia_bf_tb;
         run_case("latency", 0, 1'b1);
         check_schedule();
       end
-      "extremes":   run_case("extremes", 10, 1'b1);
+      "extremes": begin
+        run_case("extremes", 10, 1'b1);
+        reset_between_cases();
+        run_case("deepest", 10, 1'b1);
+      end
       "straddle": begin
         run_case("straddle", 10, 1'b1);
         check_schedule();
