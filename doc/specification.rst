@@ -44,7 +44,28 @@ sample is 61.6 um of path, so q is 3.85 um. One sample period is 45 cycles of
    * - range r
      - one-way range along the steered line in q. Output sample k has
        r_k = r0 + 8k, so the two-way path grows by 16 q (one sample) per
-       output sample.
+       output sample. 0 to 65,535 q, unsigned 16 bits, because
+       START_DEPTH + 8 (DEPTH_COUNT - 1) must stay within 65,535.
+   * - transmit offset t_l
+     - -32,768 to 32,767 q, signed 16 bits, because preparation saturates
+       it to 16 bits (Preparation)
+   * - receive path R
+     - 0 to 65,535 q, unsigned 16 bits, because every receive path must
+       stay below 65,536 q
+   * - delay tau = r_k + t_l + R
+     - -32,768 to 163,837 q, signed 19 bits. A lane carries tau + 2^15
+       (0 to 196,605) as 18 unsigned bits, whose low 15 bits are those of
+       tau.
+   * - sample index i = tau >>> 4
+     - -2,048 to 10,239, so a read needs samples up to 10,240
+   * - step lead
+     - -98,302 to 98,303 q (t_l + R0 - r0 + 1), signed 18 bits
+   * - step need need_k
+     - -6,143 to 12,288, signed 16 bits in the spine. The top end follows
+       from 2 r_K + lead = r_K + 8K + t_l + R0 + 1 <= 196,598 q.
+   * - written samples ``wcount``
+     - unsigned 14 bits. At a read it is at most need_k + 5 (Window
+       budget), so at most 12,293, and it never wraps while it is compared.
    * - sin θ (``SIN``)
      - Q1.15 signed, 16 bits
    * - sec θ (``SEC``)
@@ -388,7 +409,7 @@ the lane uses
 
 .. code-block:: text
 
-    tau = r_k + t_l + R          (q, signed 18 bits)
+    tau = r_k + t_l + R          (q)
     i   = tau >>> 4              (sample index)
     f   = tau[3:0]               (fraction, 1/16 sample)
 
@@ -1282,7 +1303,10 @@ preparation done.
        latency from all four partitions.
    * - extremes
      - Steering, depth and aperture extremes with the expected beam sums and
-       the expected window and FIFO error bits.
+       the expected window and FIFO error bits. After a core reset the run
+       plays the case deepest, in which tau passes 131,072 q at the deepest
+       range that the limits allow and reaches 0 with t_l at -32,768 q, with
+       exact beam sums and no error.
    * - straddle
      - All pairs straddling on some samples, with exact beam sums, and one
        lane straddling all its pairs on three consecutive samples, which

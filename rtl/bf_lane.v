@@ -324,14 +324,16 @@ module bf_lane #(
   wire [15:0] lookup_line_offset = line_offset[lookup_pair[4:2]*16 +: 16];
 
   // Add range and line offset first, since the entry comes late from the register file
-  wire [17:0] lookup_base = {2'b00, lookup_range} + {{2{lookup_line_offset[15]}}, lookup_line_offset};
+  // Carry tau + 2^15, which is never negative and fits 18 bits for every tau that the register limits allow.
+  // Inverting the sign bit of t_l adds the 2^15 and keeps the low 15 bits, which the reads use as they are.
+  wire [16:0] lookup_base = {1'b0, lookup_range} + {1'b0, !lookup_line_offset[15], lookup_line_offset[14:0]};
 
   always @(posedge clk) begin
     if (lookup_move) begin
       delay_channel <= lookup_pair[1:0];
       delay_active <= lookup_active;
       delay_weight <= lookup_weight;
-      delay_tau <= lookup_base + {2'b00, entry_root};
+      delay_tau <= {1'b0, lookup_base} + {2'b00, entry_root};
     end
   end
 
@@ -355,11 +357,14 @@ module bf_lane #(
   assign read_next_addr = issue_first ? straddle_addr : pair_addr;
 
   // Window error of an active pair, judged against the count that its first read will see
+  // The index is i + 2,048. The constants take the 2,048 back modulo 2^14, which is exact whenever tau >= 0.
+  localparam [13:0] INDEX_BIAS = 14'd2048;
+
   wire [13:0] delay_index = delay_tau[17:4];
   wire [13:0] count_at_issue = acq_start ? 14'd0 : written_count + {13'd0, win_wen && win_wlast};
-  wire [13:0] index_plus_one = delay_index + 14'd1;
-  wire [13:0] index_plus_window = delay_index + 14'd128;
-  wire        index_negative = delay_index[13];
+  wire [13:0] index_plus_one = delay_index + (14'd1 - INDEX_BIAS);
+  wire [13:0] index_plus_window = delay_index + (14'd128 - INDEX_BIAS);
+  wire        index_negative = delay_tau[17:15] == 3'b000;
   wire        not_written = index_plus_one >= count_at_issue;
   wire        overwritten = index_plus_window < count_at_issue;
 
