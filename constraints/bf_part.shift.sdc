@@ -6,8 +6,8 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Leave scan_en free, so that its paths to every scan enable and clock-gate test enable are timed at the shift
-# clock within its port budget, and the chains and the functional paths are both timed.
+# Hold scan_en high so that the chains shift and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

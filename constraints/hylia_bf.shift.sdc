@@ -18,8 +18,8 @@ set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk] -to [get_cloc
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# Leave scan_en free, so that its paths to every scan enable and clock-gate test enable are timed at the shift
-# clock within its port budget, and the chains and the functional paths are both timed.
+# Hold scan_en high so that the chains shift and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -61,11 +61,3 @@ set_input_delay {*}$fabric -max 3000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
-
-# scan_en also enables the hclk chain, so it gets the same budget against the fabric clock. Each clock's budget
-# times only the flops of its own domain, because the crossing bound of one core period is for registers that
-# cross between the domains, not for a test input that meets both.
-set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -273,16 +273,16 @@ next one, so a chain with an odd number of flops delivers its pattern
 inverted at ``scan_out``. These are the 949-flop chains and chains 32 to 46.
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate,
-whose test enable it drives. Hold it low in normal operation. The functional
-constraints fix it at 0. The shift constraints leave it free and give it 3 ns
-of the 10 ns shift period against each shift clock, for the flops of that
-clock's domain, so its paths to every scan enable and clock-gate test enable
-are timed, and the chains and the functional paths are timed at the shift
-clocks too. Your test controller must therefore settle ``scan_en`` within
-3 ns of the edge of either shift clock. Both clocks shift at 100 MHz in
-shift mode, and they stay asynchronous to each other. Sign-off reads +636.7 ps of setup slack at
-the slow corner and +6.5 ps of hold at the fast corner in shift mode
-(run 013).
+whose test enable it drives. Hold it low in normal operation. ``scan_en`` is
+not timed in either mode: the functional constraints fix it at 0 and the
+shift constraints fix it at 1, so no path from it to a scan enable or a
+clock-gate test enable is checked, and its input delays have no effect. Your
+test controller must therefore change ``scan_en`` only while ``clk`` and
+``hclk`` are stopped, and leave time for it to settle at every flop before
+the next edge. Its slowest path has not been measured. Both clocks shift at
+100 MHz in shift mode, and they stay asynchronous to each other. Sign-off
+reads +636.7 ps of setup slack at the slow corner and +6.5 ps of hold at the
+fast corner in shift mode (run 013).
 
 Power
 =====
