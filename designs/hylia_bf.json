@@ -76,7 +76,8 @@
       "+test=rst_fabric",
       "+test=descriptor",
       "+test=band",
-      "+test=clamped"
+      "+test=clamped",
+      "+test=passes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,6 +23,9 @@ PASS_REGISTERS = ('START_DEPTH', 'DEPTH_COUNT', 'LINE_RECIP')
 DURING_PASS = 300
 WATCHDOG_MARGIN = 15000
 BAND_OUTPUT = 26000
+BAND_CYCLES = 33 * 512
+RELEASE_AFTER_DESC = 500
+DECISION_TO_LANE = 13
 EXTRA_TIMES = 2
 PATTERNS = 8
 ECHO_WIDTH = 1.5
@@ -121,6 +124,8 @@ class Case:
         self.prev_sync = None
         self.watchdog = 0
         self.pass_cycles = 0
+        self.pass_list = []
+        self.aborts = []
         self.last_cycle = 0
         self.lane_peak = 0
         self.align_peak = 0
@@ -132,7 +137,8 @@ class Case:
         self.block.write(address, data)
         self.regs.append((phase, address, data))
 
-    def acquire(self, angle, group, last=0, sync_pos=0, zero_prefix=True, writes=(), reset=False, gap=0):
+    def acquire(self, angle, group, last=0, sync_pos=0, zero_prefix=True, writes=(), reset=False, gap=0,
+                sync_delay=0, abort_steps=None):
         index = len(self.acqs)
         reset_cycle = NONE
         write_cycle = NONE
@@ -167,7 +173,7 @@ class Case:
                 self.write(index, hm.REG[name], value & 0xFFFF if name == 'GRID_X0' else value)
 
         take = max(desc_cycle, self.prev_end or 0) + TAKE_DELAY
-        sync_cycle = take + SYNC_AFTER_TAKE
+        sync_cycle = take + SYNC_AFTER_TAKE + sync_delay
         taken = self.block.take(angle, group, last)
         geometry = taken['geometry']
 
@@ -182,7 +188,16 @@ class Case:
         lead_in = [pack_beat(self.rng.integers(-4000, 4000, hm.CHANNELS)) for _ in stream.lead_in_groups()]
 
         acquisition = hm.Acquisition(geometry, stream)
-        result = self.block.complete(taken, acquisition)
+        schedule = acquisition.schedule
+        if abort_steps is None:
+            formed = geometry.depth_count
+            result = self.block.complete(taken, acquisition)
+        else:
+            formed = abort_steps
+            self.aborts.append((index, abort_cycle(schedule, abort_steps), abort_steps))
+            self.block.abort(taken, acquisition, abort_steps)
+            result = {'span_low': None, 'updates': 0, 'columns': None}
+        end_cycle = int(schedule.beam_cycle[formed - 1, 7])
 
         # record beats
         smp_base = len(self.beats)
@@ -193,8 +208,7 @@ class Case:
 
         # record beams and schedule
         beam_base = len(self.beams)
-        schedule = acquisition.schedule
-        for k in range(geometry.depth_count):
+        for k in range(formed):
             for line in range(hm.LINES):
                 self.beams.append((index, k, line, int(acquisition.beams[k, line]) & 0xFFFFFF,
                                    int(acquisition.known[k, line]), int(schedule.beam_cycle[k, line])))
@@ -211,24 +225,34 @@ class Case:
 
         self.acqs.append([desc_cycle, angle, group, last, sync_cycle, sync_pos, zero_times, sample_times,
                           smp_base, beam_base, reset_cycle, write_cycle, self.block.errors,
-                          acquisition.end_cycle, sched_base, start.lead & 0xFFFFFFFF])
-        self.prev_end = acquisition.end_cycle
+                          end_cycle, sched_base, start.lead & 0xFFFFFFFF])
+        self.prev_end = end_cycle
         self.prev_sync = sync_cycle
         self.pass_cycles = 1000 + 5 * result['updates'] // 4
+        self.pass_list.append(self.pass_cycles)
 
         # leave room for the pass and, after a closing descriptor, the band output
         margin = WATCHDOG_MARGIN + (BAND_OUTPUT if result['columns'] is not None else 0)
-        self.watchdog = max(self.watchdog, acquisition.end_cycle + margin)
+        self.watchdog = max(self.watchdog, end_cycle + margin)
         self.lane_peak = max(self.lane_peak, acquisition.lane_peak)
         self.align_peak = max(self.align_peak, acquisition.align_peak)
         self.unknown += int((~acquisition.known).sum())
         stream_cycles = 32 * zero_times + hm.SAMPLE_CYCLES * (sample_times - zero_times)
+        if abort_steps is None:
+            outcome = 'span from line %d, %d pixel updates' % (result['span_low'], result['updates'])
+        else:
+            outcome = 'aborted after %d steps by a sync at %d' % (abort_steps, self.aborts[-1][1])
         print('  %s acq %d: angle %d group %d r0 %d need %d..%d, %d sample times (%d zero), '
-              'beams %d..%d, span from line %d, %d pixel updates, stream %d cycles, ends at %d'
+              'beams %d..%d, %s, stream %d cycles, ends at %d'
               % (self.name, index, angle, group, geometry.r0, schedule.need[0], schedule.need[-1],
                  sample_times, zero_times, acquisition.beams.min(), acquisition.beams.max(),
-                 result['span_low'], result['updates'], stream_cycles, acquisition.end_cycle), flush=True)
+                 outcome, stream_cycles, end_cycle), flush=True)
         return acquisition
+
+    def first_write(self, index):
+        """Cycle of an acquisition's first envelope write, after line 7 of its fourth output sample."""
+        record = self.acqs[index]
+        return self.beams[record[9] + 3 * hm.LINES + 7][5]
 
     def meta(self):
         counters = self.block.counters
@@ -271,6 +295,8 @@ class Case:
         emit('cols.hex', ['%016x' % int(beat) for band in self.columns for beat in band])
         emit('sched.hex', ['%02x %03x %02x %04x %08x %02x ' % tuple(record[:6])
                            + ' '.join('%02x' % value for value in record[6:]) for record in self.sched])
+        if self.aborts:
+            emit('aborts.hex', ['%02x %08x %04x' % record for record in self.aborts])
         size = sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
         print('%s: %d acquisitions, %d beams (%d undetermined), %d column beats, ERRORS %03x, '
               'peak lane FIFO %d, peak alignment FIFO %d, watchdog %d cycles, %.0f kB'
@@ -278,6 +304,23 @@ class Case:
                  sum(len(band) for band in self.columns), self.block.errors, self.lane_peak,
                  self.align_peak, self.watchdog, size / 1024.0), flush=True)
         return size
+
+
+def abort_cycle(schedule, steps):
+    """Cycle of a sync that lets exactly the first steps issue.
+
+    The spine decides step k 13 cycles before the lanes start it, and a sync at the port stops every
+    decision from the next cycle on, so the sync goes midway between the decisions of the last step
+    kept and the first step dropped.
+    """
+    if not 0 < steps < schedule.spine_start.shape[0]:
+        raise ValueError('an abort must keep some steps and drop some')
+    kept = int(schedule.spine_start[steps - 1]) - DECISION_TO_LANE
+    dropped = int(schedule.spine_start[steps]) - DECISION_TO_LANE
+    if dropped - kept < 8:
+        raise ValueError('steps %d and %d are decided %d cycles apart, too close for a sync between them'
+                         % (steps - 1, steps, dropped - kept))
+    return (kept + dropped) // 2
 
 
 def settings_for(**values):
@@ -485,9 +528,71 @@ def clamped():
     return case
 
 
+def grid_writes(x0, z0, dx, dz):
+    return [('GRID_X0', x0), ('GRID_Z0', z0), ('GRID_DX', dx), ('GRID_DZ', dz)]
+
+
+def pass_queue():
+    # Band Z's output is held from its first beat until band C's first descriptor has been taken, so
+    # that the closing passes of bands A and B wait together and band C copies its grid meanwhile.
+    # Each band has a grid of its own. C's sync is put off until the pass that reads the parity it
+    # writes has ended.
+    scatterers = [(4600, 340, 3000), (5250, 360, 2500), (5900, 350, 3000), (6500, 370, 2500)]
+    settings = settings_for(START_DEPTH=300, DEPTH_COUNT=16, AP_SLOPE=256, GRID_X0=4368 + 4 * LINE_PITCH,
+                            GRID_Z0=300)
+    case = Case('pass_queue', 909, settings, compound_angles(), scatterers)
+    case.acquire(0, 1, last=1)
+    case.acquire(0, 2, last=1, writes=grid_writes(4368 + 12 * LINE_PITCH, 310, 39, 1))
+    case.acquire(1, 3, last=1, writes=grid_writes(4368 + 20 * LINE_PITCH, 296, 36, 1))
+    case.acquire(2, 0, writes=grid_writes(4368 - 2 * LINE_PITCH, 290, 50, 2), sync_delay=3500)
+    case.acquire(2, 1, last=1)
+
+    # band Z, then band A and band B go out, each after the pass before it
+    release = case.acqs[3][0] + RELEASE_AFTER_DESC
+    a_done = release + BAND_CYCLES + case.pass_list[1]
+    b_done = a_done + BAND_CYCLES + case.pass_list[2]
+    for index, after in ((3, a_done), (4, b_done)):
+        margin = case.first_write(index) - after
+        print('  pass_queue: acquisition %d writes %d cycles after the pass it must not overrun' % (index, margin))
+        if margin < 2000:
+            raise ValueError('pass_queue: acquisition %d writes only %d cycles after a waiting pass' % (index, margin))
+    return case
+
+
+def band_abort():
+    # The tx_last acquisition of group 3 is aborted four steps before its last, after it has written
+    # seven of eight depths into parity 1, so the band stays open and the pass of group 2 reads those
+    # words at its seam lookups. Grids 2 and 3 differ from grid 1 in origin and pitch.
+    angles = [row(0, 3744, 0, 49152)]
+    settings = settings_for(START_DEPTH=300, DEPTH_COUNT=32, GRID_X0=3744 + 6 * LINE_PITCH, GRID_Z0=300)
+    scatterers = [(4500, 360, 3000), (4950, 420, 2500), (5300, 470, 3000), (5800, 400, 2500)]
+    case = Case('band_abort', 919, settings, angles, scatterers)
+    case.acquire(0, 1)
+    case.acquire(0, 3, last=1, abort_steps=28)
+    case.acquire(0, 2, last=1, writes=grid_writes(3744 + 10 * LINE_PITCH, 320, 45, 1))
+    case.acquire(0, 1, last=1, writes=grid_writes(3744 + 4 * LINE_PITCH, 292, 42, 1))
+    if not case.block.errors >> hm.ERR_OVERRUN & 1:
+        raise ValueError('band_abort: the seam lookups of group 2 do not meet the aborted writes')
+    return case
+
+
+def overrun():
+    # The pass of acquisition 1 waits behind band Z's last beat, and acquisition 2 writes the same
+    # parity before that beat is taken.
+    settings = settings_for(START_DEPTH=300, DEPTH_COUNT=32, AP_SLOPE=256, GRID_X0=4368 + 6 * LINE_PITCH,
+                            GRID_Z0=300)
+    scatterers = [(5200, 350, 3000), (5700, 420, 2500), (6000, 480, 3000)]
+    case = Case('overrun', 929, settings, compound_angles(), scatterers)
+    case.acquire(0, 1, last=1)
+    case.acquire(0, 2)
+    case.acquire(1, 2, last=1)
+    return case
+
+
 CASES = {'workload': workload, 'latency': latency, 'extremes': extremes, 'straddle': straddle,
          'syncpos': syncpos, 'compound': compound, 'rst_core': rst_core, 'descriptor': descriptor,
-         'band': band, 'clamped': clamped}
+         'band': band, 'clamped': clamped, 'pass_queue': pass_queue, 'band_abort': band_abort,
+         'overrun': overrun}
 
 
 def main():

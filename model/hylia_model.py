@@ -559,8 +559,9 @@ class ImageBand:
         return beats.reshape(-1), known.reshape(-1)
 
 
-def pixel_pass(registers, grid, banks, image, angle, group, span_low, depth_count):
-    """One pass of the pixel engine. Returns the number of pixel updates."""
+def pixel_pass(registers, grid, banks, image, angle, group, span_low, depth_count, seam_reach=None):
+    """One pass of the pixel engine. Returns the number of pixel updates and whether a row's check
+    found the other parity written at or beyond its depth - 1 (seam_reach, the deepest such write)."""
     row_constants = registers.angle_row(angle)
     line_recip = registers.unsigned('LINE_RECIP')
     r0 = registers.unsigned('START_DEPTH')
@@ -593,6 +594,13 @@ def pixel_pass(registers, grid, banks, image, angle, group, span_low, depth_coun
     visited = (line >= span_low) & (line < 8 * group + 7)
     valid = visited & (depth >= 0) & (depth + 1 <= depth_count // 4 - 1)
 
+    # check every row with a valid depth against the writes into the seam's parity
+    overrun = False
+    if seam_reach is not None and span_low < 8 * group:
+        row_depth = depth[0]
+        checked = row_depth[(row_depth >= 0) & (row_depth + 1 <= depth_count // 4 - 1)]
+        overrun = bool(np.any(seam_reach + 1 >= checked))
+
     # interpolate the envelope bilinearly
     line_v = line[valid]
     depth_v = depth[valid]
@@ -610,7 +618,7 @@ def pixel_pass(registers, grid, banks, image, angle, group, span_low, depth_coun
     image.acc[valid] = np.minimum(ACC_MAX, image.acc[valid] + value * weight)
     image.count[valid] = np.minimum(15, image.count[valid] + 1)
     image.known[valid] &= k00 & k10 & k01 & k11
-    return int(valid.sum())
+    return int(valid.sum()), overrun
 
 
 class Block:
@@ -631,6 +639,7 @@ class Block:
         self.band_open = False
         self.band = 0
         self.grid = None
+        self.reach = [None, None]
 
     def write(self, address, data):
         self.registers.write(address, data)
@@ -642,12 +651,24 @@ class Block:
             self.grid = Grid(self.registers)
             self.band_open = True
             self.band += 1
-        taken = {'geometry': geometry, 'grid': self.grid, 'band': self.band, 'last': last}
+        return {'geometry': geometry, 'grid': self.grid, 'band': self.band, 'last': last}
 
-        # end the band at its closing descriptor, so the next descriptor copies a new grid
-        if last:
-            self.band_open = False
-        return taken
+    def abort(self, taken, acquisition, steps):
+        """Account for an acquisition aborted after its first steps: the depths it formed stay in the
+        beam banks, no pass runs and the band stays open."""
+        g = taken['geometry']
+        if acquisition.errors:
+            raise ValueError('an aborted acquisition must form its samples without errors')
+        self.errors |= 1 << ERR_SYNC_EARLY
+        self.counters['CNT_BEAMS'] = (self.counters['CNT_BEAMS'] + LINES * steps) & 0xFFFFFFFF
+        depths = steps // 4
+        self.banks.write(g.group, acquisition.envelope[:depths], acquisition.envelope_known[:depths])
+
+        # remember how deep the writes into this parity reached since its last completed acquisition
+        parity = g.group & 1
+        if depths > 0:
+            previous = self.reach[parity]
+            self.reach[parity] = depths - 1 if previous is None else max(previous, depths - 1)
 
     def complete(self, taken, acquisition):
         """Account for a finished acquisition, run its pass and any band output."""
@@ -656,6 +677,7 @@ class Block:
         self.counters['CNT_BEAMS'] = (self.counters['CNT_BEAMS'] + acquisition.beams.size) & 0xFFFFFFFF
         self.counters['CNT_ACQ'] += 1
         self.banks.write(g.group, acquisition.envelope, acquisition.envelope_known)
+        self.reach[g.group & 1] = None
 
         # choose the span start
         neighbour = (self.previous is not None and g.group > 0
@@ -663,8 +685,11 @@ class Block:
         span_low = 8 * g.group - 1 if neighbour else 8 * g.group
         self.previous = (g.angle, g.group, taken['band'])
 
-        updates = pixel_pass(self.registers, taken['grid'], self.banks, self.image,
-                             g.angle, g.group, span_low, self.registers.unsigned('DEPTH_COUNT', 13))
+        updates, overrun = pixel_pass(self.registers, taken['grid'], self.banks, self.image, g.angle, g.group,
+                                      span_low, self.registers.unsigned('DEPTH_COUNT', 13),
+                                      self.reach[1 - (g.group & 1)])
+        if overrun:
+            self.errors |= 1 << ERR_OVERRUN
         self.counters['CNT_PIXELS'] += updates
         result = {'span_low': span_low, 'updates': updates, 'image': self.image.acc.copy(),
                   'count': self.image.count.copy(), 'columns': None}
@@ -672,4 +697,7 @@ class Block:
             result['columns'] = self.image.columns()
             self.counters['CNT_BEATS'] += BAND_COLUMNS * BAND_ROWS // 4
             self.image.clear()
+
+            # close the band, so that the next descriptor copies a new grid
+            self.band_open = False
         return result

@@ -1369,8 +1369,14 @@ module hylia_bf_tb;
   longint band_first_beat = 0;
   int     band_stalls = 0;
 
+  // A test may hold col_ready low from one beat until a cycle
+  int     col_hold_from = -1;
+  longint col_hold_until = 0;
+
   always @(negedge clk) begin
-    if (col_stall_percent > 0 && column_next >= col_steady_beats) begin
+    if (col_hold_from >= 0 && column_next >= col_hold_from && rel_cycle() < col_hold_until) begin
+      col_ready = 1'b0;
+    end else if (col_stall_percent > 0 && column_next >= col_steady_beats) begin
       col_ready = $urandom_range(99) >= col_stall_percent;
     end else begin
       col_ready = 1'b1;
@@ -2052,6 +2058,206 @@ module hylia_bf_tb;
     check_case_results(1'b1);
   endtask
 
+  // Aborted acquisitions of a case: index, cycle of the aborting sync and steps issued before it
+  localparam int ABORT_TOKENS = 3;
+  localparam int ERR_PASS_OVERRUN = 7;
+  logic [31:0] case_aborts [0:ABORT_TOKENS*MAX_ACQS-1];
+  int     abort_count = 0;
+
+  task automatic load_aborts();
+    foreach (case_aborts[index]) case_aborts[index] = NONE;
+    $readmemh({"tests/cases/", case_name, "/aborts.hex"}, case_aborts);
+    abort_count = 0;
+    while (abort_count < MAX_ACQS && case_aborts[ABORT_TOKENS * abort_count] !== NONE) begin
+      extra_sync_cycle.push_back(longint'(case_aborts[ABORT_TOKENS * abort_count + 1]));
+      abort_count++;
+    end
+    note($sformatf("case %s: %0d acquisitions aborted by a sync", case_name, abort_count));
+  endtask
+
+  // Expected cycle of a beam sum of the case
+  function automatic longint beam_cycle(input int acq, input int k, input int line);
+    return longint'(case_beams[(acq_field(acq, ACQ_BEAM_BASE) + 8 * k + line) * BEAM_TOKENS + 5]);
+  endfunction
+
+  // Pass queue and band slots with the band output stalled
+  // Band Z's first beat is held until band C's first descriptor has been taken. The closing passes of
+  // bands A and B both wait meanwhile, and band C copies its grid while band A's pass still waits.
+  localparam int RELEASE_AFTER_DESC = 500;
+
+  task automatic pass_queue_case();
+    logic [31:0] errors;
+    logic [31:0] status;
+
+    load_case("pass_queue");
+    if (acq_count != 5 || band_count != 4) begin
+      fail("pass_queue test needs five acquisitions and four bands");
+      return;
+    end
+    col_hold_from = 0;
+    col_hold_until = acq_desc_cycle[3] + RELEASE_AFTER_DESC;
+    start_case();
+    fork
+      run_phase_writes();
+      follow_acquisitions(1'b1);
+      begin
+
+        // both closing passes wait behind band Z's stalled output
+        wait_until(acq_time(2, ACQ_END) + 200);
+        ahb_read(ADDR_STATUS, status);
+        ahb_read(ADDR_ERRORS, errors);
+        if (!status[3]) begin
+          fail($sformatf("STATUS 0x%02h while band Z's output is held, expected it active", status));
+        end
+        if (errors[7]) begin
+          fail($sformatf("pass request of band B dropped while no pass runs (ERRORS 0x%03h)", errors));
+        end else begin
+          note("passes of bands A and B both held behind the stalled band output");
+        end
+        wait_until(col_hold_until);
+        note($sformatf("col_ready released at cycle %0d, band C's descriptor taken at %0d", rel_cycle(),
+                       acq_desc_cycle[3]));
+      end
+    join
+    finish_case();
+    check_case_results(1'b1);
+  endtask
+
+  // A band whose tx_last acquisition is aborted stays open
+  // The aborted acquisition writes parity 1 at most depths, and the next pass of the band looks up
+  // line 15 across its seam in those words.
+  task automatic band_abort_case();
+    int steps;
+
+    load_case("band_abort");
+    load_aborts();
+    if (acq_count != 4 || abort_count != 1 || band_count != 2) begin
+      fail("band_abort test needs four acquisitions, one aborted, and two bands");
+      return;
+    end
+    steps = int'(case_aborts[2]);
+    col_stall_percent = 10;
+    start_case();
+    fork
+      run_phase_writes();
+      follow_acquisitions(1'b0);
+      begin
+
+        // exactly the issued steps are formed
+        wait_until(acq_time(1, ACQ_END) + 300);
+        note($sformatf("acquisition 1 aborted with %0d of %0d output samples formed", acq_beams_seen[1] / 8,
+                       depth_count));
+        if (acq_beams_seen[1] != 8 * steps) begin
+          fail($sformatf("aborted acquisition gave %0d beam sums, expected %0d", acq_beams_seen[1], 8 * steps));
+        end
+        check_errors(32'h1 << ERR_SYNC_EARLY, "after the tx_last acquisition aborted");
+
+        // the seam lookups of group 2 read words that the aborted acquisition wrote
+        wait_until(acq_time(2, ACQ_END) + 20);
+        wait_engine_idle();
+        check_errors(32'h1 << ERR_PASS_OVERRUN, "after the pass of group 2 across its seam");
+      end
+    join
+    finish_case();
+    wait_engine_idle();
+    check_counters("end of case", case_meta[9], case_meta[11], case_meta[12]);
+    ahb_expect(ADDR_CNT_PIXELS, case_meta[10], "CNT_PIXELS at the end");
+    check_errors(32'h0, "end of case");
+  endtask
+
+  // A waiting pass overrun by a newer acquisition of its own parity
+  // Band Z's last beat is held until acquisition 2 has written three depths of parity 0, where the
+  // pass of acquisition 1 waits to read its own words. Band 2 stays held and is not checked.
+  task automatic overrun_case();
+    logic [31:0] busy;
+    logic [31:0] busy_later;
+    longint release_cycle;
+
+    load_case("overrun");
+    if (acq_count != 3 || band_count != 2) begin
+      fail("overrun test needs three acquisitions and two bands");
+      return;
+    end
+    release_cycle = beam_cycle(2, 11, 7) + 30;
+    col_hold_from = 4095;
+    col_hold_until = release_cycle;
+    start_case();
+    column_limit = 4096;
+    fork
+      run_phase_writes();
+      follow_acquisitions(1'b0);
+      begin
+
+        // the pass of acquisition 1 waits while acquisition 2 writes
+        wait_until(release_cycle - 400);
+        ahb_read(ADDR_CNT_BUSY, busy);
+        clk_cycles(100);
+        ahb_read(ADDR_CNT_BUSY, busy_later);
+        if (busy_later != busy) begin
+          fail("a pass ran while band Z's last beat was held");
+        end
+        check_errors(32'h0, "while the pass of acquisition 1 waits");
+        wait_until(release_cycle);
+        col_hold_from = 4096;
+        col_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+        note($sformatf("last beat of band Z released at cycle %0d, after depth 2 of acquisition 2", rel_cycle()));
+
+        // both passes run, the first one beside acquisition 2's writes
+        wait_until(acq_time(2, ACQ_END) + 20);
+        wait_engine_idle();
+        check_errors(32'h1 << ERR_PASS_OVERRUN, "after the pass of acquisition 1 ran beside the writes of acquisition 2");
+      end
+    join
+    finish_case();
+    check_counters("end of case", case_meta[9], case_meta[11], 32'd4096);
+    ahb_expect(ADDR_CNT_PIXELS, case_meta[10], "CNT_PIXELS at the end");
+    check_errors(32'h0, "end of case");
+  endtask
+
+  // Core reset between two cases of one run
+  task automatic restart_core(input string what);
+    case_running = 1'b0;
+    col_hold_from = -1;
+    col_stall_percent = 0;
+    extra_sync_cycle.delete();
+    @(negedge clk);
+    rst_n = 1'b0;
+    clk_cycles(20);
+    rst_n = 1'b1;
+    wait_core_ready(what);
+    shadow_reset();
+    note($sformatf("core reset before %s", what));
+  endtask
+
+  // Pass queue, band slots and the overrun check, one case after another
+  // +case=NAME runs one of them alone.
+  task automatic test_passes();
+    string only;
+    int errors_before;
+    only = "";
+    void'($value$plusargs("case=%s", only));
+    fork
+      answer_core_resets();
+    join_none
+    if (only == "" || only == "pass_queue") begin
+      errors_before = error_count;
+      pass_queue_case();
+      note($sformatf("case pass_queue: %0d errors", error_count - errors_before));
+    end
+    if (only == "" || only == "band_abort") begin
+      restart_core("band_abort");
+      errors_before = error_count;
+      band_abort_case();
+      note($sformatf("case band_abort: %0d errors", error_count - errors_before));
+    end
+    if (only == "" || only == "overrun") begin
+      restart_core("overrun");
+      errors_before = error_count;
+      overrun_case();
+      note($sformatf("case overrun: %0d errors", error_count - errors_before));
+    end
+  endtask
+
   // Test selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2087,6 +2293,7 @@ module hylia_bf_tb;
         run_case("band", 20, 1'b1);
       end
       "clamped":    run_case("clamped", 10, 1'b1);
+      "passes":     test_passes();
       "descriptor": test_descriptor();
       "ahb":        test_ahb();
       "rst_core":   test_rst_core();
