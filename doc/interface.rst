@@ -647,7 +647,8 @@ the image banks are cleared and 0x01 once the clear is done.
      - the four partial sums of a beam sum had different lines
    * - 7
      - a pass was overrun by the envelope writes of a newer acquisition, or a
-       pass request was dropped because one pass was running and one pending
+       pass request was dropped because one pass was running or waiting to
+       start and one was pending
    * - 8
      - a start value was out of range and its entry was loaded as
        {R = 65,535, e = 0, s = 0}, or x_e, x_l or t_l did not fit signed
@@ -775,7 +776,8 @@ outcome is fixed:
      - partial sum into a full FIFO and a sum in the same cycle
      - the partial is accepted as the head leaves
    * - pass queue
-     - pass request while one pass runs and one is pending
+     - pass request while one pass runs or waits for the band output or the
+       image clear, and one is pending
      - dropped with ERRORS[7]
    * - tables
      - AHB-Lite write and the core's use of the table

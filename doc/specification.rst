@@ -599,9 +599,11 @@ Pixel engine
 
 After the last beam word of an acquisition is written, ``env_detect``
 requests one pass for the acquisition's angle a and group g. The engine holds
-one running and one pending pass. A request that finds both taken is dropped
-and sets ERRORS[7]. A pass starts only when the band output and the image
-clear are both idle.
+one running and one pending pass. A pass that waits for the band output or
+the image clear to end counts as running, so two requests are held while no
+pass can start. A third request, which finds both taken, is dropped and sets
+ERRORS[7]. A pass starts only when the band output and the image clear are
+both idle.
 
 The pass runs from row 0, columns in increasing order within a row, and ends
 at the first row whose depth exceeds DEPTH_COUNT / 4 - 2, because later rows

@@ -101,45 +101,72 @@ module pix_engine (
   end
 
   // pass requests and the span rule
+  // A pass that waits for the band output or the image clear stays at the head of the queue and
+  // counts as running, so the queue holds the head and one pass behind it, or one pass behind a
+  // running pass.
   reg       prev_valid;
   reg [5:0] prev_group;
   reg [2:0] prev_angle;
-  reg       pend_valid;
-  reg [5:0] pend_group;
-  reg [2:0] pend_angle;
-  reg       pend_last;
-  reg       pend_extend;
+  reg       head_valid;
+  reg [5:0] head_group;
+  reg [2:0] head_angle;
+  reg       head_last;
+  reg       head_extend;
+  reg       next_valid;
+  reg [5:0] next_group;
+  reg [2:0] next_angle;
+  reg       next_last;
+  reg       next_extend;
   reg       drop_overrun;
   reg [2:0] state;
   wire      pass_start;
+  wire      running;
+  wire      req_taken;
   wire      extend;
 
-  assign pass_start = (state == S_IDLE) && pend_valid && !status_clear && !status_band_out;
+  assign pass_start = (state == S_IDLE) && head_valid && !status_clear && !status_band_out;
+  assign running = (state != S_IDLE) && (state != S_DONE);
+  assign req_taken = pass_req && (!head_valid || (!next_valid && !running));
   assign extend = prev_valid && (prev_group + 6'd1 == pass_group) && (prev_angle == pass_angle) &&
                   (pass_group != 6'd0);
 
   always @(posedge clk) begin
     if (rst_core) begin
       prev_valid <= 1'b0;
-      pend_valid <= 1'b0;
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
       drop_overrun <= 1'b0;
     end else begin
-      drop_overrun <= 1'b0;
+      drop_overrun <= pass_req && !req_taken;
       if (pass_req) begin
         prev_valid <= ~pass_last;
         prev_group <= pass_group;
         prev_angle <= pass_angle;
       end
-      if (pass_req && (!pend_valid || pass_start)) begin
-        pend_valid <= 1'b1;
-        pend_group <= pass_group;
-        pend_angle <= pass_angle;
-        pend_last <= pass_last;
-        pend_extend <= extend;
-      end else if (pass_req) begin
-        drop_overrun <= 1'b1;
-      end else if (pass_start) begin
-        pend_valid <= 1'b0;
+
+      // move the queue up as the head starts
+      if (pass_start) begin
+        head_valid <= next_valid;
+        head_group <= next_group;
+        head_angle <= next_angle;
+        head_last <= next_last;
+        head_extend <= next_extend;
+        next_valid <= 1'b0;
+      end
+
+      // store a request behind the passes held
+      if (req_taken && (!head_valid || pass_start)) begin
+        head_valid <= 1'b1;
+        head_group <= pass_group;
+        head_angle <= pass_angle;
+        head_last <= pass_last;
+        head_extend <= extend;
+      end else if (req_taken) begin
+        next_valid <= 1'b1;
+        next_group <= pass_group;
+        next_angle <= pass_angle;
+        next_last <= pass_last;
+        next_extend <= extend;
       end
     end
   end
@@ -162,17 +189,17 @@ module pix_engine (
 
   always @(posedge clk) begin
     if (pass_start) begin
-      parity <= pend_group[0];
-      last <= pend_last;
-      span_lo <= {1'b0, pend_group, 3'd0} - {9'd0, pend_extend};
-      span_hi <= {1'b0, pend_group, 3'd7};
+      parity <= head_group[0];
+      last <= head_last;
+      span_lo <= {1'b0, head_group, 3'd0} - {9'd0, head_extend};
+      span_hi <= {1'b0, head_group, 3'd7};
       recip <= line_recip;
       depth0 <= start_depth;
       depth_limit <= {1'b0, depth_count[12:2]} - 12'sd2;
-      xoff <= ang_xoff[16*pend_angle +: 16];
-      tanp <= ang_tanp[24*pend_angle +: 24];
-      sec <= ang_sec[16*pend_angle +: 16];
-      weight <= ang_weight[16*pend_angle +: 16];
+      xoff <= ang_xoff[16*head_angle +: 16];
+      tanp <= ang_tanp[24*head_angle +: 24];
+      sec <= ang_sec[16*head_angle +: 16];
+      weight <= ang_weight[16*head_angle +: 16];
     end
   end
 
