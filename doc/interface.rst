@@ -674,7 +674,7 @@ change work in progress:
      - the geometry registers (0x010 to 0x028) and the angle row of the
        descriptor, for start values and steps
    * - a band's first descriptor is taken (the first after a reset or after
-       a descriptor with ``tx_last``)
+       a completed acquisition of a descriptor with ``tx_last``)
      - GRID_X0, GRID_Z0, GRID_DX and GRID_DZ, into one of two band slots,
        kept until the band's last pass ends
    * - acquisition start
@@ -686,6 +686,10 @@ An origin written during a pass of one band therefore applies from the next
 band on. START_DEPTH, DEPTH_COUNT, ENV_SHIFT and LINE_RECIP are copied at
 different points for different units, so write them only while no
 acquisition or pass runs.
+
+When the acquisition of a ``tx_last`` descriptor is aborted, the band stays
+open: later descriptors add to it and copy no grid, and the next ``tx_last``
+acquisition that completes closes it.
 
 Transmit control
 ================

@@ -679,18 +679,23 @@ the band output has less margin.
 
 The grid registers (GRID_X0, GRID_Z0, GRID_DX, GRID_DZ) are copied at the
 first descriptor of a band, that is the first one taken after a reset or
-after a descriptor with ``tx_last``. The engine keeps two band slots, so the
-next band's grid can be copied while passes of the current band still run.
+after a completed acquisition of a descriptor with ``tx_last``. The engine
+keeps two band slots, so the next band's grid can be copied while passes of
+the current band still run.
 
 Column output
 -------------
 
-A descriptor with ``tx_last`` closes the band after its pass. ``col_out``
-then reads column c while it clears column c - 1 in another bank, and a final
-round clears column 31. Each round is 512 image words, one per cycle, so a
-band takes 33 x 512 = 16,896 cycles, about 16,900, plus the cycles that
-``col_ready`` stalls it. STATUS[3] stays high until the last beat has been
-accepted and the last clear issued.
+A descriptor with ``tx_last`` closes the band after its pass. When the
+acquisition of a ``tx_last`` descriptor is aborted, the band stays open:
+later descriptors add to it and copy no grid, and the next ``tx_last``
+acquisition that completes closes it.
+
+Once the band is closed, ``col_out`` reads column c while it clears column
+c - 1 in another bank, and a final round clears column 31. Each round is 512
+image words, one per cycle, so a band takes 33 x 512 = 16,896 cycles, about
+16,900, plus the cycles that ``col_ready`` stalls it. STATUS[3] stays high
+until the last beat has been accepted and the last clear issued.
 
 Latency
 =======

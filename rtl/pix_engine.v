@@ -4,11 +4,8 @@ module pix_engine (
   input  wire         rst_core,
 
   input  wire         desc_taken,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [5:0]   desc_group,
-  input  wire [2:0]   desc_angle,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  wire         desc_last,
+  input  wire         acq_done,
+  input  wire         acq_last,
 
   input  wire         pass_req,
   input  wire [5:0]   pass_group,
@@ -71,6 +68,8 @@ module pix_engine (
   localparam [2:0] S_DONE  = 3'd7;
 
   // band grids, one slot per open band
+  // A band closes when its tx_last acquisition completes. An aborted one leaves the band open, so
+  // that the descriptors after it add to the band and copy no grid.
   reg        desc_open;
   reg        desc_slot;
   reg        pass_slot;
@@ -81,11 +80,11 @@ module pix_engine (
     if (rst_core) begin
       desc_open <= 1'b0;
       desc_slot <= 1'b0;
+    end else if (acq_done && acq_last) begin
+      desc_open <= 1'b0;
+      desc_slot <= ~desc_slot;
     end else if (desc_taken) begin
-      desc_open <= ~desc_last;
-      if (desc_last) begin
-        desc_slot <= ~desc_slot;
-      end
+      desc_open <= 1'b1;
     end
   end
 
