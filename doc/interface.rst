@@ -648,7 +648,7 @@ the image banks are cleared and 0x01 once the clear is done.
    * - 7
      - a pass was overrun by the envelope writes of a newer acquisition, or a
        pass request was dropped because one pass was running or waiting to
-       start and one was pending
+       start and one was pending, or because a new band took its band slot
    * - 8
      - a start value was out of range and its entry was loaded as
        {R = 65,535, e = 0, s = 0}, or x_e, x_l or t_l did not fit signed
@@ -675,8 +675,8 @@ change work in progress:
        descriptor, for start values and steps
    * - a band's first descriptor is taken (the first after a reset or after
        a completed acquisition of a descriptor with ``tx_last``)
-     - GRID_X0, GRID_Z0, GRID_DX and GRID_DZ, into one of two band slots,
-       kept until the band's last pass ends
+     - GRID_X0, GRID_Z0, GRID_DX and GRID_DZ, into one of three band
+       slots, kept until the band's last pass ends
    * - acquisition start
      - DEPTH_COUNT and ENV_SHIFT, for the envelope detector
    * - pass start
@@ -690,6 +690,14 @@ acquisition or pass runs.
 When the acquisition of a ``tx_last`` descriptor is aborted, the band stays
 open: later descriptors add to it and copy no grid, and the next ``tx_last``
 acquisition that completes closes it.
+
+The three band slots serve the open band and the bands of the two passes
+that the engine holds, so a band's first descriptor is taken at once and
+never waits for a slot. All three are in use only when a band's first
+descriptor is taken as the closing acquisition of the band before it
+completes, while two passes are held. The new band then takes that band's
+slot, and its pass request is dropped with ERRORS[7], as a third request
+would be.
 
 Transmit control
 ================
@@ -783,6 +791,12 @@ outcome is fixed:
      - pass request while one pass runs or waits for the band output or the
        image clear, and one is pending
      - dropped with ERRORS[7]
+   * - band slots
+     - a band's first descriptor while the open band, two held passes and a
+       completed acquisition whose pass request is still to come use all
+       three slots
+     - the new band takes the slot of the completed acquisition, whose
+       pass request is dropped with ERRORS[7]
    * - tables
      - AHB-Lite write and the core's use of the table
      - the write takes effect at once, and the core uses the copies of the

@@ -680,8 +680,14 @@ the band output has less margin.
 The grid registers (GRID_X0, GRID_Z0, GRID_DX, GRID_DZ) are copied at the
 first descriptor of a band, that is the first one taken after a reset or
 after a completed acquisition of a descriptor with ``tx_last``. The engine
-keeps two band slots, so the next band's grid can be copied while passes of
-the current band still run.
+keeps three band slots, and each held pass and the running pass carry the
+slot of their band. A slot is in use while the open band, a completed
+acquisition whose pass request is still to come, a held pass or the running
+pass names it. The open band and the two passes held need no more than three.
+All three are in use only when a band's first descriptor is taken as the
+closing acquisition of the band before it completes, while two passes are
+held. The new band then takes that acquisition's slot, and the acquisition's
+pass request is dropped and sets ERRORS[7], as a third request would be.
 
 Column output
 -------------

@@ -67,37 +67,23 @@ module pix_engine (
   localparam [2:0] S_DRAIN = 3'd6;
   localparam [2:0] S_DONE  = 3'd7;
 
-  // band grids, one slot per open band
+  // band grids
   // A band closes when its tx_last acquisition completes. An aborted one leaves the band open, so
   // that the descriptors after it add to the band and copy no grid.
-  reg        desc_open;
-  reg        desc_slot;
-  reg        pass_slot;
-  reg [63:0] grid_slot0;
-  reg [63:0] grid_slot1;
+  reg         band_open;
+  reg  [1:0]  band_slot;
+  reg         done_valid;
+  reg  [1:0]  done_slot;
+  reg         done_lost;
+  reg  [1:0]  free_slot;
+  reg         free_none;
+  reg  [2:0]  run_grid;
+  reg  [63:0] grid_slot0;
+  reg  [63:0] grid_slot1;
+  reg  [63:0] grid_slot2;
+  wire        band_first;
 
-  always @(posedge clk) begin
-    if (rst_core) begin
-      desc_open <= 1'b0;
-      desc_slot <= 1'b0;
-    end else if (acq_done && acq_last) begin
-      desc_open <= 1'b0;
-      desc_slot <= ~desc_slot;
-    end else if (desc_taken) begin
-      desc_open <= 1'b1;
-    end
-  end
-
-  // copy the grid at the first descriptor of a band
-  always @(posedge clk) begin
-    if (desc_taken && !desc_open) begin
-      if (desc_slot) begin
-        grid_slot1 <= {grid_dz, grid_dx, grid_z0, grid_x0};
-      end else begin
-        grid_slot0 <= {grid_dz, grid_dx, grid_z0, grid_x0};
-      end
-    end
-  end
+  assign band_first = desc_taken && !band_open;
 
   // pass requests and the span rule
   // A pass that waits for the band output or the image clear stays at the head of the queue and
@@ -111,21 +97,25 @@ module pix_engine (
   reg [2:0] head_angle;
   reg       head_last;
   reg       head_extend;
+  reg [1:0] head_slot;
   reg       next_valid;
   reg [5:0] next_group;
   reg [2:0] next_angle;
   reg       next_last;
   reg       next_extend;
+  reg [1:0] next_slot;
   reg       drop_overrun;
   reg [2:0] state;
   wire      pass_start;
   wire      running;
+  wire      req_lost;
   wire      req_taken;
   wire      extend;
 
   assign pass_start = (state == S_IDLE) && head_valid && !status_clear && !status_band_out;
   assign running = (state != S_IDLE) && (state != S_DONE);
-  assign req_taken = pass_req && (!head_valid || (!next_valid && !running));
+  assign req_lost = done_lost || (band_first && free_none);
+  assign req_taken = pass_req && !req_lost && (!head_valid || (!next_valid && !running));
   assign extend = prev_valid && (prev_group + 6'd1 == pass_group) && (prev_angle == pass_angle) &&
                   (pass_group != 6'd0);
 
@@ -150,6 +140,7 @@ module pix_engine (
         head_angle <= next_angle;
         head_last <= next_last;
         head_extend <= next_extend;
+        head_slot <= next_slot;
         next_valid <= 1'b0;
       end
 
@@ -160,13 +151,88 @@ module pix_engine (
         head_angle <= pass_angle;
         head_last <= pass_last;
         head_extend <= extend;
+        head_slot <= done_slot;
       end else if (req_taken) begin
         next_valid <= 1'b1;
         next_group <= pass_group;
         next_angle <= pass_angle;
         next_last <= pass_last;
         next_extend <= extend;
+        next_slot <= done_slot;
       end
+    end
+  end
+
+  // open and close bands, and keep the slot of a completed acquisition until its pass request
+  always @(posedge clk) begin
+    if (rst_core) begin
+      band_open <= 1'b0;
+      done_valid <= 1'b0;
+      done_lost <= 1'b0;
+    end else begin
+      if (acq_done) begin
+        band_open <= !acq_last;
+      end else if (desc_taken) begin
+        band_open <= 1'b1;
+      end
+      if (acq_done) begin
+        done_valid <= 1'b1;
+        done_lost <= 1'b0;
+      end else if (pass_req) begin
+        done_valid <= 1'b0;
+      end else if (band_first && free_none) begin
+        done_lost <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (band_first) begin
+      band_slot <= free_slot;
+    end
+    if (acq_done) begin
+      done_slot <= band_slot;
+    end
+  end
+
+  // Choose the slot for the next band a cycle ahead. A slot is in use while the open band, a
+  // completed acquisition whose pass request is still to come, a held pass or the running pass
+  // names it. Three slots serve the open band and the two passes held, and all three are in use
+  // only when a band opens while the closing acquisition of the band before it completes beside
+  // two held passes. The new band then takes that acquisition's slot and its request is dropped.
+  wire [2:0] slot_used;
+  genvar k;
+  generate
+    for (k = 0; k < 3; k = k + 1) begin : slot_use
+      assign slot_used[k] = (band_open && band_slot == k) || (done_valid && !done_lost && done_slot == k) ||
+                            (running && run_grid[k]) || (head_valid && head_slot == k) ||
+                            (next_valid && next_slot == k);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    free_none <= &slot_used;
+    if (!slot_used[0]) begin
+      free_slot <= 2'd0;
+    end else if (!slot_used[1]) begin
+      free_slot <= 2'd1;
+    end else if (!slot_used[2]) begin
+      free_slot <= 2'd2;
+    end else begin
+      free_slot <= done_slot;
+    end
+  end
+
+  // copy the grid at the first descriptor of a band
+  always @(posedge clk) begin
+    if (band_first && free_slot == 2'd0) begin
+      grid_slot0 <= {grid_dz, grid_dx, grid_z0, grid_x0};
+    end
+    if (band_first && free_slot == 2'd1) begin
+      grid_slot1 <= {grid_dz, grid_dx, grid_z0, grid_x0};
+    end
+    if (band_first && free_slot == 2'd2) begin
+      grid_slot2 <= {grid_dz, grid_dx, grid_z0, grid_x0};
     end
   end
 
@@ -184,10 +250,12 @@ module pix_engine (
   reg  [15:0] weight;
   wire [63:0] grid;
 
-  assign grid = pass_slot ? grid_slot1 : grid_slot0;
+  assign grid = ({64{run_grid[0]}} & grid_slot0) | ({64{run_grid[1]}} & grid_slot1) |
+                ({64{run_grid[2]}} & grid_slot2);
 
   always @(posedge clk) begin
     if (pass_start) begin
+      run_grid <= 3'b001 << head_slot;
       parity <= head_group[0];
       last <= head_last;
       span_lo <= {1'b0, head_group, 3'd0} - {9'd0, head_extend};
@@ -386,7 +454,6 @@ module pix_engine (
   always @(posedge clk) begin
     if (rst_core) begin
       state <= S_IDLE;
-      pass_slot <= 1'b0;
       band_done <= 1'b0;
       cnt_busy_inc <= 1'b0;
     end else begin
@@ -435,9 +502,6 @@ module pix_engine (
           if (drained) begin
             state <= S_DONE;
             band_done <= last;
-            if (last) begin
-              pass_slot <= ~pass_slot;
-            end
           end
         end
         default: begin
