@@ -666,16 +666,22 @@ Consecutive groups of one angle then cover the band without gap or overlap.
 A visited pixel is skipped when its depth is invalid, that is when D < 0 or
 D + 1 > DEPTH_COUNT / 4 - 1.
 
-For each row with a valid depth, the engine checks that the envelope writes
-of a newer acquisition of the same parity as g - 1 have not reached depth
-D_row - 1 of that row. The check is made when the row is computed, which is
-up to one row ahead of its issue. If the writes have reached it, ERRORS[7] is
-set and the pass still completes. A pass that starts when it is requested is
-not overrun in normal use. The newer acquisition writes its first word only
-after its own preparation (16,403 cycles) and then one depth per
-180 cycles, while a pass of at most 16,384 pixels at 0.75 pixel per cycle
-takes about 21,800 cycles. A pass that waits behind another pass or behind
-the band output has less margin.
+For each parity, the engine keeps the deepest depth written into it since the
+last completed acquisition of that parity. The writes of an acquisition that
+still runs count, and so do those of an aborted acquisition, whose words stay
+in the beam banks. A pass whose span starts at lo = 8g - 1 checks, for each
+row with a valid depth, that this depth for the parity of g - 1 has not
+reached D_row - 1 of that row, and that no acquisition of that parity has
+completed since the pass was requested. The check is made when the row is
+computed, which is up to one row ahead of its issue. If it fails, ERRORS[7] is
+set and the pass still completes. A pass with lo = 8g reads no word of the
+other parity, so its rows are not checked.
+
+A pass that starts when it is requested is not overrun in normal use. The
+newer acquisition writes its first word only after its own preparation
+(16,403 cycles) and then one depth per 180 cycles, while a pass of at most
+16,384 pixels at 0.75 pixel per cycle takes about 21,800 cycles. A pass that
+waits behind another pass or behind the band output has less margin.
 
 The grid registers (GRID_X0, GRID_Z0, GRID_DX, GRID_DZ) are copied at the
 first descriptor of a band, that is the first one taken after a reset or

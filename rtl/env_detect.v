@@ -18,10 +18,7 @@ module env_detect (
   output reg          pass_req,
   output reg  [5:0]   pass_group,
   output reg  [2:0]   pass_angle,
-  output reg          pass_last,
-  output reg          env_depth_valid,
-  output reg  [9:0]   env_depth,
-  output reg          env_parity
+  output reg          pass_last
 );
 
   integer l;
@@ -248,21 +245,6 @@ module env_detect (
       end else if (magnitude_valid && (magnitude_line == 3'd7)) begin
         write_depth <= write_next[9:0];
       end
-    end
-  end
-
-  // Report written depth
-  always @(posedge clk) begin
-    if (rst_core) begin
-      env_depth_valid <= 1'b0;
-      env_depth <= 10'd0;
-      env_parity <= 1'b0;
-    end else if (acq_start) begin
-      env_depth_valid <= 1'b0;
-    end else if (magnitude_valid && (magnitude_line == 3'd7)) begin
-      env_depth_valid <= 1'b1;
-      env_depth <= write_depth;
-      env_parity <= acq_group[0];
     end
   end
 

@@ -164,9 +164,6 @@ module hylia_bf (
   wire [5:0]   pass_group;
   wire [2:0]   pass_angle;
   wire         pass_last;
-  wire         env_depth_valid;
-  wire [9:0]   env_depth;
-  wire         env_parity;
   wire [7:0]   beam_rd_en;
   wire [63:0]  beam_rd_addr;
   wire [2:0]   beam_rd_lane;
@@ -556,10 +553,7 @@ module hylia_bf (
     .pass_req        (pass_req),
     .pass_group      (pass_group),
     .pass_angle      (pass_angle),
-    .pass_last       (pass_last),
-    .env_depth_valid (env_depth_valid),
-    .env_depth       (env_depth),
-    .env_parity      (env_parity)
+    .pass_last       (pass_last)
   );
 
   beam_banks u_beam_banks (
@@ -587,11 +581,9 @@ module hylia_bf (
     .pass_group      (pass_group),
     .pass_angle      (pass_angle),
     .pass_last       (pass_last),
-    .env_depth_valid (env_depth_valid),
-    .env_depth       (env_depth),
-    .env_parity      (env_parity),
     .env_wr_valid    (env_wr_valid),
     .env_wr_bank     (env_wr_bank),
+    .env_wr_addr     (env_wr_addr),
     .depth_count     (depth_count),
     .start_depth     (start_depth),
     .grid_x0         (grid_x0),

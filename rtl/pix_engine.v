@@ -12,11 +12,9 @@ module pix_engine (
   input  wire [2:0]   pass_angle,
   input  wire         pass_last,
 
-  input  wire         env_depth_valid,
-  input  wire [9:0]   env_depth,
-  input  wire         env_parity,
   input  wire         env_wr_valid,
   input  wire [2:0]   env_wr_bank,
+  input  wire [7:0]   env_wr_addr,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [12:0]  depth_count,
@@ -98,12 +96,14 @@ module pix_engine (
   reg       head_last;
   reg       head_extend;
   reg [1:0] head_slot;
+  reg       head_lost;
   reg       next_valid;
   reg [5:0] next_group;
   reg [2:0] next_angle;
   reg       next_last;
   reg       next_extend;
   reg [1:0] next_slot;
+  reg       next_lost;
   reg       drop_overrun;
   reg [2:0] state;
   wire      pass_start;
@@ -111,6 +111,8 @@ module pix_engine (
   wire      req_lost;
   wire      req_taken;
   wire      extend;
+  wire      head_hit;
+  wire      next_hit;
 
   assign pass_start = (state == S_IDLE) && head_valid && !status_clear && !status_band_out;
   assign running = (state != S_IDLE) && (state != S_DONE);
@@ -118,6 +120,11 @@ module pix_engine (
   assign req_taken = pass_req && !req_lost && (!head_valid || (!next_valid && !running));
   assign extend = prev_valid && (prev_group + 6'd1 == pass_group) && (prev_angle == pass_angle) &&
                   (pass_group != 6'd0);
+
+  // A newer acquisition that completes has written every depth of its parity, so a held pass that
+  // looks up that parity across its seam has lost those words.
+  assign head_hit = pass_req && head_extend && (head_group[0] != pass_group[0]);
+  assign next_hit = pass_req && next_extend && (next_group[0] != pass_group[0]);
 
   always @(posedge clk) begin
     if (rst_core) begin
@@ -141,7 +148,11 @@ module pix_engine (
         head_last <= next_last;
         head_extend <= next_extend;
         head_slot <= next_slot;
+        head_lost <= next_lost || next_hit;
         next_valid <= 1'b0;
+      end else begin
+        head_lost <= head_lost || head_hit;
+        next_lost <= next_lost || next_hit;
       end
 
       // store a request behind the passes held
@@ -152,6 +163,7 @@ module pix_engine (
         head_last <= pass_last;
         head_extend <= extend;
         head_slot <= done_slot;
+        head_lost <= 1'b0;
       end else if (req_taken) begin
         next_valid <= 1'b1;
         next_group <= pass_group;
@@ -159,6 +171,7 @@ module pix_engine (
         next_last <= pass_last;
         next_extend <= extend;
         next_slot <= done_slot;
+        next_lost <= 1'b0;
       end
     end
   end
@@ -237,6 +250,9 @@ module pix_engine (
   end
 
   // pass parameters, copied at pass start
+  reg         run_lost;
+  wire        run_extend;
+  wire        run_hit;
   reg         parity;
   reg         last;
   reg  [9:0]  span_lo;
@@ -250,12 +266,15 @@ module pix_engine (
   reg  [15:0] weight;
   wire [63:0] grid;
 
+  assign run_extend = (span_lo[2:0] == 3'd7);
+  assign run_hit = pass_req && run_extend && (parity != pass_group[0]);
   assign grid = ({64{run_grid[0]}} & grid_slot0) | ({64{run_grid[1]}} & grid_slot1) |
                 ({64{run_grid[2]}} & grid_slot2);
 
   always @(posedge clk) begin
     if (pass_start) begin
       run_grid <= 3'b001 << head_slot;
+      run_lost <= head_lost || head_hit;
       parity <= head_group[0];
       last <= head_last;
       span_lo <= {1'b0, head_group, 3'd0} - {9'd0, head_extend};
@@ -267,6 +286,8 @@ module pix_engine (
       tanp <= ang_tanp[24*head_angle +: 24];
       sec <= ang_sec[16*head_angle +: 16];
       weight <= ang_weight[16*head_angle +: 16];
+    end else if (run_hit) begin
+      run_lost <= 1'b1;
     end
   end
 
@@ -535,16 +556,56 @@ module pix_engine (
     move_end <= {left_end, right_end};
   end
 
-  // check each row against the envelope writes of a newer acquisition
+  // depth reached by the writes into each parity since its last completed acquisition
+  // The writes of a running or aborted acquisition stay marked until an acquisition of the same
+  // parity completes, which rewrites every depth.
+  wire [9:0] env_wr_depth;
+  wire       env_wr_parity;
+  reg  [1:0] reach_valid;
+  reg  [9:0] reach_depth0;
+  reg  [9:0] reach_depth1;
+
+  assign env_wr_depth = {env_wr_addr[6:0], env_wr_bank};
+  assign env_wr_parity = env_wr_addr[7];
+
+  always @(posedge clk) begin
+    if (rst_core) begin
+      reach_valid <= 2'b00;
+    end else begin
+      if (pass_req) begin
+        reach_valid[pass_group[0]] <= 1'b0;
+      end else if (env_wr_valid) begin
+        reach_valid[env_wr_parity] <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (env_wr_valid && !env_wr_parity && (!reach_valid[0] || env_wr_depth > reach_depth0)) begin
+      reach_depth0 <= env_wr_depth;
+    end
+    if (env_wr_valid && env_wr_parity && (!reach_valid[1] || env_wr_depth > reach_depth1)) begin
+      reach_depth1 <= env_wr_depth;
+    end
+  end
+
+  // check each row that looks up across the seam against those writes
+  wire       row_checked;
+  wire       seam_valid;
+  wire [9:0] seam_depth;
+
+  assign row_checked = (state == S_CHECK) && !depth_low && !depth_high &&
+                       !(right_first || left_first || right_end || left_end);
+  assign seam_valid = parity ? reach_valid[0] : reach_valid[1];
+  assign seam_depth = parity ? reach_depth0 : reach_depth1;
+
   always @(posedge clk) begin
     if (rst_core) begin
       err_overrun <= 1'b0;
     end else begin
       err_overrun <= drop_overrun ||
-                     (state == S_CHECK && !depth_low && !depth_high &&
-                      !(right_first || left_first || right_end || left_end) &&
-                      env_depth_valid && (env_parity != parity) &&
-                      ({1'b0, env_depth} + 11'd1 >= {1'b0, depth_int[9:0]}));
+                     (row_checked && run_extend &&
+                      (run_lost || (seam_valid && ({1'b0, seam_depth} + 11'd1 >= {1'b0, depth_int[9:0]}))));
     end
   end
 
