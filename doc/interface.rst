@@ -751,7 +751,8 @@ A sync during preparation costs nothing with a start depth of at least
 last output sample's line 7 has left ``beam_``, the acquisition is complete,
 CNT_ACQ counts it and a pending descriptor is taken at once. An aborted
 acquisition raises no pass and is not counted in CNT_ACQ, and the envelope
-words it has already written stay.
+words it has already written stay. A later pass that looks them up still
+reads them and sets ERRORS[7].
 
 Shared resources
 ================

@@ -669,13 +669,15 @@ D + 1 > DEPTH_COUNT / 4 - 1.
 For each parity, the engine keeps the deepest depth written into it since the
 last completed acquisition of that parity. The writes of an acquisition that
 still runs count, and so do those of an aborted acquisition, whose words stay
-in the beam banks. A pass whose span starts at lo = 8g - 1 checks, for each
-row with a valid depth, that this depth for the parity of g - 1 has not
-reached D_row - 1 of that row, and that no acquisition of that parity has
-completed since the pass was requested. The check is made when the row is
-computed, which is up to one row ahead of its issue. If it fails, ERRORS[7] is
-set and the pass still completes. A pass with lo = 8g reads no word of the
-other parity, so its rows are not checked.
+in the beam banks. For each row with a valid depth, a pass checks that this
+depth has not reached D_row - 1 of that row in its own parity, into which
+another angle of group g or group g + 2 writes. A pass whose span starts at
+lo = 8g - 1 checks the parity of g - 1 in the same way, while a pass with
+lo = 8g reads no word of that parity. The pass also fails the check once an
+acquisition of a parity that it checks has completed since its request,
+because that acquisition has rewritten every depth. The check is made when
+the row is computed, which is up to one row ahead of its issue. If it fails,
+ERRORS[7] is set and the pass still completes.
 
 A pass that starts when it is requested is not overrun in normal use. The
 newer acquisition writes its first word only after its own preparation

@@ -121,10 +121,10 @@ module pix_engine (
   assign extend = prev_valid && (prev_group + 6'd1 == pass_group) && (prev_angle == pass_angle) &&
                   (pass_group != 6'd0);
 
-  // A newer acquisition that completes has written every depth of its parity, so a held pass that
-  // looks up that parity across its seam has lost those words.
-  assign head_hit = pass_req && head_extend && (head_group[0] != pass_group[0]);
-  assign next_hit = pass_req && next_extend && (next_group[0] != pass_group[0]);
+  // A newer acquisition that completes has written every depth of its parity, so a held pass of
+  // the same parity, or one that looks up that parity across its seam, has lost those words.
+  assign head_hit = pass_req && (head_extend || (head_group[0] == pass_group[0]));
+  assign next_hit = pass_req && (next_extend || (next_group[0] == pass_group[0]));
 
   always @(posedge clk) begin
     if (rst_core) begin
@@ -267,7 +267,7 @@ module pix_engine (
   wire [63:0] grid;
 
   assign run_extend = (span_lo[2:0] == 3'd7);
-  assign run_hit = pass_req && run_extend && (parity != pass_group[0]);
+  assign run_hit = pass_req && (run_extend || (parity == pass_group[0]));
   assign grid = ({64{run_grid[0]}} & grid_slot0) | ({64{run_grid[1]}} & grid_slot1) |
                 ({64{run_grid[2]}} & grid_slot2);
 
@@ -589,23 +589,25 @@ module pix_engine (
     end
   end
 
-  // check each row that looks up across the seam against those writes
+  // check each row against those writes in its own parity, and across the seam in the other one
   wire       row_checked;
-  wire       seam_valid;
-  wire [9:0] seam_depth;
+  wire       reached0;
+  wire       reached1;
+  wire       own_hit;
+  wire       seam_hit;
 
   assign row_checked = (state == S_CHECK) && !depth_low && !depth_high &&
                        !(right_first || left_first || right_end || left_end);
-  assign seam_valid = parity ? reach_valid[0] : reach_valid[1];
-  assign seam_depth = parity ? reach_depth0 : reach_depth1;
+  assign reached0 = reach_valid[0] && ({1'b0, reach_depth0} + 11'd1 >= {1'b0, depth_int[9:0]});
+  assign reached1 = reach_valid[1] && ({1'b0, reach_depth1} + 11'd1 >= {1'b0, depth_int[9:0]});
+  assign own_hit = parity ? reached1 : reached0;
+  assign seam_hit = parity ? reached0 : reached1;
 
   always @(posedge clk) begin
     if (rst_core) begin
       err_overrun <= 1'b0;
     end else begin
-      err_overrun <= drop_overrun ||
-                     (row_checked && run_extend &&
-                      (run_lost || (seam_valid && ({1'b0, seam_depth} + 11'd1 >= {1'b0, depth_int[9:0]}))));
+      err_overrun <= drop_overrun || (row_checked && (run_lost || own_hit || (run_extend && seam_hit)));
     end
   end
 
