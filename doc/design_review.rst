@@ -179,7 +179,7 @@ passes.
        takes effect.
      - medium
      - Software writes the grid origin for each band. The engine copies the
-       grid registers into one of two band slots when the band's first
+       grid registers into one of three band slots when the band's first
        descriptor is taken, and keeps the copy until the band's last pass
        ends.
      - bench run band

@@ -208,16 +208,16 @@ module pix_engine (
     end
   end
 
-  // Choose the slot for the next band a cycle ahead. A slot is in use while the open band, a
-  // completed acquisition whose pass request is still to come, a held pass or the running pass
-  // names it. Three slots serve the open band and the two passes held, and all three are in use
-  // only when a band opens while the closing acquisition of the band before it completes beside
-  // two held passes. The new band then takes that acquisition's slot and its request is dropped.
+  // choose the next band's slot a cycle ahead
+  // Nothing may still name the slot. All three are named only when a band opens as the closing
+  // acquisition before it completes beside two held passes, and the band then takes that
+  // acquisition's slot and drops its pass request.
   wire [2:0] slot_used;
   genvar k;
   generate
     for (k = 0; k < 3; k = k + 1) begin : slot_use
-      assign slot_used[k] = (band_open && band_slot == k) || (done_valid && !done_lost && done_slot == k) ||
+      assign slot_used[k] = (band_open && band_slot == k) ||
+                            (done_valid && !done_lost && done_slot == k) ||
                             (running && run_grid[k]) || (head_valid && head_slot == k) ||
                             (next_valid && next_slot == k);
     end

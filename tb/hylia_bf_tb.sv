@@ -2061,6 +2061,7 @@ module hylia_bf_tb;
   // Aborted acquisitions of a case: index, cycle of the aborting sync and steps issued before it
   localparam int ABORT_TOKENS = 3;
   localparam int ERR_PASS_OVERRUN = 7;
+  localparam int STATUS_BAND_OUT = 3;
   logic [31:0] case_aborts [0:ABORT_TOKENS*MAX_ACQS-1];
   int     abort_count = 0;
 
@@ -2106,10 +2107,10 @@ module hylia_bf_tb;
         wait_until(acq_time(2, ACQ_END) + 200);
         ahb_read(ADDR_STATUS, status);
         ahb_read(ADDR_ERRORS, errors);
-        if (!status[3]) begin
+        if (!status[STATUS_BAND_OUT]) begin
           fail($sformatf("STATUS 0x%02h while band Z's output is held, expected it active", status));
         end
-        if (errors[7]) begin
+        if (errors[ERR_PASS_OVERRUN]) begin
           fail($sformatf("pass request of band B dropped while no pass runs (ERRORS 0x%03h)", errors));
         end else begin
           note("passes of bands A and B both held behind the stalled band output");
@@ -2205,7 +2206,7 @@ module hylia_bf_tb;
         // both passes run, the first one beside acquisition 2's writes
         wait_until(acq_time(2, ACQ_END) + 20);
         wait_engine_idle();
-        check_errors(32'h1 << ERR_PASS_OVERRUN, "after the pass of acquisition 1 ran beside the writes of acquisition 2");
+        check_errors(32'h1 << ERR_PASS_OVERRUN, "after acquisition 1's pass ran beside acquisition 2's writes");
       end
     join
     finish_case();
