@@ -651,7 +651,8 @@ STATUS[2] reads 1 for one cycle.
      - the four partial sums of a beam sum had different lines
    * - 7
      - a pass was overrun by the envelope writes of a newer acquisition, or a
-       pass request was dropped because one pass was running and one pending
+       pass request was dropped because one pass was running or waiting to
+       start and one was pending, or because a new band took its band slot
    * - 8
      - a start value was out of range and its entry was loaded as
        {R = 65,535, e = 0, s = 0}, or x_e, x_l or t_l did not fit signed
@@ -677,9 +678,9 @@ change work in progress:
      - the geometry registers (0x010 to 0x028) and the angle row of the
        descriptor, for start values and steps
    * - a band's first descriptor is taken (the first after a reset or after
-       a descriptor with ``tx_last``)
-     - GRID_X0, GRID_Z0, GRID_DX and GRID_DZ, into one of two band slots,
-       kept until the band's last pass ends
+       a completed acquisition of a descriptor with ``tx_last``)
+     - GRID_X0, GRID_Z0, GRID_DX and GRID_DZ, into one of three band
+       slots, kept until the band's last pass ends
    * - acquisition start
      - DEPTH_COUNT and ENV_SHIFT, for the envelope detector
    * - pass start
@@ -689,6 +690,18 @@ An origin written during a pass of one band therefore applies from the next
 band on. START_DEPTH, DEPTH_COUNT, ENV_SHIFT and LINE_RECIP are copied at
 different points for different units, so write them only while no
 acquisition or pass runs.
+
+When the acquisition of a ``tx_last`` descriptor is aborted, the band stays
+open: later descriptors add to it and copy no grid, and the next ``tx_last``
+acquisition that completes closes it.
+
+The three band slots serve the open band and the bands of the two passes
+that the engine holds, so a band's first descriptor is taken at once and
+never waits for a slot. All three are in use only when a band's first
+descriptor is taken as the closing acquisition of the band before it
+completes, while two passes are held. The new band then takes that band's
+slot, and its pass request is dropped with ERRORS[7], as a third request
+would be.
 
 Transmit control
 ================
@@ -749,7 +762,8 @@ specification shows. After the last output sample's line 7 has left
 ``beam_``, the acquisition is complete, CNT_ACQ counts it and a pending
 descriptor is taken in the cycle after ``beam_valid`` shows that line 7. An
 aborted acquisition raises no pass and is not counted in CNT_ACQ, and the
-envelope words it has already written stay.
+envelope words it has already written stay. A later pass that looks them up
+still reads them and sets ERRORS[7].
 
 Shared resources
 ================
@@ -786,8 +800,15 @@ outcome is fixed:
      - partial sum into a full FIFO and a sum in the same cycle
      - the partial is accepted as the head leaves
    * - pass queue
-     - pass request while one pass runs and one is pending
+     - pass request while one pass runs or waits for the band output or the
+       image clear, and one is pending
      - dropped with ERRORS[7]
+   * - band slots
+     - a band's first descriptor while the open band, two held passes and a
+       completed acquisition whose pass request is still to come use all
+       three slots
+     - the new band takes the slot of the completed acquisition, whose
+       pass request is dropped with ERRORS[7]
    * - tables
      - AHB-Lite write and the core's use of the table
      - the write takes effect at once, and the core uses the copies of the

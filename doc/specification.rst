@@ -620,9 +620,11 @@ Pixel engine
 
 After the last beam word of an acquisition is written, ``env_detect``
 requests one pass for the acquisition's angle a and group g. The engine holds
-one running and one pending pass. A request that finds both taken is dropped
-and sets ERRORS[7]. A pass starts only when the band output and the image
-clear are both idle.
+one running and one pending pass. A pass that waits for the band output or
+the image clear to end counts as running, so two requests are held while no
+pass can start. A third request, which finds both taken, is dropped and sets
+ERRORS[7]. A pass starts only when the band output and the image clear are
+both idle.
 
 The pass runs from row 0, columns in increasing order within a row, and ends
 at the first row whose depth exceeds DEPTH_COUNT / 4 - 2, because later rows
@@ -686,31 +688,50 @@ Consecutive groups of one angle then cover the band without gap or overlap.
 A visited pixel is skipped when its depth is invalid, that is when D < 0 or
 D + 1 > DEPTH_COUNT / 4 - 1.
 
-For each row with a valid depth, the engine checks that the envelope writes
-of a newer acquisition of the same parity as g - 1 have not reached depth
-D_row - 1 of that row. The check is made when the row is computed, which is
-up to one row ahead of its issue. If the writes have reached it, ERRORS[7] is
-set and the pass still completes. A pass that starts when it is requested is
-not overrun in normal use. The newer acquisition writes its first word only
-after its own preparation (16,407 cycles) and then one depth per
-180 cycles, while a pass of at most 16,384 pixels at 0.75 pixel per cycle
-takes about 21,800 cycles. A pass that waits behind another pass or behind
-the band output has less margin.
+For each parity, the engine keeps the deepest depth written into it since the
+last completed acquisition of that parity. The writes of an acquisition that
+still runs count, and so do those of an aborted acquisition, whose words stay
+in the beam banks. For each row with a valid depth, a pass checks that this
+depth has not reached D_row - 1 of that row in its own parity, into which
+another angle of group g or group g + 2 writes. A pass whose span starts at
+lo = 8g - 1 checks the parity of g - 1 in the same way, while a pass with
+lo = 8g reads no word of that parity. The pass also fails the check once an
+acquisition of a parity that it checks has completed since its request,
+because that acquisition has rewritten every depth. The check is made when
+the row is computed, which is up to one row ahead of its issue. If it fails,
+ERRORS[7] is set and the pass still completes.
+
+A pass that starts when it is requested is not overrun in normal use. The
+newer acquisition writes its first word only after its own preparation
+(16,407 cycles) and then one depth per 180 cycles, while a pass of at most
+16,384 pixels at 0.75 pixel per cycle takes about 21,800 cycles. A pass that
+waits behind another pass or behind the band output has less margin.
 
 The grid registers (GRID_X0, GRID_Z0, GRID_DX, GRID_DZ) are copied at the
 first descriptor of a band, that is the first one taken after a reset or
-after a descriptor with ``tx_last``. The engine keeps two band slots, so the
-next band's grid can be copied while passes of the current band still run.
+after a completed acquisition of a descriptor with ``tx_last``. The engine
+keeps three band slots, and each held pass and the running pass carry the
+slot of their band. A slot is in use while the open band, a completed
+acquisition whose pass request is still to come, a held pass or the running
+pass names it. The open band and the two passes held need no more than three.
+All three are in use only when a band's first descriptor is taken as the
+closing acquisition of the band before it completes, while two passes are
+held. The new band then takes that acquisition's slot, and the acquisition's
+pass request is dropped and sets ERRORS[7], as a third request would be.
 
 Column output
 -------------
 
-A descriptor with ``tx_last`` closes the band after its pass. ``col_out``
-then reads column c while it clears column c - 1 in another bank, and a final
-round clears column 31. Each round is 512 image words, one per cycle, so a
-band takes 33 x 512 = 16,896 cycles, about 16,900, plus the cycles that
-``col_ready`` stalls it. STATUS[3] stays high until the last beat has been
-accepted and the last clear issued.
+A descriptor with ``tx_last`` closes the band after its pass. When the
+acquisition of a ``tx_last`` descriptor is aborted, the band stays open:
+later descriptors add to it and copy no grid, and the next ``tx_last``
+acquisition that completes closes it.
+
+Once the band is closed, ``col_out`` reads column c while it clears column
+c - 1 in another bank, and a final round clears column 31. Each round is 512
+image words, one per cycle, so a band takes 33 x 512 = 16,896 cycles, about
+16,900, plus the cycles that ``col_ready`` stalls it. STATUS[3] stays high
+until the last beat has been accepted and the last clear issued.
 
 Latency
 =======

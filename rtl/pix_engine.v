@@ -4,22 +4,17 @@ module pix_engine (
   input  wire         rst_core,
 
   input  wire         desc_taken,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [5:0]   desc_group,
-  input  wire [2:0]   desc_angle,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  wire         desc_last,
+  input  wire         acq_done,
+  input  wire         acq_last,
 
   input  wire         pass_req,
   input  wire [5:0]   pass_group,
   input  wire [2:0]   pass_angle,
   input  wire         pass_last,
 
-  input  wire         env_depth_valid,
-  input  wire [9:0]   env_depth,
-  input  wire         env_parity,
   input  wire         env_wr_valid,
   input  wire [2:0]   env_wr_bank,
+  input  wire [7:0]   env_wr_addr,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [12:0]  depth_count,
@@ -70,81 +65,194 @@ module pix_engine (
   localparam [2:0] S_DRAIN = 3'd6;
   localparam [2:0] S_DONE  = 3'd7;
 
-  // band grids, one slot per open band
-  reg        desc_open;
-  reg        desc_slot;
-  reg        pass_slot;
-  reg [63:0] grid_slot0;
-  reg [63:0] grid_slot1;
+  // band grids
+  // A band closes when its tx_last acquisition completes. An aborted one leaves the band open, so
+  // that the descriptors after it add to the band and copy no grid.
+  reg         band_open;
+  reg  [1:0]  band_slot;
+  reg         done_valid;
+  reg  [1:0]  done_slot;
+  reg         done_lost;
+  reg  [1:0]  free_slot;
+  reg         free_none;
+  reg  [2:0]  run_grid;
+  reg  [63:0] grid_slot0;
+  reg  [63:0] grid_slot1;
+  reg  [63:0] grid_slot2;
+  wire        band_first;
 
-  always @(posedge clk) begin
-    if (rst_core) begin
-      desc_open <= 1'b0;
-      desc_slot <= 1'b0;
-    end else if (desc_taken) begin
-      desc_open <= ~desc_last;
-      if (desc_last) begin
-        desc_slot <= ~desc_slot;
-      end
-    end
-  end
-
-  // copy the grid at the first descriptor of a band
-  always @(posedge clk) begin
-    if (desc_taken && !desc_open) begin
-      if (desc_slot) begin
-        grid_slot1 <= {grid_dz, grid_dx, grid_z0, grid_x0};
-      end else begin
-        grid_slot0 <= {grid_dz, grid_dx, grid_z0, grid_x0};
-      end
-    end
-  end
+  assign band_first = desc_taken && !band_open;
 
   // pass requests and the span rule
+  // A pass that waits for the band output or the image clear stays at the head of the queue and
+  // counts as running, so the queue holds the head and one pass behind it, or one pass behind a
+  // running pass.
   reg       prev_valid;
   reg [5:0] prev_group;
   reg [2:0] prev_angle;
-  reg       pend_valid;
-  reg [5:0] pend_group;
-  reg [2:0] pend_angle;
-  reg       pend_last;
-  reg       pend_extend;
+  reg       head_valid;
+  reg [5:0] head_group;
+  reg [2:0] head_angle;
+  reg       head_last;
+  reg       head_extend;
+  reg [1:0] head_slot;
+  reg       head_lost;
+  reg       next_valid;
+  reg [5:0] next_group;
+  reg [2:0] next_angle;
+  reg       next_last;
+  reg       next_extend;
+  reg [1:0] next_slot;
+  reg       next_lost;
   reg       drop_overrun;
   reg [2:0] state;
   wire      pass_start;
+  wire      running;
+  wire      req_lost;
+  wire      req_taken;
   wire      extend;
+  wire      head_hit;
+  wire      next_hit;
 
-  assign pass_start = (state == S_IDLE) && pend_valid && !status_clear && !status_band_out;
+  assign pass_start = (state == S_IDLE) && head_valid && !status_clear && !status_band_out;
+  assign running = (state != S_IDLE) && (state != S_DONE);
+  assign req_lost = done_lost || (band_first && free_none);
+  assign req_taken = pass_req && !req_lost && (!head_valid || (!next_valid && !running));
   assign extend = prev_valid && (prev_group + 6'd1 == pass_group) && (prev_angle == pass_angle) &&
                   (pass_group != 6'd0);
+
+  // A newer acquisition that completes has written every depth of its parity, so a held pass of
+  // the same parity, or one that looks up that parity across its seam, has lost those words.
+  assign head_hit = pass_req && (head_extend || (head_group[0] == pass_group[0]));
+  assign next_hit = pass_req && (next_extend || (next_group[0] == pass_group[0]));
 
   always @(posedge clk) begin
     if (rst_core) begin
       prev_valid <= 1'b0;
-      pend_valid <= 1'b0;
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
       drop_overrun <= 1'b0;
     end else begin
-      drop_overrun <= 1'b0;
+      drop_overrun <= pass_req && !req_taken;
       if (pass_req) begin
         prev_valid <= ~pass_last;
         prev_group <= pass_group;
         prev_angle <= pass_angle;
       end
-      if (pass_req && (!pend_valid || pass_start)) begin
-        pend_valid <= 1'b1;
-        pend_group <= pass_group;
-        pend_angle <= pass_angle;
-        pend_last <= pass_last;
-        pend_extend <= extend;
-      end else if (pass_req) begin
-        drop_overrun <= 1'b1;
-      end else if (pass_start) begin
-        pend_valid <= 1'b0;
+
+      // move the queue up as the head starts
+      if (pass_start) begin
+        head_valid <= next_valid;
+        head_group <= next_group;
+        head_angle <= next_angle;
+        head_last <= next_last;
+        head_extend <= next_extend;
+        head_slot <= next_slot;
+        head_lost <= next_lost || next_hit;
+        next_valid <= 1'b0;
+      end else begin
+        head_lost <= head_lost || head_hit;
+        next_lost <= next_lost || next_hit;
+      end
+
+      // store a request behind the passes held
+      if (req_taken && (!head_valid || pass_start)) begin
+        head_valid <= 1'b1;
+        head_group <= pass_group;
+        head_angle <= pass_angle;
+        head_last <= pass_last;
+        head_extend <= extend;
+        head_slot <= done_slot;
+        head_lost <= 1'b0;
+      end else if (req_taken) begin
+        next_valid <= 1'b1;
+        next_group <= pass_group;
+        next_angle <= pass_angle;
+        next_last <= pass_last;
+        next_extend <= extend;
+        next_slot <= done_slot;
+        next_lost <= 1'b0;
       end
     end
   end
 
+  // open and close bands, and keep the slot of a completed acquisition until its pass request
+  always @(posedge clk) begin
+    if (rst_core) begin
+      band_open <= 1'b0;
+      done_valid <= 1'b0;
+      done_lost <= 1'b0;
+    end else begin
+      if (acq_done) begin
+        band_open <= !acq_last;
+      end else if (desc_taken) begin
+        band_open <= 1'b1;
+      end
+      if (acq_done) begin
+        done_valid <= 1'b1;
+        done_lost <= 1'b0;
+      end else if (pass_req) begin
+        done_valid <= 1'b0;
+      end else if (band_first && free_none) begin
+        done_lost <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (band_first) begin
+      band_slot <= free_slot;
+    end
+    if (acq_done) begin
+      done_slot <= band_slot;
+    end
+  end
+
+  // choose the next band's slot a cycle ahead
+  // Nothing may still name the slot. All three are named only when a band opens as the closing
+  // acquisition before it completes beside two held passes, and the band then takes that
+  // acquisition's slot and drops its pass request.
+  wire [2:0] slot_used;
+  genvar k;
+  generate
+    for (k = 0; k < 3; k = k + 1) begin : slot_use
+      assign slot_used[k] = (band_open && band_slot == k) ||
+                            (done_valid && !done_lost && done_slot == k) ||
+                            (running && run_grid[k]) || (head_valid && head_slot == k) ||
+                            (next_valid && next_slot == k);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    free_none <= &slot_used;
+    if (!slot_used[0]) begin
+      free_slot <= 2'd0;
+    end else if (!slot_used[1]) begin
+      free_slot <= 2'd1;
+    end else if (!slot_used[2]) begin
+      free_slot <= 2'd2;
+    end else begin
+      free_slot <= done_slot;
+    end
+  end
+
+  // copy the grid at the first descriptor of a band
+  always @(posedge clk) begin
+    if (band_first && free_slot == 2'd0) begin
+      grid_slot0 <= {grid_dz, grid_dx, grid_z0, grid_x0};
+    end
+    if (band_first && free_slot == 2'd1) begin
+      grid_slot1 <= {grid_dz, grid_dx, grid_z0, grid_x0};
+    end
+    if (band_first && free_slot == 2'd2) begin
+      grid_slot2 <= {grid_dz, grid_dx, grid_z0, grid_x0};
+    end
+  end
+
   // pass parameters, copied at pass start
+  reg         run_lost;
+  wire        run_extend;
+  wire        run_hit;
   reg         parity;
   reg         last;
   reg  [9:0]  span_lo;
@@ -158,21 +266,28 @@ module pix_engine (
   reg  [15:0] weight;
   wire [63:0] grid;
 
-  assign grid = pass_slot ? grid_slot1 : grid_slot0;
+  assign run_extend = (span_lo[2:0] == 3'd7);
+  assign run_hit = pass_req && (run_extend || (parity == pass_group[0]));
+  assign grid = ({64{run_grid[0]}} & grid_slot0) | ({64{run_grid[1]}} & grid_slot1) |
+                ({64{run_grid[2]}} & grid_slot2);
 
   always @(posedge clk) begin
     if (pass_start) begin
-      parity <= pend_group[0];
-      last <= pend_last;
-      span_lo <= {1'b0, pend_group, 3'd0} - {9'd0, pend_extend};
-      span_hi <= {1'b0, pend_group, 3'd7};
+      run_grid <= 3'b001 << head_slot;
+      run_lost <= head_lost || head_hit;
+      parity <= head_group[0];
+      last <= head_last;
+      span_lo <= {1'b0, head_group, 3'd0} - {9'd0, head_extend};
+      span_hi <= {1'b0, head_group, 3'd7};
       recip <= line_recip;
       depth0 <= start_depth;
       depth_limit <= {1'b0, depth_count[12:2]} - 12'sd2;
-      xoff <= ang_xoff[16*pend_angle +: 16];
-      tanp <= ang_tanp[24*pend_angle +: 24];
-      sec <= ang_sec[16*pend_angle +: 16];
-      weight <= ang_weight[16*pend_angle +: 16];
+      xoff <= ang_xoff[16*head_angle +: 16];
+      tanp <= ang_tanp[24*head_angle +: 24];
+      sec <= ang_sec[16*head_angle +: 16];
+      weight <= ang_weight[16*head_angle +: 16];
+    end else if (run_hit) begin
+      run_lost <= 1'b1;
     end
   end
 
@@ -360,7 +475,6 @@ module pix_engine (
   always @(posedge clk) begin
     if (rst_core) begin
       state <= S_IDLE;
-      pass_slot <= 1'b0;
       band_done <= 1'b0;
       cnt_busy_inc <= 1'b0;
     end else begin
@@ -409,9 +523,6 @@ module pix_engine (
           if (drained) begin
             state <= S_DONE;
             band_done <= last;
-            if (last) begin
-              pass_slot <= ~pass_slot;
-            end
           end
         end
         default: begin
@@ -445,16 +556,58 @@ module pix_engine (
     move_end <= {left_end, right_end};
   end
 
-  // check each row against the envelope writes of a newer acquisition
+  // depth reached by the writes into each parity since its last completed acquisition
+  // The writes of a running or aborted acquisition stay marked until an acquisition of the same
+  // parity completes, which rewrites every depth.
+  wire [9:0] env_wr_depth;
+  wire       env_wr_parity;
+  reg  [1:0] reach_valid;
+  reg  [9:0] reach_depth0;
+  reg  [9:0] reach_depth1;
+
+  assign env_wr_depth = {env_wr_addr[6:0], env_wr_bank};
+  assign env_wr_parity = env_wr_addr[7];
+
+  always @(posedge clk) begin
+    if (rst_core) begin
+      reach_valid <= 2'b00;
+    end else begin
+      if (pass_req) begin
+        reach_valid[pass_group[0]] <= 1'b0;
+      end else if (env_wr_valid) begin
+        reach_valid[env_wr_parity] <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (env_wr_valid && !env_wr_parity && (!reach_valid[0] || env_wr_depth > reach_depth0)) begin
+      reach_depth0 <= env_wr_depth;
+    end
+    if (env_wr_valid && env_wr_parity && (!reach_valid[1] || env_wr_depth > reach_depth1)) begin
+      reach_depth1 <= env_wr_depth;
+    end
+  end
+
+  // check each row against those writes in its own parity, and across the seam in the other one
+  wire       row_checked;
+  wire       reached0;
+  wire       reached1;
+  wire       own_hit;
+  wire       seam_hit;
+
+  assign row_checked = (state == S_CHECK) && !depth_low && !depth_high &&
+                       !(right_first || left_first || right_end || left_end);
+  assign reached0 = reach_valid[0] && ({1'b0, reach_depth0} + 11'd1 >= {1'b0, depth_int[9:0]});
+  assign reached1 = reach_valid[1] && ({1'b0, reach_depth1} + 11'd1 >= {1'b0, depth_int[9:0]});
+  assign own_hit = parity ? reached1 : reached0;
+  assign seam_hit = parity ? reached0 : reached1;
+
   always @(posedge clk) begin
     if (rst_core) begin
       err_overrun <= 1'b0;
     end else begin
-      err_overrun <= drop_overrun ||
-                     (state == S_CHECK && !depth_low && !depth_high &&
-                      !(right_first || left_first || right_end || left_end) &&
-                      env_depth_valid && (env_parity != parity) &&
-                      ({1'b0, env_depth} + 11'd1 >= {1'b0, depth_int[9:0]}));
+      err_overrun <= drop_overrun || (row_checked && (run_lost || own_hit || (run_extend && seam_hit)));
     end
   end
 
