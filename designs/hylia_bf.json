@@ -76,8 +76,7 @@
       "+test=rst_fabric",
       "+test=descriptor",
       "+test=band",
-      "+test=clamped",
-      "+test=passes"
+      "+test=clamped"
     ]
   },
   "spec": "doc/specification.rst",

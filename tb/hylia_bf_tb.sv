@@ -2311,6 +2311,9 @@ module hylia_bf_tb;
       "band": begin
         col_steady_beats = 4096;
         run_case("band", 20, 1'b1);
+        col_steady_beats = 0;
+        restart_core("pass_queue");
+        test_passes();
       end
       "clamped":    run_case("clamped", 10, 1'b1);
       "passes":     test_passes();

@@ -1,6 +1,6 @@
 # Testbench runs
 
-TB_TESTS  := workload latency extremes straddle syncpos compound ahb rst_core rst_fabric descriptor band clamped passes
+TB_TESTS  := workload latency extremes straddle syncpos compound ahb rst_core rst_fabric descriptor band clamped
 TB_TOP    := hylia_bf_tb
 TB_PERIOD := 0.88889
 TB_SEED   ?= 1
