@@ -31,6 +31,7 @@ SAMPLE_MAX = 8191
 
 ELEM_PITCH = 78
 BURST_OFFSET = 633
+BURST_PEAK = 12
 LINE_PITCH = 78
 APOD = 255 | (208 << 8) | (144 << 16) | (80 << 24)
 
@@ -396,7 +397,7 @@ def straddle():
                                gap=case.pass_cycles)
     lane0 = acquisition.track.straddle[:, 0].reshape(acquisition.track.need.shape[0], -1).sum(axis=1)
     longest = max(len(run) for run in ''.join('x' if count == 32 else ' ' for count in lane0).split())
-    if longest < 3 or acquisition.lane_peak != hm.LANE_FIFO_DEPTH:
+    if longest < 3 or acquisition.lane_peak != BURST_PEAK:
         raise ValueError('straddle: burst of %d samples, lane FIFO peak %d' % (longest, acquisition.lane_peak))
     print('  straddle: lane 0 straddles all pairs on %d consecutive samples, lane FIFO peak %d'
           % (longest, acquisition.lane_peak), flush=True)

@@ -1,7 +1,7 @@
 // Alignment FIFO
 module align_fifo #(
   parameter WIDTH = 29,
-  parameter DEPTH = 12
+  parameter DEPTH = 16
 ) (
   input  wire             clk,
   input  wire             rst,
@@ -13,22 +13,24 @@ module align_fifo #(
   output wire             full
 );
 
+  localparam COUNT_BITS = $clog2(DEPTH + 1);
+
   // Entries shift towards entry 0 on a pop, so the head is a register and
   // the four-input add after it sees no read multiplexer.
-  reg  [3:0]         count;
+  reg  [COUNT_BITS-1:0] count;
   wire [DEPTH*WIDTH-1:0] stored;
-  wire               do_pop;
-  wire               do_push;
-  wire [3:0]         slot;
+  wire                  do_pop;
+  wire                  do_push;
+  wire [COUNT_BITS-1:0] slot;
 
-  assign head_valid = (count != 4'd0);
-  assign full = (count == DEPTH);
+  assign head_valid = (count != {COUNT_BITS{1'b0}});
+  assign full = (count == DEPTH[COUNT_BITS-1:0]);
   assign head_data = stored[WIDTH-1:0];
 
   // Accept a push into a full FIFO only when the head leaves
   assign do_pop = pop && head_valid;
   assign do_push = push && (!full || do_pop);
-  assign slot = do_pop ? (count - 4'd1) : count;
+  assign slot = do_pop ? (count - 1'b1) : count;
 
   // Store and shift entries
   genvar i;
@@ -58,11 +60,11 @@ module align_fifo #(
   // Count entries
   always @(posedge clk) begin
     if (rst) begin
-      count <= 4'd0;
+      count <= {COUNT_BITS{1'b0}};
     end else if (do_push && !do_pop) begin
-      count <= count + 4'd1;
+      count <= count + 1'b1;
     end else if (do_pop && !do_push) begin
-      count <= count - 4'd1;
+      count <= count - 1'b1;
     end
   end
 

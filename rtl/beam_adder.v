@@ -67,7 +67,8 @@ module beam_adder (
       assign operand[29*p +: 29] = head_valid[p] ? head_entry[29*p +: 29] : arrival;
 
       align_fifo #(
-        .WIDTH (29)
+        .WIDTH (29),
+        .DEPTH (16)
       ) u_fifo (
         .clk        (clk),
         .rst        (rst_ba),
@@ -170,6 +171,30 @@ module beam_adder (
     end
   end
 
+  // Hold the sum for the partitions' share of the latency
+  // The partitions send a partial three cycles after its last window read, and the sum waits those cycles here,
+  // where it is narrowest, so that it still leaves 12 cycles after that read.
+  reg [2:0]  delay_valid;
+  reg [8:0]  delay_line;
+  reg [71:0] delay_data;
+
+  always @(posedge clk) begin
+    if (rst_ba) begin
+      delay_valid <= 3'd0;
+    end else begin
+      delay_valid <= {delay_valid[1:0], round_valid};
+    end
+  end
+
+  always @(posedge clk) begin
+    delay_line <= {delay_line[5:0], round_line};
+    delay_data <= {delay_data[47:0], round_data};
+  end
+
+  wire        late_valid = delay_valid[2];
+  wire [2:0]  late_line = delay_line[8:6];
+  wire [23:0] late_data = delay_data[71:48];
+
   // Drive north port and envelope copy
   always @(posedge clk) begin
     if (rst_ba) begin
@@ -181,14 +206,14 @@ module beam_adder (
       bsum_line <= 3'd0;
       bsum_data <= 24'd0;
     end else begin
-      beam_valid <= round_valid;
-      beam_line7_done <= round_valid && (round_line == 3'd7);
-      bsum_valid <= round_valid;
-      if (round_valid) begin
-        beam_line <= round_line;
-        beam_data <= round_data;
-        bsum_line <= round_line;
-        bsum_data <= round_data;
+      beam_valid <= late_valid;
+      beam_line7_done <= late_valid && (late_line == 3'd7);
+      bsum_valid <= late_valid;
+      if (late_valid) begin
+        beam_line <= late_line;
+        beam_data <= late_data;
+        bsum_line <= late_line;
+        bsum_data <= late_data;
       end
     end
   end

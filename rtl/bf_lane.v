@@ -550,34 +550,10 @@ module bf_lane #(
     interp_sample <= blend[19:4];
   end
 
-  // Align the sample with the partition latency
-  // The sample waits three cycles here, where it is narrower than the weighted product.
-  reg [2:0]  wait_contrib;
-  reg [2:0]  wait_line_end;
-  reg [5:0]  wait_weight;
-  reg [47:0] wait_sample;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      wait_contrib <= 3'd0;
-      wait_line_end <= 3'd0;
-    end else begin
-      wait_contrib <= {wait_contrib[1:0], interp_contrib};
-      wait_line_end <= {wait_line_end[1:0], interp_line_end};
-    end
-  end
-
-  always @(posedge clk) begin
-    wait_weight <= {wait_weight[3:0], interp_weight};
-    wait_sample <= {wait_sample[31:0], interp_sample};
-  end
-
   // Apodization weight and lane accumulate
 
-  wire [1:0]  weight_index = wait_weight[5:4];
-  wire [7:0]  weight = apod_weights[weight_index*8 +: 8];
-  wire [15:0] weigh_sample = wait_sample[47:32];
-  wire [23:0] product = {{8{weigh_sample[15]}}, weigh_sample} * {16'd0, weight};
+  wire [7:0]  weight = apod_weights[interp_weight*8 +: 8];
+  wire [23:0] product = {{8{interp_sample[15]}}, interp_sample} * {16'd0, weight};
 
   reg line_fresh;
 
@@ -586,13 +562,13 @@ module bf_lane #(
       part_valid <= 1'b0;
       line_fresh <= 1'b1;
     end else begin
-      part_valid <= wait_line_end[2];
-      line_fresh <= wait_line_end[2];
+      part_valid <= interp_line_end;
+      line_fresh <= interp_line_end;
     end
   end
 
   always @(posedge clk) begin
-    part_data <= (line_fresh ? 24'd0 : part_data) + (wait_contrib[2] ? product : 24'd0);
+    part_data <= (line_fresh ? 24'd0 : part_data) + (interp_contrib ? product : 24'd0);
   end
 
   // Delay update, three pair stages

@@ -34,7 +34,7 @@ module bf_part_sum #(
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_fifo
       lane_fifo #(
         .WIDTH (24),
-        .DEPTH (12)
+        .DEPTH (16)
       ) u_fifo (
         .clk       (clk),
         .rst_n     (rst_n),

@@ -39,7 +39,10 @@ module hylia_bf_tb;
   // Preparation runs one 16-cycle root for each of the 1,024 pairs, so it lasts at least this long.
   localparam int PREP_MIN_CYCLES = 16384;
 
-  localparam int LANE_FIFO_DEPTH = 12;
+  localparam int LANE_FIFO_DEPTH = 16;
+
+  // The straddle case's three-sample burst fills the lane FIFOs of its partition to this many entries.
+  localparam int BURST_LANE_PEAK = 12;
 
   // Clocks. The bench drives inputs and reads outputs on falling edges, because Verilator can
   // resume a waiting process after the design's rising-edge updates of the same step.
@@ -2077,7 +2080,7 @@ module hylia_bf_tb;
       "straddle": begin
         run_case("straddle", 10, 1'b1);
         check_schedule();
-        report_lane_fifo_peaks(LANE_FIFO_DEPTH);
+        report_lane_fifo_peaks(BURST_LANE_PEAK);
         check_overflow_and_range();
       end
       "syncpos":    run_case("syncpos", 10, 1'b1);
