@@ -16,6 +16,8 @@ FIRST_DESC = 100
 DESC_AFTER_SYNC = 100
 TAKE_DELAY = 2
 SYNC_AFTER_TAKE = hm.PREP_CYCLES + 100
+# The last load word of a preparation reaches the partitions this many cycles after its descriptor is taken.
+TAKE_TO_LOADS = 16405
 WRITE_TO_DESC = 1500
 RESET_TO_WRITE = 300
 QUICK_PASS = 1500
@@ -32,14 +34,16 @@ SAMPLE_MAX = 8191
 ELEM_PITCH = 78
 BURST_OFFSET = 633
 BURST_PEAK = 12
+SWEEP_SIN = 0x2914
+SWEEP_SYNC_AFTER_TAKE = 1000
 LINE_PITCH = 78
 APOD = 255 | (208 << 8) | (144 << 16) | (80 << 24)
 
 
-def angle_writes(index, degrees, xoff, t0, weight):
+def angle_writes(index, degrees, xoff, t0, weight, line_pitch=LINE_PITCH):
     theta = math.radians(degrees)
     sin_q = min(32767, int(round(math.sin(theta) * 32768)))
-    tanp = int(round(-math.tan(theta) / LINE_PITCH * 65536))
+    tanp = int(round(-math.tan(theta) / line_pitch * 65536))
     sec = int(round(16384 / math.cos(theta)))
     return [
         (hm.ang_sin_addr(index), sin_q & 0xFFFF),
@@ -63,7 +67,7 @@ def base_writes(settings, angles):
             value &= 0xFFFF
         writes.append((hm.REG[name], value))
     for index, row in enumerate(angles):
-        writes += angle_writes(index, row['degrees'], row['xoff'], row['t0'], row['weight'])
+        writes += angle_writes(index, row['degrees'], row['xoff'], row['t0'], row['weight'], row['line_pitch'])
     return writes
 
 
@@ -133,7 +137,8 @@ class Case:
         self.block.write(address, data)
         self.regs.append((phase, address, data))
 
-    def acquire(self, angle, group, last=0, sync_pos=0, zero_prefix=True, writes=(), reset=False, gap=0):
+    def acquire(self, angle, group, last=0, sync_pos=0, zero_prefix=True, writes=(), reset=False, gap=0,
+                sync_after=SYNC_AFTER_TAKE):
         index = len(self.acqs)
         reset_cycle = NONE
         write_cycle = NONE
@@ -168,7 +173,8 @@ class Case:
                 self.write(index, hm.REG[name], value & 0xFFFF if name == 'GRID_X0' else value)
 
         take = max(desc_cycle, self.prev_end or 0) + TAKE_DELAY
-        sync_cycle = take + SYNC_AFTER_TAKE
+        sync_cycle = take + sync_after
+        prep_done = take + TAKE_TO_LOADS
         taken = self.block.take(angle, group, last)
         geometry = taken['geometry']
 
@@ -182,7 +188,7 @@ class Case:
         stream = hm.Stream(sync_cycle, sync_pos, zero_times, sample_times, self.patterns, data)
         lead_in = [pack_beat(self.rng.integers(-4000, 4000, hm.CHANNELS)) for _ in stream.lead_in_groups()]
 
-        acquisition = hm.Acquisition(geometry, stream)
+        acquisition = hm.Acquisition(geometry, stream, prep_done)
         result = self.block.complete(taken, acquisition)
 
         # record beats
@@ -292,8 +298,13 @@ def settings_for(**values):
     return settings
 
 
-def row(degrees, xoff, t0, weight):
-    return {'degrees': degrees, 'xoff': xoff, 't0': t0, 'weight': weight}
+def row(degrees, xoff, t0, weight, line_pitch=LINE_PITCH):
+    return {'degrees': degrees, 'xoff': xoff, 't0': t0, 'weight': weight, 'line_pitch': line_pitch}
+
+
+def sin_degrees(sin_q):
+    """The angle whose Q1.15 sine angle_writes rounds to sin_q."""
+    return math.degrees(math.asin(sin_q / 32768))
 
 
 def workload():
@@ -404,6 +415,29 @@ def straddle():
     return case
 
 
+def sweep():
+    # Put the elements and lines 1 q apart, the lines about 5,000 q west of the array and steered 18.7 degrees
+    # east. The straddle band then sweeps across neighbouring lanes by about one lane a sample. The sync comes
+    # early in preparation, so the first steps wait for it while the samples arrive, and the lanes catch up with
+    # steps two samples ahead, which fills lane FIFOs to all 16 of their entries.
+    xoff = -5082
+    degrees = sin_degrees(SWEEP_SIN)
+    angles = [row(degrees, xoff, 0, 49152, line_pitch=1)]
+    grid_z0 = 1300
+    grid_x0 = xoff + int(round(grid_z0 * math.tan(math.radians(degrees))))
+    settings = settings_for(ELEM_PITCH=1, LINE_PITCH=1, START_DEPTH=1242, DEPTH_COUNT=96, AP_SLOPE=0xFFFF,
+                            AP_MAX=20000, ENV_SHIFT=8, LINE_RECIP=65535, GRID_X0=grid_x0, GRID_Z0=grid_z0, GRID_DX=1)
+    theta = math.radians(degrees)
+    scatterers = [(xoff + 3 + r * math.sin(theta), r * math.cos(theta), 3000) for r in (1400, 1700)]
+    case = Case('sweep', 909, settings, angles, scatterers)
+    acquisition = case.acquire(0, 0, zero_prefix=False, sync_after=SWEEP_SYNC_AFTER_TAKE)
+    if acquisition.lane_peak != hm.LANE_FIFO_DEPTH:
+        raise ValueError('sweep: lane FIFO peak %d, expected %d' % (acquisition.lane_peak, hm.LANE_FIFO_DEPTH))
+    print('  sweep: lane FIFO peak %d, alignment FIFO peak %d' % (acquisition.lane_peak, acquisition.align_peak),
+          flush=True)
+    return case
+
+
 def syncpos():
     centre = 63.5 * ELEM_PITCH
     angles = [row(6, 4368, centred_t0(6, centre), 49152)]
@@ -486,7 +520,7 @@ def clamped():
     return case
 
 
-CASES = {'workload': workload, 'latency': latency, 'extremes': extremes, 'straddle': straddle,
+CASES = {'workload': workload, 'latency': latency, 'extremes': extremes, 'straddle': straddle, 'sweep': sweep,
          'syncpos': syncpos, 'compound': compound, 'rst_core': rst_core, 'descriptor': descriptor,
          'band': band, 'clamped': clamped}
 

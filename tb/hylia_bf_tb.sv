@@ -39,6 +39,11 @@ module hylia_bf_tb;
   // Preparation runs one 16-cycle root for each of the 1,024 pairs, so it lasts at least this long.
   localparam int PREP_MIN_CYCLES = 16384;
 
+  // A descriptor is taken 2 cycles after its tx_valid, or after the last beam sum of the running acquisition, and
+  // the last load word of its preparation reaches the partition ports 16,405 cycles after that.
+  localparam int TAKE_DELAY = 2;
+  localparam int TAKE_TO_LOADS = 16405;
+
   localparam int LANE_FIFO_DEPTH = 16;
 
   // The straddle case's three-sample burst fills the lane FIFOs of its partition to this many entries.
@@ -1642,9 +1647,17 @@ module hylia_bf_tb;
     for (int acq = 0; acq < acq_count; acq++) begin
       int beam_base;
       int sched_base;
+      longint loads_done;
       beam_base = acq_field(acq, ACQ_BEAM_BASE);
       sched_base = acq_field(acq, ACQ_SCHED_BASE);
       spine_start = 0;
+
+      // no step before preparation ends
+      loads_done = acq_desc_cycle[acq];
+      if (acq > 0 && beam_seen_cycle[beam_base - 1] > loads_done) begin
+        loads_done = beam_seen_cycle[beam_base - 1];
+      end
+      loads_done += TAKE_DELAY + TAKE_TO_LOADS;
       for (int k = 0; k < depth_count; k++) begin
         foreach (latest[line]) latest[line] = -1;
         for (int lane = 0; lane < 32; lane++) begin
@@ -1658,9 +1671,12 @@ module hylia_bf_tb;
             return;
           end
 
-          // spine decision: write front, throttle on line 7 of sample k-3, one step a cycle
+          // spine decision: write front, preparation, throttle on line 7 of sample k-3, one step a cycle
           if (lane == 0) begin
             need_cycle = last_beat_cycle(acq, int'(case_sched[base + 3])) + 24;
+            if (loads_done + 24 > need_cycle) begin
+              need_cycle = loads_done + 24;
+            end
             if (k >= 3) begin
               longint throttle;
               throttle = beam_seen_cycle[beam_base + (k - 3) * 8 + 7] + 24;
@@ -1790,6 +1806,18 @@ module hylia_bf_tb;
     end else if (deepest != expected) begin
       fail($sformatf("lane FIFO fill %0d, expected %0d", deepest, expected));
     end
+  endtask
+
+  // Reset the core between two cases of one run, so that the second starts from reset values and zero counters
+  task automatic reset_between_cases();
+    case_running = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    clk_cycles(20);
+    rst_n = 1'b1;
+    wait_core_ready("reset between cases");
+    shadow_reset();
+    note("core reset between cases");
   endtask
 
   // Descriptor and sync rules
@@ -2081,6 +2109,10 @@ module hylia_bf_tb;
         run_case("straddle", 10, 1'b1);
         check_schedule();
         report_lane_fifo_peaks(BURST_LANE_PEAK);
+        reset_between_cases();
+        run_case("sweep", 10, 1'b1);
+        check_schedule();
+        report_lane_fifo_peaks(LANE_FIFO_DEPTH);
         check_overflow_and_range();
       end
       "syncpos":    run_case("syncpos", 10, 1'b1);
