@@ -35,8 +35,8 @@ passes.
      - The spine issues each step to all 32 lanes once the newest sample that
        any active pair needs is written, with at most two earlier steps
        outstanding. Lanes then differ only by straddles, and the lane and
-       alignment FIFOs (12 entries each) follow from the worst straddle
-       burst. One outstanding step was not enough: with lanes taking turns
+       alignment FIFOs (16 entries each) follow from the worst straddle
+       bursts. One outstanding step was not enough: with lanes taking turns
        to straddle whole samples, the steps fell behind at about 182 M/s.
      - bench runs workload and extremes (FIFO and window error bits), bench
        run straddle (alignment and lane FIFOs at 8 entries)

@@ -471,14 +471,6 @@ rules, so no antenna check ran.
 Known weaknesses
 ================
 
-* The lane and alignment FIFOs can overflow at settings that the interface
-  allows. With elements 1 q apart and lines thousands of q to one side, the
-  straddle band sweeps across neighbouring lanes, and the cycle model fills
-  both FIFOs to up to 16 entries against their 12. The block then sets
-  ERRORS[5] and ERRORS[6] and loses beams. The same model fills both to 13
-  entries in the workload's geometry when the first step comes late (run
-  011). Until the depth is mended, keep ERRORS under watch in such
-  geometries and after a late first step.
 * The partition's setup margin is 10.8 ps and the top's 39.5 ps (run 013).
   The flat timing reads 12.1 ps.
 * A clamped start entry is held still and needs the pair to stay outside

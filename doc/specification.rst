@@ -316,10 +316,10 @@ spare.
 Every flop is on a scan chain. Chains do not mix the two clock domains, do not
 end on the first stage of a synchroniser, and hold at most 1,000 flops. Each
 partition has 8 chains, and partition p takes top chains 8p to 8p + 7, so the
-partitions use chains 0 to 31. With 7,574 registers in a partition, its chains
-hold 946 or 947 flops. The top adds three spine flops to each partition chain,
+partitions use chains 0 to 31. With 7,846 registers in a partition, its chains
+hold 980 or 981 flops. The top adds three spine flops to each partition chain,
 a head and a tail among the southernmost flops next to the scan pins and one
-next to the partition's ``scan_in`` pin, so chains 0 to 31 hold 949 or 950
+next to the partition's ``scan_in`` pin, so chains 0 to 31 hold 983 or 984
 flops. Chains 32 to 46 share out the rest of the spine's ``clk`` flops, 673 on
 each and 663 on chain 46, and chain 47 holds the 90 flops of the ``hclk``
 domain (10,271 spine registers in all, runs 008 and 009). ``scan_out`` is tied
@@ -714,32 +714,29 @@ given (read issued in cycle c):
      - Function
    * - 1
      - c + 1
-     - window read data registered in the lane
+     - window read data at the register file output
    * - 2
      - c + 2
-     - straddle merge and difference
+     - straddle merge and interpolation
    * - 3
      - c + 3
-     - interpolation product
+     - apodization weight, weighted sample and lane accumulate
    * - 4 to 5
      - c + 5
-     - apodization weight and weighted sample
+     - partition adder, registered at the ``ps_`` port
    * - 6
      - c + 6
-     - lane accumulate
-   * - 7 to 8
-     - c + 8
-     - partition adder, registered at the ``ps_`` port
-   * - 9
-     - c + 9
      - top station, west or east
-   * - 10
-     - c + 10
+   * - 7
+     - c + 7
      - four-input add with the rounding constant, the last arrival bypassing
        its alignment FIFO
-   * - 11
+   * - 8
+     - c + 8
+     - shift and saturation
+   * - 9 to 11
      - c + 11
-     - shift and saturation, station north
+     - delay of the beam sum, stations north
    * - 12
      - c + 12
      - north output register, ``beam_valid`` high
@@ -748,7 +745,9 @@ given (read issued in cycle c):
      - spare
 
 Every partition has the same stages to its port and the same stations to the
-adder, so the latency is the same from each.
+adder, so the latency is the same from each. The three delay stages sit
+after the adder, where the sum is one stream of 28 bits, so that the
+partitions spend no flops on them.
 
 Fixed offsets
 -------------
@@ -772,9 +771,9 @@ Fixed offsets
    * - ``ctl_step`` at the partition port in cycle s
      - s + 6: an idle lane issues pair 0
    * - last read of line l in a partition in cycle c
-     - c + 8: ``ps_valid`` at the partition port
+     - c + 5: ``ps_valid`` at the partition port
    * - ``ps_valid`` of the last partition in cycle v
-     - v + 4: ``beam_valid``
+     - v + 7: ``beam_valid``
 
 In the partition, ``ctl_start`` acts before a beat in the same cycle, so that
 beat is sample 0. A lane starts sample k in cycle
@@ -975,16 +974,16 @@ on a run of samples:
      - Depth
      - Worst case
    * - lane FIFO
-     - 12
+     - 16
      - The throttle lets the other lanes run up to two samples ahead of a
        straddling lane, and their partials wait for its partials. The peak is
        9 entries for a two-sample burst and 12 for a three-sample burst,
-       which a lane can see only while r_k + s < 0. The throttle caps longer
-       bursts at 16 entries, which overflow.
+       which a lane can see only while r_k + s < 0. Longer and sweeping
+       bursts fill it to 16, the throttle's bound (below).
    * - alignment FIFO
-     - 12
-     - the same bursts with a whole partition in place of one lane (9 and 12
-       entries)
+     - 16
+     - the same bursts with a whole partition in place of one lane (9, 12
+       and 16 entries)
    * - step queue
      - 4
      - An entry is freed once every lane has fetched the first pair of its
@@ -1001,17 +1000,19 @@ on a run of samples:
 An overflow of any of them is a sticky error (ERRORS[4] or ERRORS[5]) and the
 entry is dropped. Nothing is lost silently.
 
-Note that the lane and alignment FIFO depths hold only for the bursts of one
-lane or one partition at a time. At 1 q element pitch the delays of
-neighbouring lanes differ by about 4 q, less than the 5.3 to 5.9 q by which
-the delay grows a sample, so the straddle band moves across the lanes by
-about one lane a sample and some lane straddles on 7 or 8 consecutive
-samples. The cycle model then fills both FIFOs to 13 to 16 entries at
-settings that the interface allows (16 at 19 and 20 degrees with lines
-5,800 to 9,900 q west of the array), and ERRORS[4] or ERRORS[5] is set with
-a beam lost. The throttle bounds every lane and alignment FIFO at 16
-entries, because when any lane reads line l of sample k, every lane has
-read line l of sample k - 2 at least 3 cycles earlier.
+Bursts also come from several lanes in turn. At 1 q element pitch the
+delays of neighbouring lanes differ by about 4 q, less than the 5.3 to 5.9 q
+by which the delay grows a sample, so the straddle band moves across the
+lanes by about one lane a sample and some lane straddles on 7 or 8
+consecutive samples. The cycle model then fills both FIFOs to 13 to 16
+entries at settings that the interface allows (16 at 19 and 20 degrees with
+lines 5,800 to 9,900 q west of the array, and after a late first step). No
+setting fills them further. When any lane reads line l of sample k, the
+throttle has made every lane read line l of sample k - 2 at least 3 cycles
+earlier, so a lane FIFO holds at most the partials from line l + 1 of
+sample k - 2 to line l of sample k, 16 entries, and an alignment FIFO
+likewise holds at most 16 partial sums. The test case sweep fills lane FIFOs
+to all 16 entries.
 
 The throttle does not limit the sample rate. Step k waits until 36 cycles
 after the last read of sample k - 3, so three samples take at least w + 35
@@ -1262,7 +1263,8 @@ Leading samples that no step reads may be sent as zeros at one beat per
 cycle to shorten a run. For a sync at position M of a pattern, the beats of
 the first M cycles of the pattern come before it. In the generated cases
 every sync comes 17,100 cycles after its descriptor is taken, so it finds
-preparation done.
+preparation done, except in the case sweep, whose sync comes 1,000 cycles
+after the take, so that its first steps wait for preparation.
 
 .. list-table::
    :header-rows: 1
@@ -1286,8 +1288,11 @@ preparation done.
    * - straddle
      - All pairs straddling on some samples, with exact beam sums, and one
        lane straddling all its pairs on three consecutive samples, which
-       fills the lane FIFOs of its partition to 12 entries. The run prints
-       the peak of every lane FIFO.
+       fills the lane FIFOs of its partition to 12 entries. Then, after a
+       core reset, the case sweep: lines 5,082 q west of elements 1 q apart,
+       steered 18.7 degrees, with the sync early in preparation, which fills
+       lane FIFOs to all 16 entries, with exact beam sums at their cycles.
+       The run prints the peak of every lane FIFO in both cases.
    * - syncpos
      - ``tx_sync`` at several positions among the beats of a sample time,
        with exact beam sums.
