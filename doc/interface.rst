@@ -253,8 +253,9 @@ of the boundary.
      - in
      - 1
      - clk
-     - time zero: empties the beat buffers and zeroes the sample counts, so
-       the next beat of every lane is sample 0
+     - time zero: empties the beat buffers and the lane FIFOs, zeroes the
+       sample counts and restarts the line count, so the next beat of every
+       lane is sample 0 and the next partial sum is line 0
    * - ``ctl_step``
      - in
      - 1
@@ -286,7 +287,7 @@ of the boundary.
      - 3
      - clk
      - line of the partial sum, 0 to 7 in order for each output sample,
-       counted in the partition adder
+       counted in the partition adder from ``ctl_start``
    * - ``ps_data``
      - out
      - 26
@@ -656,6 +657,11 @@ the image banks are cleared and 0x01 once the clear is done.
 Writing 1 to a bit clears it. An error that occurs in the same cycle as the
 write that clears its bit leaves the bit set.
 
+ERRORS[4] and ERRORS[5] mark lost data. A partial sum that a lane or an
+alignment FIFO drops makes the rest of its acquisition's beam sums wrong and
+leaves the acquisition uncounted, and the block recovers at the next time
+zero without a reset (see Sync).
+
 When tables take effect
 -----------------------
 
@@ -739,6 +745,12 @@ last output sample's line 7 has left ``beam_``, the acquisition is complete,
 CNT_ACQ counts it and a pending descriptor is taken at once. An aborted
 acquisition raises no pass and is not counted in CNT_ACQ, and the envelope
 words it has already written stay.
+
+A partial sum dropped by an overflow (ERRORS[4] or ERRORS[5]) keeps the last
+line 7 from leaving. The drain then ends 1,024 cycles after it began, the
+block returns to idle and takes a pending descriptor, and the acquisition is
+not counted and raises no pass. The next time zero empties the FIFOs that
+held the other partial sums, so the next acquisition's beam sums are exact.
 
 Shared resources
 ================

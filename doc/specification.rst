@@ -997,9 +997,6 @@ on a run of samples:
        write (4 writes, each waiting at most one cycle), so at most 2 beats
        are outstanding.
 
-An overflow of any of them is a sticky error (ERRORS[4] or ERRORS[5]) and the
-entry is dropped. Nothing is lost silently.
-
 Bursts also come from several lanes in turn. At 1 q element pitch the
 delays of neighbouring lanes differ by about 4 q, less than the 5.3 to 5.9 q
 by which the delay grows a sample, so the straddle band moves across the
@@ -1013,6 +1010,16 @@ earlier, so a lane FIFO holds at most the partials from line l + 1 of
 sample k - 2 to line l of sample k, 16 entries, and an alignment FIFO
 likewise holds at most 16 partial sums. The test case sweep fills lane FIFOs
 to all 16 entries.
+
+Under the throttle the lane and alignment FIFOs and the step queue therefore
+never overflow, and a beat buffer overflows only when the stream breaks its
+rule. An overflow of any of them is a sticky error (ERRORS[4] or ERRORS[5])
+and the entry is dropped. Nothing is lost silently. A dropped partial sum
+leaves its lane or partition one line behind the others for the rest of the
+acquisition, so the later beam sums of that acquisition are wrong and the
+line 7 of its last output sample never comes (see Descriptor to sync). The
+next time zero empties the lane and alignment FIFOs and restarts the
+partition's line count, so the next acquisition is exact.
 
 The throttle does not limit the sample rate. Step k waits until 36 cycles
 after the last read of sample k - 3, so three samples take at least w + 35
@@ -1126,6 +1133,12 @@ written stay in the beam banks. When the sync comes during the drain, after
 the last step was issued, every sample of the acquisition is still formed,
 so it completes and counts in CNT_ACQ as usual. In both cases preparation for
 the next descriptor starts only after the drain.
+
+The drain ends when the line-7 beam sum of every issued step has left the
+block, which takes under 200 cycles. A partial sum dropped by an overflow
+keeps one line 7 from ever leaving, so the drain also ends 1,024 cycles after
+it began. An acquisition whose drain ends that way is not counted in CNT_ACQ
+and raises no pass.
 
 Throughput
 ==========

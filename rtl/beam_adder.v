@@ -2,6 +2,7 @@
 module beam_adder (
   input  wire         clk,
   input  wire         rst_ba,
+  input  wire         start,
   input  wire [3:0]   ps_valid_p,
   input  wire [11:0]  ps_line_p,
   input  wire [103:0] ps_data_p,
@@ -50,6 +51,9 @@ module beam_adder (
 
   assign fire = &operand_valid;
 
+  // Empty the FIFOs at time zero, so that a partial dropped in an earlier acquisition leaves no partition behind
+  wire fifo_rst = rst_ba || start;
+
   genvar p;
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_part
@@ -71,7 +75,7 @@ module beam_adder (
         .DEPTH (16)
       ) u_fifo (
         .clk        (clk),
-        .rst        (rst_ba),
+        .rst        (fifo_rst),
         .push       (push),
         .push_data  (arrival),
         .pop        (pop),

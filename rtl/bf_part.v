@@ -169,6 +169,7 @@ module bf_part #(
     .clk           (clk),
     .rst_n         (rst_n_q),
     .scan_en       (scan_en),
+    .start         (ctl_start_q),
     .part_valid    (part_valid),
     .part_data     (part_data),
     .window_error  (window_error),

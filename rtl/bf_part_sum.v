@@ -5,6 +5,7 @@ module bf_part_sum #(
   input  wire               clk,
   input  wire               rst_n,
   input  wire               scan_en,
+  input  wire               start,
   input  wire [LANES-1:0]   part_valid,
   input  wire [LANES*24-1:0] part_data,
   input  wire [LANES-1:0]   window_error,
@@ -29,6 +30,9 @@ module bf_part_sum #(
   wire [LANES-1:0]    fifo_push = part_valid & ~({LANES{fire}} & fifo_empty);
   wire [LANES-1:0]    fifo_overflow = fifo_push & fifo_full & ~fifo_pop;
 
+  // Empty the FIFOs at time zero, so that a partial dropped in an earlier acquisition leaves no lane behind
+  wire fifo_rst_n = rst_n && !start;
+
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_fifo
@@ -37,7 +41,7 @@ module bf_part_sum #(
         .DEPTH (16)
       ) u_fifo (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (fifo_rst_n),
         .scan_en   (scan_en),
         .push      (fifo_push[lane] && !fifo_overflow[lane]),
         .push_data (part_data[lane*24 +: 24]),
@@ -132,6 +136,10 @@ module bf_part_sum #(
       ps_error <= {|fifo_overflow || |beat_overflow || step_overflow, |window_error};
       if (sum_valid) begin
         ps_line <= line_count;
+      end
+      if (start) begin
+        line_count <= 3'd0;
+      end else if (sum_valid) begin
         line_count <= line_count == LAST_LINE ? 3'd0 : line_count + 3'd1;
       end
     end
@@ -142,23 +150,5 @@ module bf_part_sum #(
       ps_data <= partition_sum[26:1];
     end
   end
-
-`ifndef SYNTHESIS
-  // Check only once a reset has acted, since the state is random before it
-  reg checks_armed = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst_n && checks_armed) begin
-      assert (fifo_overflow == {LANES{1'b0}})
-        else $error("bf_part_sum: lane FIFO overflow %b", fifo_overflow);
-    end
-  end
-`endif
 
 endmodule

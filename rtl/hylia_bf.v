@@ -520,6 +520,7 @@ module hylia_bf (
   beam_adder u_beam_adder (
     .clk             (clk),
     .rst_ba          (rst_ba),
+    .start           (ctl_start_a),
     .ps_valid_p      (ps_valid_p),
     .ps_line_p       (ps_line_p),
     .ps_data_p       (ps_data_p),

@@ -78,6 +78,11 @@ module tx_seq (
   // puts the next step on the partition port 18 cycles after beam_valid.
   localparam LINE7_DELAY = 15;
 
+  // A drain ends after this many cycles even when a line 7 is still missing.
+  // A normal drain takes under 200 cycles. Only a partial sum dropped by an
+  // overflow keeps a line 7 from coming, and the drain must not wait for it.
+  localparam [9:0] DRAIN_LIMIT = 10'd1023;
+
   reg  [2:0]         state;
   reg                pending_full;
   reg  [2:0]         pending_angle;
@@ -99,6 +104,7 @@ module tx_seq (
   reg  [1:0]         throttle_count;
   reg  [1:0]         outstanding;
   reg  [LINE7_DELAY-1:0] line7_delay;
+  reg  [9:0]         drain_cycles;
 
   wire               take = (state == IDLE) && parts_ready && (pending_full || tx_valid_q);
   wire [2:0]         take_angle = pending_full ? pending_angle : tx_angle_q;
@@ -228,15 +234,24 @@ module tx_seq (
           end
         end
         DRAIN: begin
-          if (outstanding == 2'd0) begin
+          if ((outstanding == 2'd0) || (drain_cycles == DRAIN_LIMIT)) begin
             state <= IDLE;
-            cnt_acq_inc <= counted;
+            cnt_acq_inc <= counted && (outstanding == 2'd0);
           end
         end
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // count the cycles of a drain
+  always @(posedge clk) begin
+    if (rst_core || (state != DRAIN)) begin
+      drain_cycles <= 10'd0;
+    end else begin
+      drain_cycles <= drain_cycles + 10'd1;
     end
   end
 
