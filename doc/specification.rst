@@ -1267,9 +1267,10 @@ Test plan
 
 The reference model writes the stimulus and expected outputs into
 ``tests/cases``, and the self-checking top-level testbench compares all beam
-sums and column beats with them. The partition is tested where it
-stands, inside the top. Each run checks the ERRORS register at its end and
-prints BENCH PASS or BENCH FAIL as its last line.
+sums and column beats with them. The partition is tested where it stands,
+inside the top, and once on its own beside it, driven at its ports. Each run
+checks the ERRORS register at its end and prints BENCH PASS or BENCH FAIL as
+its last line.
 
 The beats of each sample time follow one of eight seeded 45-cycle patterns.
 Leading samples that no step reads may be sent as zeros at one beat per
@@ -1305,7 +1306,11 @@ after the take, so that its first steps wait for preparation.
        core reset, the case sweep: lines 5,082 q west of elements 1 q apart,
        steered 18.7 degrees, with the sync early in preparation, which fills
        lane FIFOs to all 16 entries, with exact beam sums at their cycles.
-       The run prints the peak of every lane FIFO in both cases.
+       The run prints the peak of every lane FIFO in both cases. Last, the
+       partition on its own: steps that outrun its one straddling lane
+       overflow the other lane FIFOs (``ps_error[1]``), and after a new
+       ``ctl_start`` a complete acquisition gives every partial sum exact and
+       in line order.
    * - syncpos
      - ``tx_sync`` at several positions among the beats of a sample time,
        with exact beam sums.

@@ -146,6 +146,49 @@ module hylia_bf_tb;
     .scan_out   (scan_out)
   );
 
+  // A partition on its own, driven at its ports without the spine's throttle. Its clock runs only in the run
+  // that tests it, so that the other runs spend no time on it.
+  bit          part_clock_on = 1'b0;
+  wire         part_clk = clk & part_clock_on;
+  logic        part_smp_valid = 1'b0;
+  logic [2:0]  part_smp_lane = '0;
+  logic [63:0] part_smp_data = '0;
+  logic        part_ld_valid = 1'b0;
+  logic [9:0]  part_ld_addr = '0;
+  logic [45:0] part_ld_data = '0;
+  logic        part_ctl_start = 1'b0;
+  logic        part_ctl_step = 1'b0;
+  logic [15:0] part_ctl_range = '0;
+  logic [15:0] part_ctl_aperture = '0;
+  wire         part_ps_valid;
+  wire [2:0]   part_ps_line;
+  wire [25:0]  part_ps_data;
+  wire [1:0]   part_ps_error;
+  wire [7:0]   part_scan_out;
+
+  bf_part partition (
+    .clk          (part_clk),
+    .rst_n        (rst_n),
+    .smp_valid    (part_smp_valid),
+    .smp_lane     (part_smp_lane),
+    .smp_data     (part_smp_data),
+    .ld_valid     (part_ld_valid),
+    .ld_addr      (part_ld_addr),
+    .ld_data      (part_ld_data),
+    .ctl_start    (part_ctl_start),
+    .ctl_step     (part_ctl_step),
+    .ctl_abort    (1'b0),
+    .ctl_range    (part_ctl_range),
+    .ctl_aperture (part_ctl_aperture),
+    .ps_valid     (part_ps_valid),
+    .ps_line      (part_ps_line),
+    .ps_data      (part_ps_data),
+    .ps_error     (part_ps_error),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[7:0]),
+    .scan_out     (part_scan_out)
+  );
+
   // Reporting
   string test_name = "workload";
   int    error_count = 0;
@@ -2083,9 +2126,176 @@ module hylia_bf_tb;
     check_case_results(1'b1);
   endtask
 
+  // Partition recovery after a dropped partial sum
+  // Every pair keeps one delay from step to step: with s = -3,000 - tau and R = 3,000 + tau - r, the path
+  // shrinks by 8 q a step while the range grows by 8 q. Lane 0 has every pair straddle (64 cycles a sample) and
+  // the other lanes none (32 cycles), and each line reads its own samples.
+  localparam int PART_SAMPLES = 48;
+  localparam int PART_TL = -3000;
+  localparam int PART_WEIGHT = 3;
+
+  int     part_partials = 0;
+  int     part_overflows = 0;
+  int     part_window_errors = 0;
+  int     part_checked = 0;
+  int     part_mismatches = 0;
+  bit     part_check = 1'b0;
+  int     part_expect_line = 0;
+  logic signed [25:0] part_expected [8];
+  logic signed [15:0] part_sample [8][4][PART_SAMPLES];
+
+  function automatic int part_tau(input int lane, input int line, input int channel);
+    return 16 * (8 + 4 * line + ((lane == 0) ? 3 : channel % 3)) + (lane + 3 * line + 5 * channel) % 16;
+  endfunction
+
+  always @(negedge clk) begin
+    if (part_clock_on && part_ps_valid === 1'b1) begin
+      part_partials++;
+      if (part_check) begin
+        part_checked++;
+        if (part_ps_line !== 3'(part_expect_line) || part_ps_data !== part_expected[part_expect_line]) begin
+          part_mismatches++;
+          if (part_mismatches <= 8) begin
+            fail($sformatf("stand-alone partition: partial sum %0d has line %0d data %0d, expected line %0d data %0d",
+                           part_checked, part_ps_line, $signed(part_ps_data), part_expect_line,
+                           part_expected[part_expect_line]));
+          end
+        end
+        part_expect_line = (part_expect_line + 1) % 8;
+      end
+    end
+    if (part_clock_on && part_ps_error[1] === 1'b1) begin
+      part_overflows++;
+    end
+    if (part_clock_on && part_ps_error[0] === 1'b1) begin
+      part_window_errors++;
+    end
+  end
+
+  task automatic part_load(input int address, input logic [45:0] data);
+    part_ld_valid = 1'b1;
+    part_ld_addr = 10'(address);
+    part_ld_data = data;
+    @(negedge clk);
+    part_ld_valid = 1'b0;
+  endtask
+
+  // Load every delay entry for range 0, then time zero and the samples of every lane at one beat a cycle
+  task automatic part_prepare();
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int line = 0; line < 8; line++) begin
+        for (int channel = 0; channel < 4; channel++) begin
+          int tau;
+          logic [15:0] root;
+          logic [12:0] steer;
+          tau = part_tau(lane, line, channel);
+          root = 16'(-PART_TL + tau);
+          steer = 13'(PART_TL - tau);
+          part_load(32 * lane + 4 * line + channel, {root, 17'd0, steer});
+        end
+      end
+    end
+    @(negedge clk);
+    part_ctl_start = 1'b1;
+    @(negedge clk);
+    part_ctl_start = 1'b0;
+    for (int sample = 0; sample < PART_SAMPLES; sample++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        part_smp_valid = 1'b1;
+        part_smp_lane = 3'(lane);
+        part_smp_data = {part_sample[lane][3][sample], part_sample[lane][2][sample], part_sample[lane][1][sample],
+                         part_sample[lane][0][sample]};
+        @(negedge clk);
+      end
+    end
+    part_smp_valid = 1'b0;
+    clk_cycles(20);
+  endtask
+
+  // Send steps, the first burst of them in consecutive cycles and the rest spacing cycles apart, with r_k = 8k
+  // and an aperture that takes in every pair
+  task automatic part_steps(input int count, input int spacing, input int burst);
+    for (int k = 0; k < count; k++) begin
+      part_ctl_step = 1'b1;
+      part_ctl_range = 16'(8 * k);
+      part_ctl_aperture = 16'd1000;
+      @(negedge clk);
+      part_ctl_step = 1'b0;
+      clk_cycles(((k < burst - 1) ? 1 : spacing) - 1);
+    end
+    clk_cycles(800);
+  endtask
+
+  task automatic test_part_recovery();
+    int overflows;
+
+    // channel data, settings and the expected partial sum of each line
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int sample = 0; sample < PART_SAMPLES; sample++) begin
+          part_sample[lane][channel][sample] = 16'($urandom_range(8000) - 4000);
+        end
+      end
+    end
+    for (int line = 0; line < 8; line++) begin
+      longint sum;
+      sum = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int channel = 0; channel < 4; channel++) begin
+          int tau;
+          int x0;
+          int x1;
+          int y;
+          tau = part_tau(lane, line, channel);
+          x0 = part_sample[lane][channel][tau / 16];
+          x1 = part_sample[lane][channel][tau / 16 + 1];
+          y = x0 + (((x1 - x0) * (tau % 16)) >>> 4);
+          sum += y * PART_WEIGHT;
+        end
+      end
+      part_expected[line] = 26'(sum >>> 1);
+    end
+    @(negedge clk);
+    for (int line = 0; line < 8; line++) begin
+      part_load(10'h100 + line, 46'(16'(PART_TL)));
+      part_load(10'h108 + line, 46'd16);
+    end
+    part_load(10'h110, 46'd0);
+    part_load(10'h111, 46'd1);
+    part_load(10'h130, 46'(PART_WEIGHT));
+
+    // Four steps at once and one every 64 cycles keep the step queue full, so the fast lanes run up to four
+    // samples ahead of lane 0 and overflow their FIFOs.
+    part_prepare();
+    part_steps(12, 64, 4);
+    note($sformatf("stand-alone partition, steps ahead of lane 0: %0d of 96 partial sums, %0d overflow pulses",
+                   part_partials, part_overflows));
+    if (part_overflows == 0 || part_partials >= 96) begin
+      fail("stand-alone partition: no partial sum was dropped");
+    end
+    overflows = part_overflows;
+
+    // a complete acquisition with steps that lane 0 keeps up with
+    part_prepare();
+    part_check = 1'b1;
+    part_expect_line = 0;
+    part_steps(16, 80, 1);
+    part_check = 1'b0;
+    note($sformatf("stand-alone partition after a new time zero: %0d partial sums checked, %0d wrong", part_checked,
+                   part_mismatches));
+    if (part_checked != 128) begin
+      fail($sformatf("stand-alone partition: %0d of 128 partial sums after the new time zero", part_checked));
+    end
+    if (part_overflows != overflows || part_window_errors != 0) begin
+      fail($sformatf("stand-alone partition: %0d overflow and %0d window error pulses after the new time zero",
+                     part_overflows - overflows, part_window_errors));
+    end
+  endtask
+
   // Test selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    part_clock_on = test_name == "straddle";
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -2113,6 +2323,7 @@ module hylia_bf_tb;
         run_case("sweep", 10, 1'b1);
         check_schedule();
         report_lane_fifo_peaks(LANE_FIFO_DEPTH);
+        test_part_recovery();
         check_overflow_and_range();
       end
       "syncpos":    run_case("syncpos", 10, 1'b1);
