@@ -1336,7 +1336,12 @@ after the take, so that its first steps wait for preparation.
        one dropped with ERRORS[0], a sync during preparation taken as time
        zero with no error, a sync during an acquisition that aborts it with
        ERRORS[1] (no pass, CNT_ACQ unchanged) and an orphan sync with
-       ERRORS[2].
+       ERRORS[2]. Then, after a core reset, the case drain: a closing
+       acquisition in the sweep geometry at 1,036 q with a late first step
+       and samples for 1,334 sample times from its sync, so that the late
+       steps read some overwritten samples (ERRORS[3]), a sync 60,000
+       cycles after the first that finds the block idle, and a descriptor
+       20,000 cycles later whose beam sums are exact.
    * - band
      - Two bands with different grid origins, one written during the closing
        pass of the previous band, which applies to the next band only.

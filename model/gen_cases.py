@@ -36,6 +36,10 @@ BURST_OFFSET = 633
 BURST_PEAK = 12
 SWEEP_SIN = 0x2914
 SWEEP_SYNC_AFTER_TAKE = 1000
+DRAIN_SIN = 0x2867
+DRAIN_TIMES = 1334
+DRAIN_SYNC = 60000
+DRAIN_IDLE = 20000
 LINE_PITCH = 78
 APOD = 255 | (208 << 8) | (144 << 16) | (80 << 24)
 
@@ -138,7 +142,7 @@ class Case:
         self.regs.append((phase, address, data))
 
     def acquire(self, angle, group, last=0, sync_pos=0, zero_prefix=True, writes=(), reset=False, gap=0,
-                sync_after=SYNC_AFTER_TAKE):
+                sync_after=SYNC_AFTER_TAKE, desc_after_sync=DESC_AFTER_SYNC, stream_times=0):
         index = len(self.acqs)
         reset_cycle = NONE
         write_cycle = NONE
@@ -159,7 +163,7 @@ class Case:
                 raise ValueError('%s: writes at %d may fall in a pass of about %d cycles'
                                  % (self.name, gap, self.pass_cycles))
         else:
-            desc_cycle = self.prev_sync + DESC_AFTER_SYNC
+            desc_cycle = self.prev_sync + desc_after_sync
 
         # apply a core reset and the phase writes
         if reset:
@@ -185,7 +189,11 @@ class Case:
         zero_times = max(0, first_read - 2) if zero_prefix else 0
         sample_times = int(track.need[-1]) + 1 + EXTRA_TIMES
         data = echo_data(self.rng, self.angles[angle], geometry, self.scatterers, zero_times, sample_times)
-        stream = hm.Stream(sync_cycle, sync_pos, zero_times, sample_times, self.patterns, data)
+
+        # The bench continues the stream up to stream_times with zeros in the case's patterns, which are not stored.
+        more_times = max(0, stream_times - sample_times)
+        data = np.concatenate([data, np.zeros((more_times, data.shape[1]), dtype=data.dtype)])
+        stream = hm.Stream(sync_cycle, sync_pos, zero_times, sample_times + more_times, self.patterns, data)
         lead_in = [pack_beat(self.rng.integers(-4000, 4000, hm.CHANNELS)) for _ in stream.lead_in_groups()]
 
         acquisition = hm.Acquisition(geometry, stream, prep_done)
@@ -415,26 +423,43 @@ def straddle():
     return case
 
 
-def sweep():
-    # Put the elements and lines 1 q apart, the lines about 5,000 q west of the array and steered 18.7 degrees
-    # east. The straddle band then sweeps across neighbouring lanes by about one lane a sample. The sync comes
-    # early in preparation, so the first steps wait for it while the samples arrive, and the lanes catch up with
-    # steps two samples ahead, which fills lane FIFOs to all 16 of their entries.
-    xoff = -5082
-    degrees = sin_degrees(SWEEP_SIN)
+def sweep_case(name, seed, sin_q, xoff, start_depth):
+    """Elements and lines 1 q apart, the lines steered east from about 5,000 q west of the array."""
+    degrees = sin_degrees(sin_q)
     angles = [row(degrees, xoff, 0, 49152, line_pitch=1)]
     grid_z0 = 1300
     grid_x0 = xoff + int(round(grid_z0 * math.tan(math.radians(degrees))))
-    settings = settings_for(ELEM_PITCH=1, LINE_PITCH=1, START_DEPTH=1242, DEPTH_COUNT=96, AP_SLOPE=0xFFFF,
+    settings = settings_for(ELEM_PITCH=1, LINE_PITCH=1, START_DEPTH=start_depth, DEPTH_COUNT=96, AP_SLOPE=0xFFFF,
                             AP_MAX=20000, ENV_SHIFT=8, LINE_RECIP=65535, GRID_X0=grid_x0, GRID_Z0=grid_z0, GRID_DX=1)
     theta = math.radians(degrees)
     scatterers = [(xoff + 3 + r * math.sin(theta), r * math.cos(theta), 3000) for r in (1400, 1700)]
-    case = Case('sweep', 909, settings, angles, scatterers)
+    return Case(name, seed, settings, angles, scatterers)
+
+
+def sweep():
+    # At 18.7 degrees the straddle band sweeps across neighbouring lanes by about one lane a sample. The sync
+    # comes early in preparation, so the first steps wait for it while the samples arrive, and the lanes catch
+    # up with steps two samples ahead, which fills lane FIFOs to all 16 of their entries.
+    case = sweep_case('sweep', 909, SWEEP_SIN, -5082, 1242)
     acquisition = case.acquire(0, 0, zero_prefix=False, sync_after=SWEEP_SYNC_AFTER_TAKE)
     if acquisition.lane_peak != hm.LANE_FIFO_DEPTH:
         raise ValueError('sweep: lane FIFO peak %d, expected %d' % (acquisition.lane_peak, hm.LANE_FIFO_DEPTH))
     print('  sweep: lane FIFO peak %d, alignment FIFO peak %d' % (acquisition.lane_peak, acquisition.align_peak),
           flush=True)
+    return case
+
+
+def drain():
+    # The sweep geometry at 1,036 q, which fills a lane FIFO of u_part_sw to 14 entries, with a closing
+    # descriptor. Samples come for 1,334 sample times (60,030 cycles) from the sync, so the late steps read some
+    # overwritten samples (ERRORS[3]). The bench sends another sync 60,000 cycles after the first, and the second
+    # descriptor comes 20,000 cycles after that and is taken at once.
+    case = sweep_case('drain', 919, DRAIN_SIN, -4462, 1036)
+    acquisition = case.acquire(0, 0, last=1, zero_prefix=False, sync_after=SWEEP_SYNC_AFTER_TAKE,
+                               stream_times=DRAIN_TIMES)
+    if acquisition.lane_peak <= BURST_PEAK:
+        raise ValueError('drain: lane FIFO peak %d, expected more than %d' % (acquisition.lane_peak, BURST_PEAK))
+    case.acquire(0, 1, desc_after_sync=DRAIN_SYNC + DRAIN_IDLE)
     return case
 
 
@@ -521,7 +546,7 @@ def clamped():
 
 
 CASES = {'workload': workload, 'latency': latency, 'extremes': extremes, 'straddle': straddle, 'sweep': sweep,
-         'syncpos': syncpos, 'compound': compound, 'rst_core': rst_core, 'descriptor': descriptor,
+         'syncpos': syncpos, 'compound': compound, 'rst_core': rst_core, 'descriptor': descriptor, 'drain': drain,
          'band': band, 'clamped': clamped}
 
 

@@ -13,6 +13,7 @@ STEP_PATH = 24
 READ_TO_BEAM = 12
 READ_TO_PORT = 5
 BEAT_TO_PART = 4
+BEAT_TO_COUNT = 21
 LANE_FIFO_DEPTH = 16
 ALIGN_FIFO_DEPTH = 16
 BAND_COLUMNS = 32
@@ -430,11 +431,16 @@ class Acquisition:
         self._envelope()
 
     def _window_value(self, group, channel, sample, cycle, low):
-        """Value read for one sample, whether it is overwritten, and whether both are certain."""
+        """Value read for one sample, whether it is overwritten, and whether both are certain.
+
+        The lane has written at least the samples up to need_k (low) and every beat that entered the block
+        BEAT_TO_COUNT cycles before the read, and at most the beats that reached the partition by then (high).
+        """
         s = self.stream
         high = s.beats_by(group, cycle - BEAT_TO_PART)
+        low = np.maximum(low, s.beats_by(group, cycle - BEAT_TO_COUNT - 1))
         certain_current = (sample >= high - WINDOW) & (sample >= 0)
-        certain_overwritten = sample + WINDOW < low
+        certain_overwritten = (sample + WINDOW < low) & (sample + 2 * WINDOW >= high)
         source = np.where(certain_overwritten, sample + WINDOW, sample)
         known = (certain_current | certain_overwritten) & (source >= 0) & (source < s.sample_times)
         source = np.clip(source, 0, s.sample_times - 1)

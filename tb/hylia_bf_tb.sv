@@ -1209,6 +1209,9 @@ module hylia_bf_tb;
   int     beats_sent = 0;
   longint burst_start = -1;
   int     burst_group = 0;
+  longint stream_more_from = -1;
+  longint stream_more_to = -1;
+  int     stream_more_first = 0;
   event   core_reset_released;
 
   function automatic longint rel_cycle();
@@ -1247,6 +1250,19 @@ module hylia_bf_tb;
       end
       if (stream_acq < acq_count && rel >= stream_start(stream_acq)) begin
         beat = stream_beat(stream_acq, rel, group, data);
+      end
+
+      // more sample times after the case's stream, with zero data
+      if (!beat && rel >= stream_more_from && rel < stream_more_to) begin
+        logic [31:0] token;
+        int t;
+        t = stream_more_first + int'((rel - stream_more_from) / SAMPLE_CYCLES);
+        token = case_slots[(t % pattern_count) * SAMPLE_CYCLES + int'((rel - stream_more_from) % SAMPLE_CYCLES)];
+        if (token != 32'hFF) begin
+          beat = 1'b1;
+          group = token[4:0];
+          data = '0;
+        end
       end
 
       // three beats of one group in consecutive cycles
@@ -1983,6 +1999,77 @@ module hylia_bf_tb;
     check_errors(32'h1 << ERR_SYNC_ORPHAN, "end of run");
   endtask
 
+  // A closing acquisition whose first steps come late, samples for 1,334 sample times from its sync, a sync
+  // 60,000 cycles after the first, and a descriptor 20,000 cycles later, which must be taken and give exact
+  // beam sums. The model gives the first acquisition's beam sums and its window error, from the stream that the
+  // bench continues with zeros.
+  localparam int DRAIN_TIMES = 1334;
+  localparam int DRAIN_SYNC = 60000;
+
+  task automatic test_drain();
+    logic [31:0] status;
+    logic [31:0] acq0_errors;
+    longint second_sync;
+    longint acq0_end;
+
+    reset_between_cases();
+    load_case("drain");
+    if (acq_count != 2) begin
+      fail("drain test needs two acquisitions");
+      return;
+    end
+    stream_more_from = stream_end(0);
+    stream_more_first = acq_field(0, ACQ_TIMES);
+    stream_more_to = acq_sync_cycle[0] + SAMPLE_CYCLES * DRAIN_TIMES;
+    second_sync = acq_sync_cycle[0] + DRAIN_SYNC;
+    extra_desc_cycle = -1;
+    extra_sync_cycle.delete();
+    extra_sync_cycle.push_back(second_sync);
+    if (acq_field(0, ACQ_ZERO_TIMES) != 0 || stream_start(1) < stream_more_to || acq_desc_cycle[1] < second_sync + 20000) begin
+      fail("drain case: the second acquisition does not follow the stream and the sync");
+      return;
+    end
+    col_stall_percent = 10;
+    start_case();
+    fork
+      answer_core_resets();
+    join_none
+
+    // the first acquisition completes and counts, with no overflow
+    acq0_end = acq_time(0, ACQ_END);
+    acq0_errors = case_acqs[ACQ_ERRORS];
+    wait_until(acq0_end + 200);
+    note($sformatf("acquisition 0: %0d beam sums, cycles %0d to %0d", acq_beams_seen[0], acq_first_beam[0],
+                   acq_last_beam[0]));
+    if (acq_beams_seen[0] != 8 * depth_count) begin
+      fail($sformatf("acquisition 0 gave %0d of %0d beam sums", acq_beams_seen[0], 8 * depth_count));
+    end
+    ahb_expect(ADDR_CNT_ACQ, 32'h1, "CNT_ACQ after acquisition 0");
+    ahb_expect(ADDR_ERRORS, acq0_errors, "ERRORS after acquisition 0");
+
+    // the sync after the samples finds the block idle
+    wait_until(second_sync - 100);
+    ahb_read(ADDR_STATUS, status);
+    if (status[STATUS_ACQUIRING] || status[STATUS_PENDING]) begin
+      fail($sformatf("STATUS 0x%02h before the second sync, expected idle", status));
+    end
+    wait_until(second_sync + 100);
+    ahb_expect(ADDR_ERRORS, acq0_errors | (32'h1 << ERR_SYNC_ORPHAN), "ERRORS after the sync that follows the samples");
+    ahb_write(ADDR_ERRORS, 32'h1 << ERR_SYNC_ORPHAN);
+
+    // the next descriptor is taken and its beam sums are exact
+    wait_until(acq_desc_cycle[1] + 200);
+    ahb_read(ADDR_STATUS, status);
+    if (!status[STATUS_ACQUIRING] || status[STATUS_PENDING]) begin
+      fail($sformatf("STATUS 0x%02h after the second descriptor, expected it taken", status));
+    end
+    wait_until(acq_time(1, ACQ_END) + 1);
+    note($sformatf("acquisition 1: %0d beam sums, cycles %0d to %0d", acq_beams_seen[1], acq_first_beam[1],
+                   acq_last_beam[1]));
+    finish_case();
+    check_case_results(1'b1);
+  endtask
+
   // Core reset runs
   task automatic test_rst_core();
     logic [31:0] status;
@@ -2333,7 +2420,10 @@ module hylia_bf_tb;
         run_case("band", 20, 1'b1);
       end
       "clamped":    run_case("clamped", 10, 1'b1);
-      "descriptor": test_descriptor();
+      "descriptor": begin
+        test_descriptor();
+        test_drain();
+      end
       "ahb":        test_ahb();
       "rst_core":   test_rst_core();
       "rst_fabric": test_rst_fabric();
