@@ -253,8 +253,9 @@ of the boundary.
      - in
      - 1
      - clk
-     - time zero: empties the beat buffers and zeroes the sample counts, so
-       the next beat of every lane is sample 0
+     - time zero: empties the beat buffers and the lane FIFOs, zeroes the
+       sample counts and restarts the line count, so the next beat of every
+       lane is sample 0 and the next partial sum is line 0
    * - ``ctl_step``
      - in
      - 1
@@ -286,7 +287,8 @@ of the boundary.
      - 3
      - clk
      - line of the partial sum, 0 to ``LANES`` - 1 in order for each output
-       sample (``LANES`` is 8 as built), counted in the partition adder
+       sample (``LANES`` is 8 as built), counted in the partition adder from
+       ``ctl_start``
    * - ``ps_data``
      - out
      - 26
@@ -661,6 +663,11 @@ STATUS[2] reads 1 for one cycle.
 Writing 1 to a bit clears it. An error that occurs in the same cycle as the
 write that clears its bit leaves the bit set.
 
+ERRORS[4] and ERRORS[5] mark lost data. A partial sum that a lane or an
+alignment FIFO drops makes the rest of its acquisition's beam sums wrong and
+leaves the acquisition uncounted, and the block recovers at the next time
+zero without a reset (see Sync).
+
 When tables take effect
 -----------------------
 
@@ -764,6 +771,12 @@ descriptor is taken in the cycle after ``beam_valid`` shows that line 7. An
 aborted acquisition raises no pass and is not counted in CNT_ACQ, and the
 envelope words it has already written stay. A later pass that looks them up
 still reads them and sets ERRORS[7].
+
+A partial sum dropped by an overflow (ERRORS[4] or ERRORS[5]) keeps the last
+line 7 from leaving. The drain then ends 1,024 cycles after it began, the
+block returns to idle and takes a pending descriptor, and the acquisition is
+not counted and raises no pass. The next time zero empties the FIFOs that
+held the other partial sums, so the next acquisition's beam sums are exact.
 
 Shared resources
 ================

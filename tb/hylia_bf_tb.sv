@@ -39,7 +39,15 @@ module hylia_bf_tb;
   // Preparation runs one 16-cycle root for each of the 1,024 pairs, so it lasts at least this long.
   localparam int PREP_MIN_CYCLES = 16384;
 
-  localparam int LANE_FIFO_DEPTH = 12;
+  // A descriptor is taken 2 cycles after its tx_valid, or after the last beam sum of the running acquisition, and
+  // the last load word of its preparation reaches the partition ports 16,405 cycles after that.
+  localparam int TAKE_DELAY = 2;
+  localparam int TAKE_TO_LOADS = 16405;
+
+  localparam int LANE_FIFO_DEPTH = 16;
+
+  // The straddle case's three-sample burst fills the lane FIFOs of its partition to this many entries.
+  localparam int BURST_LANE_PEAK = 12;
 
   // Clocks. The bench drives inputs and reads outputs on falling edges, because Verilator can
   // resume a waiting process after the design's rising-edge updates of the same step.
@@ -136,6 +144,49 @@ module hylia_bf_tb;
     .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
+  );
+
+  // A partition on its own, driven at its ports without the spine's throttle. Its clock runs only in the run
+  // that tests it, so that the other runs spend no time on it.
+  bit          part_clock_on = 1'b0;
+  wire         part_clk = clk & part_clock_on;
+  logic        part_smp_valid = 1'b0;
+  logic [2:0]  part_smp_lane = '0;
+  logic [63:0] part_smp_data = '0;
+  logic        part_ld_valid = 1'b0;
+  logic [9:0]  part_ld_addr = '0;
+  logic [45:0] part_ld_data = '0;
+  logic        part_ctl_start = 1'b0;
+  logic        part_ctl_step = 1'b0;
+  logic [15:0] part_ctl_range = '0;
+  logic [15:0] part_ctl_aperture = '0;
+  wire         part_ps_valid;
+  wire [2:0]   part_ps_line;
+  wire [25:0]  part_ps_data;
+  wire [1:0]   part_ps_error;
+  wire [7:0]   part_scan_out;
+
+  bf_part partition (
+    .clk          (part_clk),
+    .rst_n        (rst_n),
+    .smp_valid    (part_smp_valid),
+    .smp_lane     (part_smp_lane),
+    .smp_data     (part_smp_data),
+    .ld_valid     (part_ld_valid),
+    .ld_addr      (part_ld_addr),
+    .ld_data      (part_ld_data),
+    .ctl_start    (part_ctl_start),
+    .ctl_step     (part_ctl_step),
+    .ctl_abort    (1'b0),
+    .ctl_range    (part_ctl_range),
+    .ctl_aperture (part_ctl_aperture),
+    .ps_valid     (part_ps_valid),
+    .ps_line      (part_ps_line),
+    .ps_data      (part_ps_data),
+    .ps_error     (part_ps_error),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[7:0]),
+    .scan_out     (part_scan_out)
   );
 
   // Reporting
@@ -1158,6 +1209,9 @@ module hylia_bf_tb;
   int     beats_sent = 0;
   longint burst_start = -1;
   int     burst_group = 0;
+  longint stream_more_from = -1;
+  longint stream_more_to = -1;
+  int     stream_more_first = 0;
   event   core_reset_released;
 
   function automatic longint rel_cycle();
@@ -1196,6 +1250,19 @@ module hylia_bf_tb;
       end
       if (stream_acq < acq_count && rel >= stream_start(stream_acq)) begin
         beat = stream_beat(stream_acq, rel, group, data);
+      end
+
+      // more sample times after the case's stream, with zero data
+      if (!beat && rel >= stream_more_from && rel < stream_more_to) begin
+        logic [31:0] token;
+        int t;
+        t = stream_more_first + int'((rel - stream_more_from) / SAMPLE_CYCLES);
+        token = case_slots[(t % pattern_count) * SAMPLE_CYCLES + int'((rel - stream_more_from) % SAMPLE_CYCLES)];
+        if (token != 32'hFF) begin
+          beat = 1'b1;
+          group = token[4:0];
+          data = '0;
+        end
       end
 
       // three beats of one group in consecutive cycles
@@ -1660,9 +1727,17 @@ module hylia_bf_tb;
     for (int acq = 0; acq < acq_count; acq++) begin
       int beam_base;
       int sched_base;
+      longint loads_done;
       beam_base = acq_field(acq, ACQ_BEAM_BASE);
       sched_base = acq_field(acq, ACQ_SCHED_BASE);
       spine_start = 0;
+
+      // no step before preparation ends
+      loads_done = acq_desc_cycle[acq];
+      if (acq > 0 && beam_seen_cycle[beam_base - 1] > loads_done) begin
+        loads_done = beam_seen_cycle[beam_base - 1];
+      end
+      loads_done += TAKE_DELAY + TAKE_TO_LOADS;
       for (int k = 0; k < depth_count; k++) begin
         foreach (latest[line]) latest[line] = -1;
         for (int lane = 0; lane < 32; lane++) begin
@@ -1676,9 +1751,12 @@ module hylia_bf_tb;
             return;
           end
 
-          // spine decision: write front, throttle on line 7 of sample k-3, one step a cycle
+          // spine decision: write front, preparation, throttle on line 7 of sample k-3, one step a cycle
           if (lane == 0) begin
             need_cycle = last_beat_cycle(acq, int'(case_sched[base + 3])) + 24;
+            if (loads_done + 24 > need_cycle) begin
+              need_cycle = loads_done + 24;
+            end
             if (k >= 3) begin
               longint throttle;
               throttle = beam_seen_cycle[beam_base + (k - 3) * 8 + 7] + 24;
@@ -1810,6 +1888,18 @@ module hylia_bf_tb;
     end
   endtask
 
+  // Reset the core between two cases of one run, so that the second starts from reset values and zero counters
+  task automatic reset_between_cases();
+    case_running = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    clk_cycles(20);
+    rst_n = 1'b1;
+    wait_core_ready("reset between cases");
+    shadow_reset();
+    note("core reset between cases");
+  endtask
+
   // Descriptor and sync rules
   task automatic test_descriptor();
     logic [31:0] status;
@@ -1928,6 +2018,77 @@ module hylia_bf_tb;
     ahb_expect(ADDR_CNT_ACQ, case_meta[11] - 1, "CNT_ACQ without the aborted acquisition");
     ahb_expect(ADDR_CNT_BEATS, 32'h0, "CNT_BEATS");
     check_errors(32'h1 << ERR_SYNC_ORPHAN, "end of run");
+  endtask
+
+  // A closing acquisition whose first steps come late, samples for 1,334 sample times from its sync, a sync
+  // 60,000 cycles after the first, and a descriptor 20,000 cycles later, which must be taken and give exact
+  // beam sums. The model gives the first acquisition's beam sums and its window error, from the stream that the
+  // bench continues with zeros.
+  localparam int DRAIN_TIMES = 1334;
+  localparam int DRAIN_SYNC = 60000;
+
+  task automatic test_drain();
+    logic [31:0] status;
+    logic [31:0] acq0_errors;
+    longint second_sync;
+    longint acq0_end;
+
+    reset_between_cases();
+    load_case("drain");
+    if (acq_count != 2) begin
+      fail("drain test needs two acquisitions");
+      return;
+    end
+    stream_more_from = stream_end(0);
+    stream_more_first = acq_field(0, ACQ_TIMES);
+    stream_more_to = acq_sync_cycle[0] + SAMPLE_CYCLES * DRAIN_TIMES;
+    second_sync = acq_sync_cycle[0] + DRAIN_SYNC;
+    extra_desc_cycle = -1;
+    extra_sync_cycle.delete();
+    extra_sync_cycle.push_back(second_sync);
+    if (acq_field(0, ACQ_ZERO_TIMES) != 0 || stream_start(1) < stream_more_to || acq_desc_cycle[1] < second_sync + 20000) begin
+      fail("drain case: the second acquisition does not follow the stream and the sync");
+      return;
+    end
+    col_stall_percent = 10;
+    start_case();
+    fork
+      answer_core_resets();
+    join_none
+
+    // the first acquisition completes and counts, with no overflow
+    acq0_end = acq_time(0, ACQ_END);
+    acq0_errors = case_acqs[ACQ_ERRORS];
+    wait_until(acq0_end + 200);
+    note($sformatf("acquisition 0: %0d beam sums, cycles %0d to %0d", acq_beams_seen[0], acq_first_beam[0],
+                   acq_last_beam[0]));
+    if (acq_beams_seen[0] != 8 * depth_count) begin
+      fail($sformatf("acquisition 0 gave %0d of %0d beam sums", acq_beams_seen[0], 8 * depth_count));
+    end
+    ahb_expect(ADDR_CNT_ACQ, 32'h1, "CNT_ACQ after acquisition 0");
+    ahb_expect(ADDR_ERRORS, acq0_errors, "ERRORS after acquisition 0");
+
+    // the sync after the samples finds the block idle
+    wait_until(second_sync - 100);
+    ahb_read(ADDR_STATUS, status);
+    if (status[STATUS_ACQUIRING] || status[STATUS_PENDING]) begin
+      fail($sformatf("STATUS 0x%02h before the second sync, expected idle", status));
+    end
+    wait_until(second_sync + 100);
+    ahb_expect(ADDR_ERRORS, acq0_errors | (32'h1 << ERR_SYNC_ORPHAN), "ERRORS after the sync that follows the samples");
+    ahb_write(ADDR_ERRORS, 32'h1 << ERR_SYNC_ORPHAN);
+
+    // the next descriptor is taken and its beam sums are exact
+    wait_until(acq_desc_cycle[1] + 200);
+    ahb_read(ADDR_STATUS, status);
+    if (!status[STATUS_ACQUIRING] || status[STATUS_PENDING]) begin
+      fail($sformatf("STATUS 0x%02h after the second descriptor, expected it taken", status));
+    end
+    wait_until(acq_time(1, ACQ_END) + 1);
+    note($sformatf("acquisition 1: %0d beam sums, cycles %0d to %0d", acq_beams_seen[1], acq_first_beam[1],
+                   acq_last_beam[1]));
+    finish_case();
+    check_case_results(1'b1);
   endtask
 
   // Core reset runs
@@ -2274,9 +2435,176 @@ module hylia_bf_tb;
     end
   endtask
 
+  // Partition recovery after a dropped partial sum
+  // Every pair keeps one delay from step to step: with s = -3,000 - tau and R = 3,000 + tau - r, the path
+  // shrinks by 8 q a step while the range grows by 8 q. Lane 0 has every pair straddle (64 cycles a sample) and
+  // the other lanes none (32 cycles), and each line reads its own samples.
+  localparam int PART_SAMPLES = 48;
+  localparam int PART_TL = -3000;
+  localparam int PART_WEIGHT = 3;
+
+  int     part_partials = 0;
+  int     part_overflows = 0;
+  int     part_window_errors = 0;
+  int     part_checked = 0;
+  int     part_mismatches = 0;
+  bit     part_check = 1'b0;
+  int     part_expect_line = 0;
+  logic signed [25:0] part_expected [8];
+  logic signed [15:0] part_sample [8][4][PART_SAMPLES];
+
+  function automatic int part_tau(input int lane, input int line, input int channel);
+    return 16 * (8 + 4 * line + ((lane == 0) ? 3 : channel % 3)) + (lane + 3 * line + 5 * channel) % 16;
+  endfunction
+
+  always @(negedge clk) begin
+    if (part_clock_on && part_ps_valid === 1'b1) begin
+      part_partials++;
+      if (part_check) begin
+        part_checked++;
+        if (part_ps_line !== 3'(part_expect_line) || part_ps_data !== part_expected[part_expect_line]) begin
+          part_mismatches++;
+          if (part_mismatches <= 8) begin
+            fail($sformatf("stand-alone partition: partial sum %0d has line %0d data %0d, expected line %0d data %0d",
+                           part_checked, part_ps_line, $signed(part_ps_data), part_expect_line,
+                           part_expected[part_expect_line]));
+          end
+        end
+        part_expect_line = (part_expect_line + 1) % 8;
+      end
+    end
+    if (part_clock_on && part_ps_error[1] === 1'b1) begin
+      part_overflows++;
+    end
+    if (part_clock_on && part_ps_error[0] === 1'b1) begin
+      part_window_errors++;
+    end
+  end
+
+  task automatic part_load(input int address, input logic [45:0] data);
+    part_ld_valid = 1'b1;
+    part_ld_addr = 10'(address);
+    part_ld_data = data;
+    @(negedge clk);
+    part_ld_valid = 1'b0;
+  endtask
+
+  // Load every delay entry for range 0, then time zero and the samples of every lane at one beat a cycle
+  task automatic part_prepare();
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int line = 0; line < 8; line++) begin
+        for (int channel = 0; channel < 4; channel++) begin
+          int tau;
+          logic [15:0] root;
+          logic [12:0] steer;
+          tau = part_tau(lane, line, channel);
+          root = 16'(-PART_TL + tau);
+          steer = 13'(PART_TL - tau);
+          part_load(32 * lane + 4 * line + channel, {root, 17'd0, steer});
+        end
+      end
+    end
+    @(negedge clk);
+    part_ctl_start = 1'b1;
+    @(negedge clk);
+    part_ctl_start = 1'b0;
+    for (int sample = 0; sample < PART_SAMPLES; sample++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        part_smp_valid = 1'b1;
+        part_smp_lane = 3'(lane);
+        part_smp_data = {part_sample[lane][3][sample], part_sample[lane][2][sample], part_sample[lane][1][sample],
+                         part_sample[lane][0][sample]};
+        @(negedge clk);
+      end
+    end
+    part_smp_valid = 1'b0;
+    clk_cycles(20);
+  endtask
+
+  // Send steps, the first burst of them in consecutive cycles and the rest spacing cycles apart, with r_k = 8k
+  // and an aperture that takes in every pair
+  task automatic part_steps(input int count, input int spacing, input int burst);
+    for (int k = 0; k < count; k++) begin
+      part_ctl_step = 1'b1;
+      part_ctl_range = 16'(8 * k);
+      part_ctl_aperture = 16'd1000;
+      @(negedge clk);
+      part_ctl_step = 1'b0;
+      clk_cycles(((k < burst - 1) ? 1 : spacing) - 1);
+    end
+    clk_cycles(800);
+  endtask
+
+  task automatic test_part_recovery();
+    int overflows;
+
+    // channel data, settings and the expected partial sum of each line
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int sample = 0; sample < PART_SAMPLES; sample++) begin
+          part_sample[lane][channel][sample] = 16'($urandom_range(8000) - 4000);
+        end
+      end
+    end
+    for (int line = 0; line < 8; line++) begin
+      longint sum;
+      sum = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int channel = 0; channel < 4; channel++) begin
+          int tau;
+          int x0;
+          int x1;
+          int y;
+          tau = part_tau(lane, line, channel);
+          x0 = part_sample[lane][channel][tau / 16];
+          x1 = part_sample[lane][channel][tau / 16 + 1];
+          y = x0 + (((x1 - x0) * (tau % 16)) >>> 4);
+          sum += y * PART_WEIGHT;
+        end
+      end
+      part_expected[line] = 26'(sum >>> 1);
+    end
+    @(negedge clk);
+    for (int line = 0; line < 8; line++) begin
+      part_load(10'h100 + line, 46'(16'(PART_TL)));
+      part_load(10'h108 + line, 46'd16);
+    end
+    part_load(10'h110, 46'd0);
+    part_load(10'h111, 46'd1);
+    part_load(10'h130, 46'(PART_WEIGHT));
+
+    // Four steps at once and one every 64 cycles keep the step queue full, so the fast lanes run up to four
+    // samples ahead of lane 0 and overflow their FIFOs.
+    part_prepare();
+    part_steps(12, 64, 4);
+    note($sformatf("stand-alone partition, steps ahead of lane 0: %0d of 96 partial sums, %0d overflow pulses",
+                   part_partials, part_overflows));
+    if (part_overflows == 0 || part_partials >= 96) begin
+      fail("stand-alone partition: no partial sum was dropped");
+    end
+    overflows = part_overflows;
+
+    // a complete acquisition with steps that lane 0 keeps up with
+    part_prepare();
+    part_check = 1'b1;
+    part_expect_line = 0;
+    part_steps(16, 80, 1);
+    part_check = 1'b0;
+    note($sformatf("stand-alone partition after a new time zero: %0d partial sums checked, %0d wrong", part_checked,
+                   part_mismatches));
+    if (part_checked != 128) begin
+      fail($sformatf("stand-alone partition: %0d of 128 partial sums after the new time zero", part_checked));
+    end
+    if (part_overflows != overflows || part_window_errors != 0) begin
+      fail($sformatf("stand-alone partition: %0d overflow and %0d window error pulses after the new time zero",
+                     part_overflows - overflows, part_window_errors));
+    end
+  endtask
+
   // Test selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    part_clock_on = test_name == "straddle";
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -2303,7 +2631,12 @@ module hylia_bf_tb;
       "straddle": begin
         run_case("straddle", 10, 1'b1);
         check_schedule();
+        report_lane_fifo_peaks(BURST_LANE_PEAK);
+        reset_between_cases();
+        run_case("sweep", 10, 1'b1);
+        check_schedule();
         report_lane_fifo_peaks(LANE_FIFO_DEPTH);
+        test_part_recovery();
         check_overflow_and_range();
       end
       "syncpos":    run_case("syncpos", 10, 1'b1);
@@ -2317,7 +2650,10 @@ module hylia_bf_tb;
       end
       "clamped":    run_case("clamped", 10, 1'b1);
       "passes":     test_passes();
-      "descriptor": test_descriptor();
+      "descriptor": begin
+        test_descriptor();
+        test_drain();
+      end
       "ahb":        test_ahb();
       "rst_core":   test_rst_core();
       "rst_fabric": test_rst_fabric();
