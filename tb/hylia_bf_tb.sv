@@ -1888,18 +1888,6 @@ module hylia_bf_tb;
     end
   endtask
 
-  // Reset the core between two cases of one run, so that the second starts from reset values and zero counters
-  task automatic reset_between_cases();
-    case_running = 1'b0;
-    @(negedge clk);
-    rst_n = 1'b0;
-    clk_cycles(20);
-    rst_n = 1'b1;
-    wait_core_ready("reset between cases");
-    shadow_reset();
-    note("core reset between cases");
-  endtask
-
   // Descriptor and sync rules
   task automatic test_descriptor();
     logic [31:0] status;
