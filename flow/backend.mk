@@ -60,6 +60,8 @@ bf_part-route-picture: bf_part-final
 	@ls -l $(ROUTE_PICTURE)
 
 # Sign-off of the routed partition, in its own folder
+# SIGNOFF_FLAGS=--record writes the figures of a new layout to runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 bf_part-signoff: bf_part-final
-	signoff run signoff/bf_part.toml --out $(FLOW_BUILD)/signoff/bf_part_full -j $(SIGNOFF_JOBS)
+	signoff run signoff/bf_part.toml --out $(FLOW_BUILD)/signoff/bf_part_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

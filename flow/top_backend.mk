@@ -84,4 +84,4 @@ hylia_bf-route-picture: hylia_bf-final
 	@ls -l $(TOP_PICTURE)
 
 hylia_bf-signoff: hylia_bf-final
-	signoff run signoff/hylia_bf.toml --out $(FLOW_BUILD)/signoff/hylia_bf_full -j $(SIGNOFF_JOBS)
+	signoff run signoff/hylia_bf.toml --out $(FLOW_BUILD)/signoff/hylia_bf_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
