@@ -80,7 +80,7 @@ SCAN_ORDER_hylia_bf ?= $(SCAN_ORDER)
 
 # Stages of one level
 PORT_HOLD_MARGIN_bf_part := 10
-PORT_HOLD_MARGIN_hylia_bf := 25
+PORT_HOLD_MARGIN_hylia_bf := 10
 # The layout tool's slews read up to 13% under sign-off's on heavily loaded nets: one BUFx2 driving 26 inverters
 # read within 320 ps in the flow and 361 ps in sign-off.
 FLOW_MAX_SLEW := 270
@@ -94,9 +94,8 @@ FILES_$(1) ?= $$(call design_files,$(1))
 # their own: with both corners loaded, the port budgets refer to another register than in sign-off's sessions of one
 # corner, and the top's col_ready paths read setup 13 ps better in the flow than there, and its scan outputs hold
 # 9 ps better. The partition's ports differed by 5.4 ps of hold: with hold repaired to its margin alone, its
-# load address inputs read -0.04 ps in the timing of record, so the partition's ports get the same margin. With
-# the pass queue and 16-entry FIFOs the top's col_ready and scan inputs read hold 28.6 ps better in the flow than
-# in its fast corner's session, so the top's ports keep 25 ps in hand.
+# load address inputs read -0.04 ps in the timing of record, so the partition's ports get the same margin. The
+# top's input ends that still miss hold at the fast corner's own reading get their delay in the port hold ECO.
 # A negative minimum delay tightens hold on an input and an output alike, so both get -min minus the margin.
 $(FLOW_BUILD)/$(1)/flow.sdc: constraints/$(1).func.sdc flow/flow.mk
 	@mkdir -p $$(@D)

@@ -8,7 +8,7 @@ TOP_ENV = FLOW_LEVEL=hylia_bf FLOW_HOOKS=$(TOP_HOOKS) FLOW_SDC=$(TOP_BUILD)/flow
 TOP_LIB := $(FLOW_LIB) flow/lib/backend.tcl $(LAYOUT_HOOKS) $(TOP_HOOKS) flow/hylia_bf/setup.tcl
 TOP_VIEWS := $(addprefix $(ROUTED_ABSTRACT)/bf_part_,slow.lib fast.lib typical.lib)
 
-.PHONY: bf_part-routed-abstract hylia_bf-cts hylia_bf-global hylia_bf-route hylia_bf-eco hylia_bf-final \
+.PHONY: bf_part-routed-abstract hylia_bf-cts hylia_bf-global hylia_bf-route hylia_bf-eco hylia_bf-hold hylia_bf-final \
     hylia_bf-route-picture hylia_bf-signoff
 
 # Abstract of the routed partition
@@ -56,6 +56,14 @@ hylia_bf-eco: hylia_bf-route
 	    $(TOP_ENV) FLOW_STAGE_DIR=$(TOP_BUILD)/route/eco FLOW_DB=$(TOP_BUILD)/route/hylia_bf.odb \
 	    $(LAYOUT) flow/hylia_bf/eco.tcl)
 
+# Hold of the input ports at the fast corner, read in a session of its own with the committed constraints
+hylia_bf-hold: hylia_bf-eco
+	$(call stage,hylia_bf,route/hold,$(TOP_BUILD)/route/eco/hylia_bf.odb $(TOP_BUILD)/route/eco/hylia_bf.spef \
+	    constraints/hylia_bf.func.sdc $(TOP_LIB) $(TOP_VIEWS) flow/hylia_bf/port_hold.tcl,\
+	    $(TOP_ENV) FLOW_STAGE_DIR=$(TOP_BUILD)/route/hold FLOW_DB=$(TOP_BUILD)/route/eco/hylia_bf.odb \
+	    FLOW_SPEF=$(TOP_BUILD)/route/eco/hylia_bf.spef FLOW_MODE_SDC=constraints/hylia_bf.func.sdc \
+	    $(LAYOUT) flow/hylia_bf/port_hold.tcl)
+
 # Fill, netlist, parasitics and the GDS
 # The GDS holds the routed partition four times, from its own merged GDS, and the platform's cells. The SRAMs have
 # no layout in the platform and stay black boxes, as do the register files inside the partition. The reader looks
@@ -63,10 +71,10 @@ hylia_bf-eco: hylia_bf-route
 # reader drew the mirrored partitions one partition's width too far west.
 TOP_LEFS := $(PART_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
     $(abspath $(ROUTED_ABSTRACT)/bf_part.lef)
-hylia_bf-final: hylia_bf-eco
-	$(call stage,hylia_bf,final,$(TOP_BUILD)/route/eco/hylia_bf.odb $(TOP_BUILD)/flow.sdc $(TOP_LIB) $(TOP_VIEWS) \
+hylia_bf-final: hylia_bf-hold
+	$(call stage,hylia_bf,final,$(TOP_BUILD)/route/hold/hylia_bf.odb $(TOP_BUILD)/flow.sdc $(TOP_LIB) $(TOP_VIEWS) \
 	    flow/lib/stage_finish.tcl,\
-	    $(TOP_ENV) FLOW_STAGE_DIR=$(TOP_BUILD)/final FLOW_DB=$(TOP_BUILD)/route/eco/hylia_bf.odb \
+	    $(TOP_ENV) FLOW_STAGE_DIR=$(TOP_BUILD)/final FLOW_DB=$(TOP_BUILD)/route/hold/hylia_bf.odb \
 	    $(LAYOUT) flow/lib/stage_finish.tcl)
 	$(call stage,hylia_bf,final/gds,$(TOP_BUILD)/final/hylia_bf.def $(ROUTED_PART)/bf_part.gds flow/lib/gds_merge.py,\
 	    klayout -zz -rd in_def=$(TOP_BUILD)/final/hylia_bf.def -rd top=hylia_bf \
