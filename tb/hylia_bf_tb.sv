@@ -149,6 +149,7 @@ module hylia_bf_tb;
   // A partition on its own, driven at its ports without the spine's throttle. Its clock runs only in the run
   // that tests it, so that the other runs spend no time on it.
   bit          part_clock_on = 1'b0;
+  bit          part_counting = 1'b0;
   wire         part_clk = clk & part_clock_on;
   logic        part_smp_valid = 1'b0;
   logic [2:0]  part_smp_lane = '0;
@@ -2446,7 +2447,7 @@ module hylia_bf_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (part_clock_on && part_ps_valid === 1'b1) begin
+    if (part_counting && part_ps_valid === 1'b1) begin
       part_partials++;
       if (part_check) begin
         part_checked++;
@@ -2461,10 +2462,10 @@ module hylia_bf_tb;
         part_expect_line = (part_expect_line + 1) % 8;
       end
     end
-    if (part_clock_on && part_ps_error[1] === 1'b1) begin
+    if (part_counting && part_ps_error[1] === 1'b1) begin
       part_overflows++;
     end
-    if (part_clock_on && part_ps_error[0] === 1'b1) begin
+    if (part_counting && part_ps_error[0] === 1'b1) begin
       part_window_errors++;
     end
   end
@@ -2525,6 +2526,7 @@ module hylia_bf_tb;
 
   task automatic test_part_recovery();
     int overflows;
+    int window_errors;
 
     // channel data, settings and the expected partial sum of each line
     for (int lane = 0; lane < 8; lane++) begin
@@ -2561,6 +2563,9 @@ module hylia_bf_tb;
     part_load(10'h111, 46'd1);
     part_load(10'h130, 46'(PART_WEIGHT));
 
+    // Count the partition's outputs only from here, long after its reset has acted
+    part_counting = 1'b1;
+
     // Four steps at once and one every 64 cycles keep the step queue full, so the fast lanes run up to four
     // samples ahead of lane 0 and overflow their FIFOs.
     part_prepare();
@@ -2571,6 +2576,7 @@ module hylia_bf_tb;
       fail("stand-alone partition: no partial sum was dropped");
     end
     overflows = part_overflows;
+    window_errors = part_window_errors;
 
     // a complete acquisition with steps that lane 0 keeps up with
     part_prepare();
@@ -2583,9 +2589,9 @@ module hylia_bf_tb;
     if (part_checked != 128) begin
       fail($sformatf("stand-alone partition: %0d of 128 partial sums after the new time zero", part_checked));
     end
-    if (part_overflows != overflows || part_window_errors != 0) begin
+    if (part_overflows != overflows || part_window_errors != window_errors) begin
       fail($sformatf("stand-alone partition: %0d overflow and %0d window error pulses after the new time zero",
-                     part_overflows - overflows, part_window_errors));
+                     part_overflows - overflows, part_window_errors - window_errors));
     end
   endtask
 
