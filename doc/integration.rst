@@ -252,7 +252,7 @@ The block has 48 chains, stitched during layout. Chains 0 to 46 run on
 ``clk`` and chain 47 on ``hclk``, no chain mixes the two, and none ends on the
 first stage of a synchroniser. Top chain 8p + c runs through chain c of
 partition p, with p = 0 to 3 for ``u_part_sw``, ``u_part_nw``, ``u_part_se``
-and ``u_part_ne``. The lengths below come from the layouts of run 013 and
+and ``u_part_ne``. The lengths below come from the layouts of run 014 and
 the partition's recorded chains. On those layouts the own scan check shifted
 64 pseudo-random bits through every chain at 100 MHz and saw each arrive
 after exactly that many cycles.
@@ -260,17 +260,17 @@ after exactly that many cycles.
 =======================  =====  ===========================================  =====
 Chains                   Clock  Content                                      Flops
 =======================  =====  ===========================================  =====
-8p and 8p + 4            clk    partition chain of 946 flops, 3 spine flops  949
-other chains of 0 to 31  clk    partition chain of 947 flops, 3 spine flops  950
-32 to 45                 clk    spine                                        673
-46                       clk    spine                                        663
+8p and 8p + 4            clk    partition chain of 980 flops, 3 spine flops  983
+other chains of 0 to 31  clk    partition chain of 981 flops, 3 spine flops  984
+32 to 45                 clk    spine                                        717
+46                       clk    spine                                        711
 47                       hclk   fabric side of the AHB-Lite bridge           90
 =======================  =====  ===========================================  =====
 
-The longest chain holds 950 flops, so a full load takes 950 shift cycles,
-9.5 us at 100 MHz. Each scan flop passes its inverted output (QN) to the
+The longest chain holds 984 flops, so a full load takes 984 shift cycles,
+9.84 us at 100 MHz. Each scan flop passes its inverted output (QN) to the
 next one, so a chain with an odd number of flops delivers its pattern
-inverted at ``scan_out``. These are the 949-flop chains and chains 32 to 46.
+inverted at ``scan_out``. These are the 983-flop chains and chains 32 to 46.
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate,
 whose test enable it drives. Hold it low in normal operation. ``scan_en`` is

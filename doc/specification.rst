@@ -341,9 +341,9 @@ partitions use chains 0 to 31. With 7,846 registers in a partition, its chains
 hold 980 or 981 flops. The top adds three spine flops to each partition chain,
 a head and a tail among the southernmost flops next to the scan pins and one
 next to the partition's ``scan_in`` pin, so chains 0 to 31 hold 983 or 984
-flops. Chains 32 to 46 share out the rest of the spine's ``clk`` flops, 673 on
-each and 663 on chain 46, and chain 47 holds the 90 flops of the ``hclk``
-domain (10,271 spine registers in all, runs 008 and 009). ``scan_out`` is tied
+flops. Chains 32 to 46 share out the rest of the spine's ``clk`` flops, 717 on
+each and 711 on chain 46, and chain 47 holds the 90 flops of the ``hclk``
+domain (10,935 spine registers in all, run 014). ``scan_out`` is tied
 to 0 in the RTL and the chains are stitched during layout, after the first
 placement.
 
@@ -1410,7 +1410,13 @@ after the take, so that its first steps wait for preparation.
        20,000 cycles later whose beam sums are exact.
    * - band
      - Two bands with different grid origins, one written during the closing
-       pass of the previous band, which applies to the next band only.
+       pass of the previous band, which applies to the next band only. Then,
+       each after a core reset, the cases pass_queue (two closing passes held
+       behind a stalled band output while a third band copies its grid, each
+       band on its own grid), band_abort (an aborted ``tx_last`` acquisition
+       leaves its band open, and the next pass's seam lookups of the aborted
+       words set ERRORS[7]) and overrun (a held pass beside the writes of a
+       newer acquisition of its own parity sets ERRORS[7]).
    * - clamped
      - Entries clamped at preparation (ERRORS[8]) from a start depth at which
        a stepping clamped entry would pass 65,535 in its first step, with
