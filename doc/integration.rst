@@ -5,55 +5,55 @@ Hylia-BF integration
 Hylia-BF comes to the SoC as one hard block, ``hylia_bf``, built in ASAP7 at
 1.125 GHz. Inside it four placements of one hardened partition, ``bf_part``,
 stand around a spine that holds the 16 SRAMs of the beam and image banks, the
-AHB-Lite slave and the transmit sequencer. The layouts are those of run 013,
-whose scan chains follow the clock leaves and whose hold repairs keep to the
-flow's margin; release 1.0 (run 011) had the same RTL, outline and pins with
-location-ordered chains.
-Both levels are signed off, the partition on its own and the top around four
-copies of it, and their whole sign-off runs say SIGNOFF PASS. Every figure
-below names the run that made it. Runs 009 and 010 share the partition's
-layout and the top's placement, so their outline and pin figures agree. The ports and registers are described in the
-Hylia-BF interface document, and the reasons behind the floorplan and clocking
-in the Hylia-BF specification.
+AHB-Lite slave and the transmit sequencer. The layouts are those of run 014,
+with 16-entry lane and alignment FIFOs, the pixel engine's queue of two
+passes and three band slots, scan chains that follow the clock leaves and
+hold repairs that keep to the flow's margin. Both levels are signed off, the
+partition on its own and the top around four copies of it, and their whole
+sign-off runs say SIGNOFF PASS. Every figure below names the run that made
+it, and the figures of run 013 were not measured again on the layouts of run
+014. The ports and registers are described in the Hylia-BF interface
+document, and the reasons behind the floorplan and clocking in the Hylia-BF
+specification.
 
 Outline
 =======
 
-The die is 459.216 x 354.24 um (162,673 um2, run 009). The spine runs south
+The die is 460.08 x 354.24 um (162,979 um2, run 014). The spine runs south
 to north through the middle, and the partitions stand in pairs against its
-west and east sides, 4.32 um apart (runs 008 and 009). The east pair is the
+west and east sides, 4.32 um apart (run 014). The east pair is the
 west pair mirrored about the north-south axis.
 
 =============  ==========  ====================  ===========
-Instance       Channels    Origin (um, run 009)  Orientation
+Instance       Channels    Origin (um, run 014)  Orientation
 =============  ==========  ====================  ===========
 ``u_part_sw``  0 to 31     (0.864, 2.160)        N
 ``u_part_nw``  32 to 63    (0.864, 179.280)      N
-``u_part_se``  64 to 95    (343.008, 2.160)      FN
-``u_part_ne``  96 to 127   (343.008, 179.280)    FN
+``u_part_se``  64 to 95    (343.440, 2.160)      FN
+``u_part_ne``  96 to 127   (343.440, 179.280)    FN
 =============  ==========  ====================  ===========
 
-The partition outline is 115.344 x 172.8 um (run 009). Its 211 signal pins
+The partition outline is 115.776 x 172.8 um (run 014). Its 211 signal pins
 (171 inputs, 40 outputs) lie on M4 on its east edge, from y = 51.4 to
-121.3 um (run 009), so after mirroring they face the spine in all four
+121.3 um (run 014), so after mirroring they face the spine in all four
 placements. Its
 supply pins are M6 straps over the whole partition, which the top's M7 straps
 take.
 
 The top's signal pins are all on M5, within the spine's share of the north
-and south edges (x = 118.2 to 341.0 um, run 009). The east and west edges
+and south edges (x = 118.7 to 341.4 um, run 014). The east and west edges
 carry no pins and can abut neighbouring blocks.
 
 ==============================================  =========  =====  =====================  ========================
-Group                                           Edge       Layer  Count                  x in um (run 009)
+Group                                           Edge       Layer  Count                  x in um (run 014)
 ==============================================  =========  =====  =====================  ========================
-samples (``smp_``)                              south      M5     70                     134.4 to 257.3
-transmit control (``tx_``)                      south      M5     12                     159.8 to 188.3
-core clock and reset (``clk``, ``rst_n``)       south      M5     2                      223.5 and 189.9
-AHB-Lite with ``hclk`` and ``hresetn``          south      M5     88                     119.8 to 192.8
-scan (``scan_en``, ``scan_in``, ``scan_out``)   south      M5     97                     118.2 to 341.0
-beam sums (``beam_``)                           north      M5     28                     195.5 to 295.7
-image columns (``col_``)                        north      M5     67                     227.8 to 266.4
+samples (``smp_``)                              south      M5     70                     179.3 to 287.1
+transmit control (``tx_``)                      south      M5     12                     207.1 to 209.3
+core clock and reset (``clk``, ``rst_n``)       south      M5     2                      226.5 and 213.7
+AHB-Lite with ``hclk`` and ``hresetn``          south      M5     88                     120.3 to 255.0
+scan (``scan_en``, ``scan_in``, ``scan_out``)   south      M5     97                     118.7 to 341.4
+beam sums (``beam_``)                           north      M5     28                     179.6 to 220.7
+image columns (``col_``)                        north      M5     67                     192.6 to 234.2
 supply (``VDD``, ``VSS``)                       whole die  M9     36 VDD, 37 VSS straps  every 12.5 um
 ==============================================  =========  =====  =====================  ========================
 
@@ -79,18 +79,18 @@ still, and the constraints bound each such path to one core period
 exceptions when you time the block in the SoC.
 
 The block's tree delivers the clocks to its registers with the mean arrivals
-below, measured from the clock pins (run 013). Balance your tree to the clock
+below, measured from the clock pins (run 014). Balance your tree to the clock
 pins with these as the block's insertion delay. The port registers of ``clk``
-lie at most 28.6 ps from the mean at the slow corner, against a limit of
-44.4 ps (5% of the period), and those of ``hclk`` within 1.0 ps. The clock
-slew at the register pins is at most 23.0 ps at the typical corner (run 013).
+lie at most 37.1 ps from the mean at the slow corner, against a limit of
+44.4 ps (5% of the period), and those of ``hclk`` within 2.0 ps. The clock
+slew at the register pins is at most 23.5 ps at the typical corner (run 014).
 
 =======  =======  ========
 Corner   ``clk``  ``hclk``
 =======  =======  ========
-slow     588 ps   117 ps
-typical  412 ps   82 ps
-fast     312 ps   63 ps
+slow     612 ps   119 ps
+typical  427 ps   84 ps
+fast     323 ps   65 ps
 =======  =======  ========
 
 Port budgets
@@ -281,8 +281,8 @@ test controller must therefore change ``scan_en`` only while ``clk`` and
 ``hclk`` are stopped, and leave time for it to settle at every flop before
 the next edge. Its slowest path has not been measured. Both clocks shift at
 100 MHz in shift mode, and they stay asynchronous to each other. Sign-off
-reads +636.7 ps of setup slack at the slow corner and +6.5 ps of hold at the
-fast corner in shift mode (run 013).
+reads +616.3 ps of setup slack at the slow corner and +2.6 ps of hold at the
+fast corner in shift mode (run 014).
 
 Power
 =====
@@ -351,20 +351,20 @@ Macro                   Level      Count      Power of each
 ``fakeram_256x128``     top        8          2.5 mW added to its Liberty power
 ``fakeregfile_128x64``  partition  8 in each  1.2 mW added to its Liberty power
 ``fakeregfile_32x46``   partition  8 in each  0.4 mW added to its Liberty power
-``bf_part``             top        4          27.89 mW, its workload power (run 013) 
+``bf_part``             top        4          26.62 mW, its workload power (run 014) 
 ======================  =========  =========  ======================================
 
-The workload power of the whole block is 234.76 mW (run 013), at the typical
+The workload power of the whole block is 230.75 mW (run 014), at the typical
 corner in functional mode, over the 163.6 us workload run of the testbench
 (all 128 channels at 25 MS/s, back-to-back transmits and column output).
 
 =============================================  =========
-Part (run 013)                                 Power
+Part (run 014)                                 Power
 =============================================  =========
-four partitions at 27.89 mW                    111.56 mW
-16 SRAMs, Liberty power and the added figures  102.55 mW
-the top's own cells, clock tree included       20.65 mW
-whole block                                    234.76 mW
+four partitions at 26.62 mW                    106.50 mW
+16 SRAMs, Liberty power and the added figures  102.54 mW
+the top's own cells, clock tree included       21.71 mW
+whole block                                    230.75 mW
 =============================================  =========
 
 Views
@@ -433,9 +433,9 @@ name. Do not read the committed SDC on the flat netlist instead: its
 as well, pick a register inside a partition and so move every budget. At the
 fast corner that reference arrives later than the top's, and the scan outputs
 then read 2.6 ps of hold short (run 010). Flat timing across both levels reads
-+12.1 ps of setup slack at the slow corner and +6.5 ps of hold at the fast
-corner, in both modes (run 013). The beam rate is 200.74 M/s and the pixel
-rate 0.90 per busy cycle (run 013). The tools that run each step, and their
++11.8 ps of setup slack at the slow corner and +2.8 ps of hold at the fast
+corner, in both modes (run 014). The beam rate is 200.74 M/s and the pixel
+rate 0.90 per busy cycle (run 014). The tools that run each step, and their
 versions, are listed in the Steps and Versions sections of the repository's
 Tools notes.
 
@@ -453,13 +453,13 @@ What rests on estimates
   time.
 * Their power is only what their Liberty states plus the fixed figures above,
   so the power and IR figures are estimates.
-* The top's sign-off (run 013) sees each partition through its abstract: the
+* The top's sign-off (run 014) sees each partition through its abstract: the
   LEF, the Liberty views written from its routed database and the
-  extraction that sign-off also makes, and the 27.89 mW of its own run as
+  extraction that sign-off also makes, and the 26.62 mW of its own run as
   its power. The partition's own drop is judged in its own sign-off. The
   flat timing check on both routed levels reads less setup slack than the
-  abstract (+12.1 ps against +39.5 ps), because its worst path lies inside a
-  partition, and +6.5 ps of hold, the top's own.
+  abstract (+11.8 ps against +28.6 ps), because its worst path lies inside a
+  partition, and +2.8 ps of hold, at one of the top's input ports.
 * The partition's power comes from the activity of ``u_part_sw`` in the
   workload run, and the other three partitions count with the same figure.
 * The activity comes from a simulation without cell delays, so glitch power
@@ -476,17 +476,19 @@ rules, so no antenna check ran.
 Known weaknesses
 ================
 
-* The partition's setup margin is 10.8 ps and the top's 39.5 ps (run 013).
-  The flat timing reads 12.1 ps.
+* The partition's setup margin is 11.6 ps and the top's 28.6 ps, and the
+  top's hold margin is 2.6 ps (run 014). The flat timing reads 11.8 ps of
+  setup and 2.8 ps of hold.
 * A clamped start entry is held still and needs the pair to stay outside
   the aperture, as the Hylia-BF specification describes.
 * Mutants that survive: on the partition the not-yet-written check at its
   exact boundary, which the step rule makes unreachable, bit 22 of the
-  back-step sum and a write-slot register that loads every cycle, and on the
-  top the same boundary and a lane FIFO entry that only a full FIFO whose
-  write slot stays at 3 reaches (runs 010 and 012L).
-* The partition has 44,324 cells at synthesis against a plan of about
-  26,000, and the spine 39,343 against about 15,000, over its ceiling of
-  30,000 (run 013).
-* Under load the twelve testbench runs take 63 to 65 s, over the 40 s that
-  keeps gate-level simulation and mutant runs quick (run 010).
+  back-step sum, a write-slot register that loads every cycle and a lost
+  reset of a lane's issue enable, and on the top a stuck pass start in the
+  pixel engine's depth limit (run 014).
+* The partition has 44,345 cells at synthesis against a plan of about
+  26,000, and the spine 42,370 against about 15,000, over its ceiling of
+  30,000 (run 014).
+* The twelve testbench runs take about 70 s on a quiet machine and 103 s
+  under sign-off's load, over the 40 s that keeps gate-level simulation and
+  mutant runs quick (run 014).

@@ -44,10 +44,18 @@ Run    Level      Stage     Read by   WNS      TNS      Hold     Overflow   DRC 
 012    hylia_bf   route     sign-off  +41.2    0        +6.6     0          0      8,299       8209b5a
 013    bf_part    route     sign-off  +10.8    0        +7.4     0          0      7,140       ea79e47
 013    hylia_bf   route     sign-off  +39.5    0        +6.5     0          0      8,299       ea79e47
+014A   hylia_bf   route     flow      +28.6    0        -10.6    0          0      -           69db84a
+014B   hylia_bf   route     flow      -9.3     -204.1   +6.5     0          0      -           414b2ea
+014    bf_part    route     sign-off  +11.6    0        +7.5     0          0      7,205       a2f4429
+014    hylia_bf   route     sign-off  +28.6    0        +2.6     0          0      8,833       a2f4429
 =====  =========  ========  ========  =======  =======  =======  =========  =====  ==========  ==========
 
 Cell area is in um2, without macros or fill, from the same reading as the
-slack. Sign-off's cell area of run 007 was not kept (the flow read 10,127).
+slack. Rows 014A and 014B are the top on the RTL of run 014, read by its
+timing of record: 014A with the 10 ps port hold margin, before the port hold
+stage, and 014B with a 25 ps margin; neither was signed off, and their cell
+area was not kept. Run 014 is the new RTL with the port hold stage, signed
+off whole at both levels. Sign-off's cell area of run 007 was not kept (the flow read 10,127).
 Run 009's timing of record read +10.0 / +7.6 ps on the partition and
 +20.3 / +5.0 ps on the top; its record compares them with sign-off. Run
 010's, on the extraction of record, read +11.7 / +7.6 ps and +23.5 / +7.5 ps.
