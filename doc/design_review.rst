@@ -139,7 +139,8 @@ passes.
        transmit to an average of 183 M/s.
      - medium
      - Preparation overlaps the round trip to the start depth, which needs
-       no dead time from 2,917 q on. ``beam_msps`` is measured over
+       no dead time from 2,917 q on for a step lead of 0, and from
+       2,917 q - lead / 2 for a negative lead. ``beam_msps`` is measured over
        acquisitions.
      - bench run workload with back-to-back transmits, bench run descriptor
        (a sync during preparation and one during an acquisition)

@@ -959,8 +959,8 @@ the aperture (2a sin θ), the offset between the lines of the group
 (7 x LINE_PITCH x sin θ), and the curvature sqrt(r0^2 + a_K^2) - r0 that
 the lead takes at the start depth. The ramp does not shrink with depth, so
 with steering the budget limits the aperture itself. The table gives the
-widest half aperture a_K at the least start depth (r0 = 2,917 q, derived
-below), with elements at 78 q and lines of a group 78 q apart, and the least
+widest half aperture a_K at r0 = 2,917 q, the least start depth for a step
+lead of 0 (derived below), with elements at 78 q and lines of a group 78 q apart, and the least
 f-number this allows at the greatest depth of a 4,096-sample acquisition
 (r = 2,917 + 8 x 4,095 = 35,677 q, 137 mm).
 
