@@ -447,7 +447,9 @@ The widths follow from the ranges. R must stay below 65,536 q (about 252 mm
 of path) over the whole acquisition, so the start depth, the depth count and
 the aperture geometry must keep the largest R_k at or below 65,535. Beyond
 that the result is undefined. An assertion in the lane flags it in
-simulation, while ``start_calc`` checks only the start values (ERRORS[8]).
+simulation when a step reads an R past 65,535. The root written back after
+the last step, for r_K + 8, is read by no step and may pass it. ``start_calc``
+checks only the start values (ERRORS[8]).
 Because R is the nearest root, the magnitude of e is at most R, which needs
 17 signed bits.
 The steering term is at most 4,095 q, which covers offsets up to 10,000 q at
@@ -1415,12 +1417,20 @@ after the take, so that its first steps wait for preparation.
        behind a stalled band output while a third band copies its grid, each
        band on its own grid), band_abort (an aborted ``tx_last`` acquisition
        leaves its band open, and the next pass's seam lookups of the aborted
-       words set ERRORS[7]) and overrun (a held pass beside the writes of a
-       newer acquisition of its own parity sets ERRORS[7]).
+       words set ERRORS[7]), overrun (a held pass beside the writes of a
+       newer acquisition of its own parity sets ERRORS[7]) and slot_full (a
+       band's first descriptor taken in the cycle after the previous band's
+       acquisition completes beside two held passes takes that acquisition's
+       slot, its pass request is dropped with ERRORS[7], and the held bands
+       go out on their own grids).
    * - clamped
      - Entries clamped at preparation (ERRORS[8]) from a start depth at which
        a stepping clamped entry would pass 65,535 in its first step, with
-       exact beam sums and no delay range check in any lane.
+       exact beam sums and no delay range check in any lane. Then, after a
+       core reset, the case root_limit: lines centred on an array at 42 q
+       with r_K at 65,479 q, where every R that a step reads is at most
+       65,534 q and the root written back after the last step passes
+       65,535 q, with exact beam sums and pixels and no delay range check.
 
 References
 ==========

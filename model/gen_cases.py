@@ -27,6 +27,7 @@ WATCHDOG_MARGIN = 15000
 BAND_OUTPUT = 26000
 BAND_CYCLES = 33 * 512
 RELEASE_AFTER_DESC = 500
+SLOT_RELEASE = 500
 DECISION_TO_LANE = 13
 EXTRA_TIMES = 2
 PATTERNS = 8
@@ -148,7 +149,7 @@ class Case:
 
     def acquire(self, angle, group, last=0, sync_pos=0, zero_prefix=True, writes=(), reset=False, gap=0,
                 sync_after=SYNC_AFTER_TAKE, desc_after_sync=DESC_AFTER_SYNC, stream_times=0, sync_delay=0,
-                abort_steps=None):
+                abort_steps=None, request='run', writes_during=False):
         index = len(self.acqs)
         reset_cycle = NONE
         write_cycle = NONE
@@ -161,7 +162,7 @@ class Case:
             write_cycle = reset_cycle + RESET_TO_WRITE
             desc_cycle = write_cycle + WRITE_TO_DESC
         elif writes:
-            write_cycle = self.prev_end + gap
+            write_cycle = (self.prev_sync if writes_during else self.prev_end) + gap
             desc_cycle = write_cycle + WRITE_TO_DESC
 
             # The running pass reads these registers directly, so it must end before they change.
@@ -206,7 +207,7 @@ class Case:
         schedule = acquisition.schedule
         if abort_steps is None:
             formed = geometry.depth_count
-            result = self.block.complete(taken, acquisition)
+            result = self.block.complete(taken, acquisition, request)
         else:
             formed = abort_steps
             self.aborts.append((index, abort_cycle(schedule, abort_steps), abort_steps))
@@ -253,7 +254,9 @@ class Case:
         self.align_peak = max(self.align_peak, acquisition.align_peak)
         self.unknown += int((~acquisition.known).sum())
         stream_cycles = 32 * zero_times + hm.SAMPLE_CYCLES * (sample_times - zero_times)
-        if abort_steps is None:
+        if abort_steps is None and request != 'run':
+            outcome = 'pass request %s' % ('held' if request == 'hold' else 'dropped')
+        elif abort_steps is None:
             outcome = 'span from line %d, %d pixel updates' % (result['span_low'], result['updates'])
         else:
             outcome = 'aborted after %d steps by a sync at %d' % (abort_steps, self.aborts[-1][1])
@@ -263,6 +266,20 @@ class Case:
                  sample_times, zero_times, acquisition.beams.min(), acquisition.beams.max(),
                  outcome, stream_cycles, end_cycle), flush=True)
         return acquisition
+
+    def run_held(self):
+        """Run the held passes, in order, and return their lengths in cycles."""
+        lengths = []
+        for result in self.block.run_held():
+            lengths.append(1000 + 5 * result['updates'] // 4)
+            if result['columns'] is not None:
+                beats, known = result['columns']
+                if not known.all():
+                    raise ValueError('%s: column output depends on undetermined beams' % self.name)
+                self.columns.append(beats)
+            print('  %s held pass: span from line %d, %d pixel updates'
+                  % (self.name, result['span_low'], result['updates']), flush=True)
+        return lengths
 
     def first_write(self, index):
         """Cycle of an acquisition's first envelope write, after line 7 of its fourth output sample."""
@@ -620,6 +637,60 @@ def deepest():
     return case
 
 
+def slot_full():
+    # Band Z's output is held from its first beat until band D's first descriptor has been taken. The
+    # closing passes of bands A and B wait meanwhile, and band C's acquisition completes beside them, so
+    # that D's descriptor, pending since C's sync and taken in the next cycle, finds all three band slots
+    # named. D takes the slot of C's completed acquisition and C's pass request is dropped. C writes the
+    # parity of B's held pass, so B's pass reads C's words. D's sync comes after B's pass.
+    scatterers = [(4600, 340, 3000), (5250, 360, 2500), (5900, 350, 3000), (6500, 370, 2500)]
+    settings = settings_for(START_DEPTH=300, DEPTH_COUNT=16, AP_SLOPE=256, GRID_X0=4368 + 4 * LINE_PITCH,
+                            GRID_Z0=300)
+    case = Case('slot_full', 949, settings, compound_angles(), scatterers)
+    case.acquire(0, 1, last=1)
+    case.acquire(0, 2, last=1, writes=grid_writes(4368 + 12 * LINE_PITCH, 310, 39, 1), request='hold')
+    case.acquire(1, 3, last=1, writes=grid_writes(4368 + 20 * LINE_PITCH, 296, 36, 1), request='hold')
+    case.acquire(2, 1, last=1, writes=grid_writes(4368 - 2 * LINE_PITCH, 290, 50, 2), request='drop')
+    passes = case.run_held()
+
+    # band Z, then band A and band B go out, each after the pass before it
+    c_end = case.prev_end
+    release = c_end + SLOT_RELEASE
+    b_done = release + 2 * BAND_CYCLES + sum(passes)
+    sync_delay = b_done + 2000 - (c_end + TAKE_DELAY + SYNC_AFTER_TAKE)
+    case.acquire(0, 4, last=1, writes=grid_writes(4368 + 28 * LINE_PITCH, 305, 44, 1), writes_during=True,
+                 gap=100, sync_delay=sync_delay)
+    margin = c_end - case.acqs[4][0]
+    print('  slot_full: band D\'s descriptor %d cycles before band C\'s acquisition ends' % margin, flush=True)
+    if margin < 300:
+        raise ValueError('slot_full: band D\'s descriptor comes only %d cycles before C ends' % margin)
+    return case
+
+
+def root_limit():
+    angles = [row(0, 2667, 0, 49152, line_pitch=1)]
+
+    # Centre the lines on the array and end the last range at 65,479 q, where the outer pairs reach an R
+    # of 65,534 q. The root that the lanes write back after the last step, for r_K + 8, passes 65,535 q,
+    # and no step reads it.
+    deep = 65423
+    settings = settings_for(ELEM_PITCH=42, LINE_PITCH=1, START_DEPTH=deep, DEPTH_COUNT=8, AP_SLOPE=0xFFFF,
+                            AP_MAX=3000, APOD=0x10203040, ENV_SHIFT=6, LINE_RECIP=65535, GRID_X0=2667,
+                            GRID_Z0=deep, GRID_DX=1, GRID_DZ=1)
+    scatterers = [(2669, deep + 20, 3000), (2672, deep + 40, 2500)]
+    case = Case('root_limit', 939, settings, angles, scatterers)
+    acquisition = case.acquire(0, 0, last=1)
+    track = acquisition.track
+    start = acquisition.start
+    last = int(track.ranges[-1])
+    highest = int((track.tau[-1] - last - start.t).max())
+    beyond = max(math.sqrt(float(last + 8) ** 2 + float(offset) ** 2) for offset in start.d.flat)
+    if highest > 65535 or beyond <= 65535.5:
+        raise ValueError('root_limit: last R %d q, R for r_K + 8 about %.0f q' % (highest, beyond))
+    print('  root_limit: largest R of a step %d q, about %.0f q for r_K + 8' % (highest, beyond), flush=True)
+    return case
+
+
 def grid_writes(x0, z0, dx, dz):
     return [('GRID_X0', x0), ('GRID_Z0', z0), ('GRID_DX', dx), ('GRID_DZ', dz)]
 
@@ -684,7 +755,8 @@ def overrun():
 CASES = {'workload': workload, 'latency': latency, 'extremes': extremes, 'straddle': straddle, 'sweep': sweep,
          'syncpos': syncpos, 'compound': compound, 'rst_core': rst_core, 'descriptor': descriptor, 'drain': drain,
          'band': band, 'clamped': clamped, 'deepest': deepest, 'pass_queue': pass_queue,
-         'band_abort': band_abort, 'overrun': overrun}
+         'band_abort': band_abort, 'overrun': overrun, 'slot_full': slot_full,
+         'root_limit': root_limit}
 
 
 def main():

@@ -647,6 +647,7 @@ class Block:
         self.band = 0
         self.grid = None
         self.reach = [None, None]
+        self.held = []
 
     def write(self, address, data):
         self.registers.write(address, data)
@@ -677,8 +678,12 @@ class Block:
             previous = self.reach[parity]
             self.reach[parity] = depths - 1 if previous is None else max(previous, depths - 1)
 
-    def complete(self, taken, acquisition):
-        """Account for a finished acquisition, run its pass and any band output."""
+    def complete(self, taken, acquisition, request='run'):
+        """Account for a finished acquisition and its pass request.
+
+        request is 'run' for a pass that runs at once, 'hold' for one that waits until run_held, and
+        'drop' for one that is dropped with ERRORS[7] because a new band took its band slot.
+        """
         g = taken['geometry']
         self.errors |= acquisition.errors
         self.counters['CNT_BEAMS'] = (self.counters['CNT_BEAMS'] + acquisition.beams.size) & 0xFFFFFFFF
@@ -686,25 +691,49 @@ class Block:
         self.banks.write(g.group, acquisition.envelope, acquisition.envelope_known)
         self.reach[g.group & 1] = None
 
+        # a held pass of this parity, or one that reads it across its seam, has lost its words
+        for held in self.held:
+            if held['span_low'] < 8 * held['group'] or held['group'] & 1 == g.group & 1:
+                held['lost'] = True
+
         # choose the span start
         neighbour = (self.previous is not None and g.group > 0
                      and self.previous == (g.angle, g.group - 1, taken['band']))
         span_low = 8 * g.group - 1 if neighbour else 8 * g.group
         self.previous = (g.angle, g.group, taken['band'])
 
-        updates, overrun = pixel_pass(self.registers, taken['grid'], self.banks, self.image, g.angle, g.group,
-                                      span_low, self.registers.unsigned('DEPTH_COUNT', 13),
-                                      self.reach[1 - (g.group & 1)])
-        if overrun:
+        # close the band, so that the next descriptor copies a new grid
+        if taken['last']:
+            self.band_open = False
+
+        pending = {'taken': taken, 'group': g.group, 'angle': g.angle, 'span_low': span_low, 'lost': False}
+        if request == 'drop':
+            self.errors |= 1 << ERR_OVERRUN
+            return {'span_low': span_low, 'updates': 0, 'columns': None}
+        if request == 'hold':
+            self.held.append(pending)
+            return {'span_low': span_low, 'updates': 0, 'columns': None}
+        return self._pass(pending)
+
+    def run_held(self):
+        """Run the held passes in order."""
+        results = [self._pass(pending) for pending in self.held]
+        self.held = []
+        return results
+
+    def _pass(self, pending):
+        taken = pending['taken']
+        group = pending['group']
+        updates, overrun = pixel_pass(self.registers, taken['grid'], self.banks, self.image, pending['angle'],
+                                      group, pending['span_low'], self.registers.unsigned('DEPTH_COUNT', 13),
+                                      self.reach[1 - (group & 1)])
+        if overrun or pending['lost']:
             self.errors |= 1 << ERR_OVERRUN
         self.counters['CNT_PIXELS'] += updates
-        result = {'span_low': span_low, 'updates': updates, 'image': self.image.acc.copy(),
+        result = {'span_low': pending['span_low'], 'updates': updates, 'image': self.image.acc.copy(),
                   'count': self.image.count.copy(), 'columns': None}
         if taken['last']:
             result['columns'] = self.image.columns()
             self.counters['CNT_BEATS'] += BAND_COLUMNS * BAND_ROWS // 4
             self.image.clear()
-
-            # close the band, so that the next descriptor copies a new grid
-            self.band_open = False
         return result

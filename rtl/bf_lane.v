@@ -719,7 +719,30 @@ module bf_lane #(
     end
   end
 
+  // Flag an update whose root leaves the register file's range, and fail only when a step reads it
+  // The update written after the last step serves no step, so it may pass 65,535 q.
   wire signed [23:0] round_root_wide = {{7{round_root[16]}}, round_root};
+  reg        final_over;
+  reg [40:0] final_found;
+  reg        root_over [0:LAST_PAIR_INDEX];
+  reg [40:0] root_found [0:LAST_PAIR_INDEX];
+
+  integer pair;
+
+  always @(posedge clk) begin
+    final_over <= refine_valid && !(round_error > -round_root_wide && round_error <= round_root_wide);
+    final_found <= {round_root, round_error};
+    if (!rst_n) begin
+      for (pair = 0; pair <= LAST_PAIR_INDEX; pair = pair + 1) begin
+        root_over[pair] <= 1'b0;
+      end
+    end else if (load_valid) begin
+      root_over[load_addr] <= 1'b0;
+    end else if (final_valid) begin
+      root_over[final_addr] <= final_over;
+      root_found[final_addr] <= final_found;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n && checks_armed) begin
@@ -727,9 +750,10 @@ module bf_lane #(
         else $error("bf_lane: window word %0d written and read in one cycle", issue_addr);
       assert (dly_ren == fetch_move)
         else $error("bf_lane: delay read enable out of step with the fetch stage");
-      if (refine_valid) begin
-        assert (round_error > -round_root_wide && round_error <= round_root_wide)
-          else $error("bf_lane: delay update out of range, root %0d error %0d", round_root, round_error);
+      if (dly_ren) begin
+        assert (!root_over[fetch_pair])
+          else $error("bf_lane: delay of pair %0d out of range, root %0d error %0d", fetch_pair,
+                      $signed(root_found[fetch_pair][40:24]), $signed(root_found[fetch_pair][23:0]));
       end
     end
   end

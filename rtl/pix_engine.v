@@ -73,8 +73,9 @@ module pix_engine (
   reg         done_valid;
   reg  [1:0]  done_slot;
   reg         done_lost;
+  wire [2:0]  slot_used;
+  wire        free_none;
   reg  [1:0]  free_slot;
-  reg         free_none;
   reg  [2:0]  run_grid;
   reg  [63:0] grid_slot0;
   reg  [63:0] grid_slot1;
@@ -208,11 +209,10 @@ module pix_engine (
     end
   end
 
-  // choose the next band's slot a cycle ahead
-  // Nothing may still name the slot. All three are named only when a band opens as the closing
-  // acquisition before it completes beside two held passes, and the band then takes that
-  // acquisition's slot and drops its pass request.
-  wire [2:0] slot_used;
+  // choose a band's slot
+  // The choice is made in the cycle of the band's first descriptor, from what names each slot then.
+  // All three are named only when a band opens as the closing acquisition completes beside two held
+  // passes, and the band then takes that acquisition's slot and drops its pass request.
   genvar k;
   generate
     for (k = 0; k < 3; k = k + 1) begin : slot_use
@@ -223,16 +223,17 @@ module pix_engine (
     end
   endgenerate
 
-  always @(posedge clk) begin
-    free_none <= &slot_used;
+  assign free_none = &slot_used;
+
+  always @(*) begin
     if (!slot_used[0]) begin
-      free_slot <= 2'd0;
+      free_slot = 2'd0;
     end else if (!slot_used[1]) begin
-      free_slot <= 2'd1;
+      free_slot = 2'd1;
     end else if (!slot_used[2]) begin
-      free_slot <= 2'd2;
+      free_slot = 2'd2;
     end else begin
-      free_slot <= done_slot;
+      free_slot = done_slot;
     end
   end
 

@@ -2380,10 +2380,63 @@ module hylia_bf_tb;
     check_errors(32'h0, "end of case");
   endtask
 
+  // All three band slots in use
+  // Band Z's first beat is held until band D's first descriptor has been taken. The closing passes of
+  // bands A and B wait, band C's acquisition completes beside them, and D's descriptor, pending since
+  // C's sync, is taken in the next cycle. D must take the slot of C's completed acquisition, and C's
+  // pass request is dropped. C writes the parity of B's held pass, so B's pass reads C's words.
+  localparam int SLOT_RELEASE = 500;
+
+  task automatic slot_full_case();
+    logic [31:0] status;
+
+    load_case("slot_full");
+    if (acq_count != 5 || band_count != 4) begin
+      fail("slot_full test needs five acquisitions and four bands");
+      return;
+    end
+    col_hold_from = 0;
+    col_hold_until = acq_time(3, ACQ_END) + SLOT_RELEASE;
+    start_case();
+    fork
+      run_phase_writes();
+      follow_acquisitions(1'b0);
+      begin
+
+        // both closing passes wait behind band Z's stalled output
+        wait_until(acq_time(2, ACQ_END) + 200);
+        ahb_read(ADDR_STATUS, status);
+        if (!status[STATUS_BAND_OUT]) begin
+          fail($sformatf("STATUS 0x%02h while band Z's output is held, expected it active", status));
+        end
+        check_errors(32'h0, "with the passes of bands A and B held");
+
+        // band D opens as C completes and takes C's slot
+        wait_until(acq_time(3, ACQ_END) + 300);
+        check_errors(32'h1 << ERR_PASS_OVERRUN, "after band D's first descriptor took the slot of band C");
+        wait_until(col_hold_until);
+        note($sformatf("col_ready released at cycle %0d, band C's acquisition ended at %0d", rel_cycle(),
+                       acq_time(3, ACQ_END)));
+
+        // B's pass has read the words of C's acquisition
+        wait_until(acq_time(4, ACQ_END) + 20);
+        check_errors(32'h1 << ERR_PASS_OVERRUN, "after band B's pass, overrun by band C's acquisition");
+      end
+    join
+    finish_case();
+    wait_engine_idle();
+    check_counters("end of case", case_meta[9], case_meta[11], case_meta[12]);
+    ahb_expect(ADDR_CNT_PIXELS, case_meta[10], "CNT_PIXELS at the end");
+    check_errors(32'h0, "end of case");
+  endtask
+
   // Core reset between two cases of one run
   task automatic restart_core(input string what);
     case_running = 1'b0;
-    col_hold_from = -1;
+
+    // hold a band that a case left unsent until the reset has ended it
+    col_hold_from = 0;
+    col_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
     col_stall_percent = 0;
     extra_sync_cycle.delete();
     @(negedge clk);
@@ -2391,6 +2444,7 @@ module hylia_bf_tb;
     clk_cycles(20);
     rst_n = 1'b1;
     wait_core_ready(what);
+    col_hold_from = -1;
     shadow_reset();
     note($sformatf("core reset before %s", what));
   endtask
@@ -2421,6 +2475,12 @@ module hylia_bf_tb;
       errors_before = error_count;
       overrun_case();
       note($sformatf("case overrun: %0d errors", error_count - errors_before));
+    end
+    if (only == "" || only == "slot_full") begin
+      restart_core("slot_full");
+      errors_before = error_count;
+      slot_full_case();
+      note($sformatf("case slot_full: %0d errors", error_count - errors_before));
     end
   endtask
 
@@ -2642,7 +2702,11 @@ module hylia_bf_tb;
         restart_core("pass_queue");
         test_passes();
       end
-      "clamped":    run_case("clamped", 10, 1'b1);
+      "clamped": begin
+        run_case("clamped", 10, 1'b1);
+        reset_between_cases();
+        run_case("root_limit", 10, 1'b1);
+      end
       "passes":     test_passes();
       "descriptor": begin
         test_descriptor();
