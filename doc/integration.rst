@@ -5,27 +5,28 @@ Hylia-BF integration
 Hylia-BF comes to the SoC as one hard block, ``hylia_bf``, built in ASAP7 at
 1.125 GHz. Inside it four placements of one hardened partition, ``bf_part``,
 stand around a spine that holds the 16 SRAMs of the beam and image banks, the
-AHB-Lite slave and the transmit sequencer. The layouts are those of run 014,
+AHB-Lite slave and the transmit sequencer. The layouts are those of run 015,
 with 16-entry lane and alignment FIFOs, the pixel engine's queue of two
 passes and three band slots, scan chains that follow the clock leaves and
-hold repairs that keep to the flow's margin. Both levels are signed off, the
-partition on its own and the top around four copies of it, and their whole
-sign-off runs say SIGNOFF PASS. Every figure below names the run that made
-it, and the figures of run 013 were not measured again on the layouts of run
-014. The ports and registers are described in the Hylia-BF interface
+hold repairs that keep to the flow's margin. The partition's layout is that
+of run 014, unchanged in run 015, so figures of the partition alone name run
+014. Both levels are signed off, the partition on its own and the top around
+four copies of it, and their whole sign-off runs say SIGNOFF PASS. Every
+figure below names the run that made it, and the figures of runs 013 and 014
+were not measured again on the layouts of run 015. The ports and registers are described in the Hylia-BF interface
 document, and the reasons behind the floorplan and clocking in the Hylia-BF
 specification.
 
 Outline
 =======
 
-The die is 460.08 x 354.24 um (162,979 um2, run 014). The spine runs south
+The die is 460.08 x 354.24 um (162,979 um2, run 015). The spine runs south
 to north through the middle, and the partitions stand in pairs against its
-west and east sides, 4.32 um apart (run 014). The east pair is the
+west and east sides, 4.32 um apart (run 015). The east pair is the
 west pair mirrored about the north-south axis.
 
 =============  ==========  ====================  ===========
-Instance       Channels    Origin (um, run 014)  Orientation
+Instance       Channels    Origin (um, run 015)  Orientation
 =============  ==========  ====================  ===========
 ``u_part_sw``  0 to 31     (0.864, 2.160)        N
 ``u_part_nw``  32 to 63    (0.864, 179.280)      N
@@ -79,18 +80,18 @@ still, and the constraints bound each such path to one core period
 exceptions when you time the block in the SoC.
 
 The block's tree delivers the clocks to its registers with the mean arrivals
-below, measured from the clock pins (run 014). Balance your tree to the clock
+below, measured from the clock pins (run 015). Balance your tree to the clock
 pins with these as the block's insertion delay. The port registers of ``clk``
-lie at most 37.1 ps from the mean at the slow corner, against a limit of
-44.4 ps (5% of the period), and those of ``hclk`` within 2.0 ps. The clock
-slew at the register pins is at most 23.5 ps at the typical corner (run 014).
+lie at most 28.2 ps from the mean at the slow corner, against a limit of
+44.4 ps (5% of the period), and those of ``hclk`` within 1.3 ps. The clock
+slew at the register pins is at most 22.6 ps at the typical corner (run 015).
 
 =======  =======  ========
 Corner   ``clk``  ``hclk``
 =======  =======  ========
-slow     612 ps   119 ps
-typical  427 ps   84 ps
-fast     323 ps   65 ps
+slow     584 ps   129 ps
+typical  417 ps   91 ps
+fast     322 ps   71 ps
 =======  =======  ========
 
 Port budgets
@@ -252,7 +253,7 @@ The block has 48 chains, stitched during layout. Chains 0 to 46 run on
 ``clk`` and chain 47 on ``hclk``, no chain mixes the two, and none ends on the
 first stage of a synchroniser. Top chain 8p + c runs through chain c of
 partition p, with p = 0 to 3 for ``u_part_sw``, ``u_part_nw``, ``u_part_se``
-and ``u_part_ne``. The lengths below come from the layouts of run 014 and
+and ``u_part_ne``. The lengths below come from the layouts of run 015 and
 the partition's recorded chains. On those layouts the own scan check shifted
 64 pseudo-random bits through every chain at 100 MHz and saw each arrive
 after exactly that many cycles.
@@ -263,14 +264,14 @@ Chains                   Clock  Content                                      Flo
 8p and 8p + 4            clk    partition chain of 980 flops, 3 spine flops  983
 other chains of 0 to 31  clk    partition chain of 981 flops, 3 spine flops  984
 32 to 45                 clk    spine                                        717
-46                       clk    spine                                        711
+46                       clk    spine                                        708
 47                       hclk   fabric side of the AHB-Lite bridge           90
 =======================  =====  ===========================================  =====
 
 The longest chain holds 984 flops, so a full load takes 984 shift cycles,
 9.84 us at 100 MHz. Each scan flop passes its inverted output (QN) to the
 next one, so a chain with an odd number of flops delivers its pattern
-inverted at ``scan_out``. These are the 983-flop chains and chains 32 to 46.
+inverted at ``scan_out``. These are the 983-flop chains and chains 32 to 45.
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate,
 whose test enable it drives. Hold it low in normal operation. ``scan_en`` is
@@ -281,8 +282,8 @@ test controller must therefore change ``scan_en`` only while ``clk`` and
 ``hclk`` are stopped, and leave time for it to settle at every flop before
 the next edge. Its slowest path has not been measured. Both clocks shift at
 100 MHz in shift mode, and they stay asynchronous to each other. Sign-off
-reads +616.3 ps of setup slack at the slow corner and +2.6 ps of hold at the
-fast corner in shift mode (run 014).
+reads +633.2 ps of setup slack at the slow corner and +6.4 ps of hold at the
+fast corner in shift mode (run 015).
 
 Power
 =====
@@ -354,17 +355,17 @@ Macro                   Level      Count      Power of each
 ``bf_part``             top        4          26.62 mW, its workload power (run 014) 
 ======================  =========  =========  ======================================
 
-The workload power of the whole block is 230.75 mW (run 014), at the typical
+The workload power of the whole block is 230.81 mW (run 015), at the typical
 corner in functional mode, over the 163.6 us workload run of the testbench
 (all 128 channels at 25 MS/s, back-to-back transmits and column output).
 
 =============================================  =========
-Part (run 014)                                 Power
+Part (run 015)                                 Power
 =============================================  =========
 four partitions at 26.62 mW                    106.50 mW
 16 SRAMs, Liberty power and the added figures  102.54 mW
-the top's own cells, clock tree included       21.71 mW
-whole block                                    230.75 mW
+the top's own cells, clock tree included       21.77 mW
+whole block                                    230.81 mW
 =============================================  =========
 
 Views
@@ -375,7 +376,7 @@ both levels to GDS from the committed files and runs the whole sign-off of
 each and the own checks. ``make handoff`` then copies and writes the views of
 both levels into ``build/handoff/``, checks that the copies are the files
 that sign-off judged, and reads every view back. ``MANIFEST.txt`` gives the
-read-back result of each view. On the layouts of run 013 every view was written, and all 44 read back clean.
+read-back result of each view. On the layouts of run 015 every view was written, and all 44 read back clean.
 
 =============================================================  ======================================================================
 File in ``build/handoff/``                                     Content
@@ -433,9 +434,9 @@ name. Do not read the committed SDC on the flat netlist instead: its
 as well, pick a register inside a partition and so move every budget. At the
 fast corner that reference arrives later than the top's, and the scan outputs
 then read 2.6 ps of hold short (run 010). Flat timing across both levels reads
-+11.8 ps of setup slack at the slow corner and +2.8 ps of hold at the fast
-corner, in both modes (run 014). The beam rate is 200.74 M/s and the pixel
-rate 0.90 per busy cycle (run 014). The tools that run each step, and their
++11.8 ps of setup slack at the slow corner and +6.4 ps of hold at the fast
+corner, in both modes (run 015). The beam rate is 200.74 M/s and the pixel
+rate 0.90 per busy cycle (run 015). The tools that run each step, and their
 versions, are listed in the Steps and Versions sections of the repository's
 Tools notes.
 
@@ -453,7 +454,7 @@ What rests on estimates
   time.
 * Their power is only what their Liberty states plus the fixed figures above,
   so the power and IR figures are estimates.
-* The top's sign-off (run 014) sees each partition through its abstract: the
+* The top's sign-off (run 015) sees each partition through its abstract: the
   LEF, the Liberty views written from its routed database and the
   extraction that sign-off also makes, and the 26.62 mW of its own run as
   its power. The partition's own drop is judged in its own sign-off. The
@@ -476,19 +477,18 @@ rules, so no antenna check ran.
 Known weaknesses
 ================
 
-* The partition's setup margin is 11.6 ps and the top's 28.6 ps, and the
-  top's hold margin is 2.6 ps (run 014). The flat timing reads 11.8 ps of
-  setup and 2.8 ps of hold.
+* The partition's setup margin is 11.6 ps and the top's 27.2 ps, and the
+  top's hold margin is 6.4 ps (run 015). The flat timing reads 11.8 ps of
+  setup and 6.4 ps of hold.
 * A clamped start entry is held still and needs the pair to stay outside
   the aperture, as the Hylia-BF specification describes.
 * Mutants that survive: on the partition the not-yet-written check at its
   exact boundary, which the step rule makes unreachable, bit 22 of the
   back-step sum, a write-slot register that loads every cycle and a lost
   reset of a lane's issue enable, and on the top a stuck pass start in the
-  pixel engine's depth limit (run 014).
+  pixel engine's depth limit (run 015).
 * The partition has 44,345 cells at synthesis against a plan of about
-  26,000, and the spine 42,370 against about 15,000, over its ceiling of
-  30,000 (run 014).
-* The twelve testbench runs take about 70 s on a quiet machine and 103 s
-  under sign-off's load, over the 40 s that keeps gate-level simulation and
-  mutant runs quick (run 014).
+  26,000, and the spine 42,259 against about 15,000, over its ceiling of
+  30,000 (run 015).
+* The twelve testbench runs took 84 s in sign-off's whole runs, over the
+  40 s that keeps gate-level simulation and mutant runs quick (run 015).

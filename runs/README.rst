@@ -48,6 +48,8 @@ Run    Level      Stage     Read by   WNS      TNS      Hold     Overflow   DRC 
 014B   hylia_bf   route     flow      -9.3     -204.1   +6.5     0          0      -           414b2ea
 014    bf_part    route     sign-off  +11.6    0        +7.5     0          0      7,205       a2f4429
 014    hylia_bf   route     sign-off  +28.6    0        +2.6     0          0      8,833       a2f4429
+015    bf_part    route     sign-off  +11.6    0        +7.5     0          0      7,205       e157230
+015    hylia_bf   route     sign-off  +27.2    0        +6.4     0          0      8,858       e157230
 =====  =========  ========  ========  =======  =======  =======  =========  =====  ==========  ==========
 
 Cell area is in um2, without macros or fill, from the same reading as the
@@ -79,10 +81,13 @@ only its clocks check (port skew 48.5 ps against 44.4 ps), so those files
 were reverted, and run 012L's layouts stayed the ones that the flow built
 until run 013. Run 013 is run 012's flow with the top's ECO stage delaying
 a port register that is clocked too early (commit ea79e47), signed off
-whole; its partition is run 012's, and ``make signoff`` builds its layouts.
+whole; its partition is run 012's. Run 015 keeps run 014's partition, whose
+synthesized netlist the RTL of commit e157230 leaves byte-identical, lays out
+the top again with the pixel engine's new slot choice, and signs off both
+levels whole; ``make signoff`` builds its layouts.
 Run 004's slack is the flow's reading on exact parasitics, under the layout
 tool's aim; sign-off read hold at the fast corner as +6.6 ps on that layout
 before the run was stopped. Run 005's is the flow's reading on its own
-extracted wires, with no sign-off run. Runs 003 and 006 to 013 (012L
+extracted wires, with no sign-off run. Runs 003 and 006 to 015 (012L
 included) give sign-off's figures from the whole runs of each level, on the
 layouts that the flow files of the commit in the last column build.
