@@ -298,7 +298,7 @@ VSS straps start at x = 2.864 um and each VDD strap stands 6.25 um east of a
 VSS strap. M7 straps take the partitions' M6 pins, and M5 and M6 straps serve
 the spine.
 
-The IR result of run 013 assumes a bump array for each rail over the whole
+The IR result of run 015 assumes a bump array for each rail over the whole
 die, with one bump every 50 um on that rail's M9 straps. Each bump is modelled
 as a 16 um pad, that is three feed points 8 um apart along its strap, and the
 feed points are ideal supplies. ``signoff/bumps.py`` prints the lists that
@@ -314,13 +314,13 @@ VSS   (15.364, 11.0)   9, x = 15.364 to 415.364  7, y = 11 to 311
 Your bump plan must feed each rail at these points, or more densely, for the
 IR result to hold. The top row of the VDD array stands 18 um inside the north
 edge, over the north strip. The worst spot of VDD is a clock buffer of
-the spine at (201.6, 87.8), and that of VSS a clock buffer of the north
-strip's SRAMs at (201.6, 337.5) (run 013). The
-result does not rest on the arrays' exact place. On the top of run 013, with
-both arrays moved by half their pitch, 25 um east, the drop was 1.15% on VDD
-and 1.20% on VSS, and moved 25 um north it was 1.33% and 1.12% (IR check
-alone), against 1.25% and 1.16% as committed. Any drop in the package and in your own grid above the bumps
-comes on top of the figures below.
+the spine at (254.8, 172.5), and that of VSS a clock buffer of the spine's
+SRAMs at (258.4, 139.9) (run 015). The result does not rest on the arrays'
+exact place. On the top of run 015, with both arrays moved by half their
+pitch, 25 um east, the drop was 1.07% on VDD and 1.06% on VSS, and moved
+25 um north it was 1.14% and 1.00% (IR check alone), against 1.13% and
+1.06% as committed. Any drop in the package and in your own grid above the
+bumps comes on top of the figures below.
 
 IR drop
 -------
@@ -331,11 +331,11 @@ two levels add, the partition gets 0.5% and the top 2.5%.
 ==================================  =====  ===============================================  ===
 Level and rail                      Share  Drop                                             Run
 ==================================  =====  ===============================================  ===
-partition, VDD, ideal supply on M6  0.5%   0.16% (1.10 mV) at ``clkbuf_2_0__f_clk``         013
-partition, VSS, ideal supply on M6  0.5%   0.11% (0.80 mV) at ``g_lane[5].u_lane.u_delay``  013
-top, VDD                            2.5%   1.25% (8.77 mV) at ``clkbuf_3_3__f_clk``         013
-top, VSS                            2.5%   1.17% (8.17 mV) at ``sram_clock24689``           013
-worst rail, both levels             3%     1.41% (VDD)                                      013
+partition, VDD, ideal supply on M6  0.5%   0.13% (0.92 mV) at ``clkbuf_2_0__f_clk``         014
+partition, VSS, ideal supply on M6  0.5%   0.13% (0.89 mV) at ``clkbuf_2_0__f_clk``         014
+top, VDD                            2.5%   1.13% (7.91 mV) at ``clkbuf_4_9_0_clk``          015
+top, VSS                            2.5%   1.06% (7.40 mV) at ``sram_clock26456``           015
+worst rail, both levels             3%     1.26% (VDD)                                      015
 ==================================  =====  ===============================================  ===
 
 Power figures

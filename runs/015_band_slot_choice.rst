@@ -1,5 +1,5 @@
 The band slot chosen in the cycle of the take, and the lane's delay check at its use
-===================================================================================
+====================================================================================
 
 Run: the top laid out again from the RTL and flow files of commit e157230,
 stage by stage with the make targets that ``make signoff`` calls, in the
@@ -93,30 +93,70 @@ Before and after
 Sign-off's whole runs of the top in run 014 and run 015; hold buffers and
 cells are the flow's counts, slacks in ps:
 
-======================  ===============  ===============
-Figure                  Top, 014         Top, 015
-======================  ===============  ===============
-Sign-off                PASS, 29         PASS, 29
-Setup WNS / TNS         +28.6 / 0        +27.2 / 0
-Hold WNS                +2.6             +6.4
-Hold buffers            1,236            1,806
-Port hold buffers       22               0
-Cells (flow)            74,999           75,938
-Cell area (um2)         8,832.7          8,858.0
-Registers               10,935           10,932
-Spine cells (synthesis) 42,370           42,259
-Power (mW)              230.75           230.81
-Drop, VDD / VSS         1.11% / 1.02%    1.13% / 1.06%
-Port skew (ps)          37.1             28.2
-Worst clock slew (ps)   23.5             22.6
-Wire (um)               626,305          630,578
-Mutants caught          30 of 30         30 of 30
-======================  ===============  ===============
+========================  ===============  ===============
+Figure                    Top, 014         Top, 015
+========================  ===============  ===============
+Sign-off                  PASS, 29         PASS, 29
+Setup WNS / TNS           +28.6 / 0        +27.2 / 0
+Hold WNS                  +2.6             +6.4
+Hold buffers              1,236            1,806
+Port hold buffers         22               0
+Cells (flow)              74,999           75,938
+Cell area (um2)           8,832.7          8,858.0
+Registers                 10,935           10,932
+Spine cells (synthesis)   42,370           42,259
+Power (mW)                230.75           230.81
+Drop, VDD / VSS           1.11% / 1.02%    1.13% / 1.06%
+Port skew (ps)            37.1             28.2
+Worst clock slew (ps)     23.5             22.6
+Wire (um)                 626,305          630,578
+Mutants caught            30 of 30         30 of 30
+========================  ===============  ===============
 
 The hold buffers rose by 570 while the cell area rose by 25 um2. The new
 spine netlist changed the placement and the tree, and the count of hold
-buffers follows such changes, as it did in runs 010 to 012. They were not
-counted by class.
+buffers follows such changes, as it did in runs 010 to 012.
+
+Hold buffers by class
+---------------------
+
+``make hold-classes`` on these layouts, with run 013's counts beside them
+(the class counts of run 014 were not taken). Each chain of hold buffers is
+classed by its worst path, and the slack is that of the chain's worst path
+on the extracted parasitics, read with the flow's constraints:
+
+=================  ====================================  ====================================
+Class              Partition: buffers, worst, median     Top: buffers, worst, median
+=================  ====================================  ====================================
+SRAM inputs        58 (013: 248), +20.3, +30.2           51 (013: 28), +15.7, +20.6
+partition ports    464 (013: 484), +9.2, +19.8           0 (013: 0)
+top ports          -                                     829 (013: 730), +9.9, +34.4
+scan paths         81 (013: 110), +11.6, +21.7           225 (013: 192), +7.6, +19.5
+crossings          0                                     0
+others             99 (013: 128), +13.6, +29.0           701 (013: 491), +6.6, +23.5
+total              702 (013: 970)                        1,806 (013: 1,441)
+=================  ====================================  ====================================
+
+The top's rise from run 013 lies in its own paths between flops (others,
++210) and its input ports (+99, on 232 chains against 201). The causes of
+the port class are those that run 013's record gives. The rise of the other
+class was not traced to its paths.
+
+Static drop with the bump arrays moved
+--------------------------------------
+
+``make hylia_bf-ir-shifts`` on these layouts (three ``--only ir`` runs, each
+SIGNOFF PARTIAL with its one check passing), against 2.5%:
+
+==========================  ==============================================  ==============================================
+Bump arrays                 VDD                                             VSS
+==========================  ==============================================  ==============================================
+as committed                1.130% at ``clkbuf_4_9_0_clk`` (254.8, 172.5)   1.057% at ``sram_clock26456`` (258.4, 139.9)
+moved 25 um east            1.066% at ``clkbuf_4_9_0_clk`` (254.8, 172.5)   1.059% at ``sram_clock26461`` (202.1, 337.5)
+moved 25 um north           1.139% at ``clkbuf_4_9_0_clk`` (254.8, 172.5)   0.996% at ``sram_clock26456`` (258.4, 139.9)
+==========================  ==============================================  ==============================================
+
+The run with the arrays as committed reads the same as the whole run.
 
 Not run
 -------
@@ -126,4 +166,3 @@ Not run
   whose inputs had not changed kept, the partition's among them.
 * The bench's time on a quiet machine; the sign-off runs give 84 s under
   their own load.
-* ``make hold-classes`` and ``make hylia_bf-ir-shifts`` on these layouts.
